@@ -477,3 +477,16 @@ the gap rule above and header and check bytes are not avoidable. On receive
 every frame sent must arrive, in order and unchanged. The workload run
 prints the lowest figure over ports and directions as ``FIGURE line_gbps``,
 which must be 100.00.
+
+Power
+-----
+
+Standard-cell rails run on M1 and M2. The partition straps on M5 and M6 and
+takes its supply pins on M6. The top straps on M7 over the partitions,
+joined to the partitions' M6 pins and to the SRAM pins. The static drop
+limit of 3% per rail is shared between the levels, because their drops add:
+1% inside a partition and 2% at the top. The top's drop analysis takes each
+partition as a load at its M6 supply pins, at the partition's power under
+the sustained workload, beside the SRAM estimates of 6 mW for each
+``fakeram_256x128`` and 1 mW for each ``fakeram7_64x21``. SRAM figures rest
+on typical-only Liberty views and abstracts and are estimates.

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+it, working concrete cases through it. Each fault below was shown with a
+failing case. The specification carries every fix. The last column names
+the bench run (:doc:`verification`) or the flow run (``runs/``) that covers
+the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Writes took a reassembly bank before reads. With receive writes in 5
+       of 8 cycles on alternating banks, reads ran at exactly the arrival
+       rate, so a 200-cycle ``rx_pre_ready`` stall left a backlog that never
+       drained and four stalls filled the buffer.
+     - high
+     - Reads win the bank. A conflicting write waits in a two-entry queue,
+       which wins only when full.
+     - run ``stalls``; Murphi pipeline model
+   * - R2
+     - The 9-cycle express cut missed whenever the transmit FIFO was full,
+       its normal state under load, and an assertion inside the merge
+       could not see both ends.
+     - high
+     - Credit-based issue, preemptable CRC ahead of the cut select, stream
+       input register at the partition edge, stages numbered in the
+       specification, assertion in ``mms_port``.
+     - run ``cut_rule`` with the assertion live
+   * - R3
+     - Express and preemptable words shared the receive FIFO, so a short
+       ``rx_exp_ready`` stall overflowed it and lost both classes. A
+       transmit ``valid`` gap idled the line inside a frame.
+     - high
+     - Receive FIFO read every cycle, express elastic buffer with a stated
+       limit, frames past it ended with ``error`` and counted. Long transmit
+       gaps end the frame with ``/E/`` and are counted.
+     - run ``stalls``
+   * - R4
+     - A transmit reset alone cleared only the FIFO pair. The merge resumed
+       mid-frame after release, so the line saw data with no start.
+     - high
+     - The transmit reset aborts the core half of the transmit path, both
+       transmit ``ready`` are 0 during it, and the rest of each open input
+       frame is discarded and counted.
+     - run ``resets``
+   * - R5
+     - A receive reset left verification succeeded. A configuration write
+       that disabled preemption could land while a frame was preempted, and
+       its remainder went out without SMD-C.
+     - high
+     - Receive reset restarts verification. The active flag reaches the
+       merge through a shadow register that loads only between preemptable
+       frames.
+     - runs ``verify`` and ``resets``; Murphi message model
+   * - R6
+     - The partition outline came from synthesized area at 54%, which ends
+       near 62% routed once scan, hold buffers and the tree are added.
+     - high
+     - 54% is the routed figure. The first outline is set at about 46% of
+       synthesized area and corrected by the routed figure.
+     - floorplan check on the placed database (CI), routed utilization at
+       sign-off
+   * - R7
+     - The 600 ps core insertion was not split between the levels, and a
+       top trunk, an RVT partition tree and a late offset reached 640 ps.
+     - high
+     - About 150 ps for the top trunk and 320 ps inside a partition, late
+       offsets capped by the flat arrival, LVT clock buffers allowed.
+     - insertion and skew script on flat timing of the routed hierarchy
+       (not run yet)
+   * - R8
+     - Offsets on one-cycle loop registers cancel and only cost insertion
+       and hold.
+     - medium
+     - No offsets on loop registers. Offsets only next to loops or SRAMs
+       where a path report shows gain.
+     - skew schedule report (not run yet)
+   * - R9
+     - With registered full and empty flags and five stages after the
+       merge, the transmit credit loop needed about 10 words, starving the
+       line at depths 6 and 8. Depths 6, 10 and 12 broke the power-of-two
+       full test.
+     - medium
+     - Full and empty from the second synchronizer stage, at most two
+       registers after the merge select, loop derived in the
+       specification, symmetric Gray subrange for other depths.
+     - line-rate workload at depths 6 and 12, recorded in ``runs/``
+   * - R10
+     - A stream that marks only its last word hides the bytes left, so a
+       cut could leave a final fragment under 64 bytes.
+     - medium
+     - Lookahead queue ahead of the cut point. A cut needs 60 data bytes in
+       view, and an unfilled queue blocks it.
+     - run ``cut_rule``
+   * - R11
+     - "A frame in flight ends with error on its stream" cannot hold for a
+       core reset or for the transmit inputs, and a transmit FIFO reset to
+       zeros put data bytes on the line.
+     - medium
+     - Per-domain reset rules in the specification, idles from
+       ``mms_pcs_tx`` in and after reset.
+     - run ``resets`` with the stream checker and the PCS monitor
+
+Second review
+-------------
+
+These cases were found by reading the plan, before the RTL existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset synchronizer asserts asynchronously, so at one core edge a
+       frame-open flag can clear while the flop that must send the end with
+       ``error`` still sees the old reset. The end is then never sent.
+     - high
+     - Every synchronizer output passes two plain flops of the destination
+       clock before any logic uses it, so all flops see the reset on the
+       same edge.
+     - run ``resets``
+   * - S2
+     - Preemption enabled in the middle of a frame sent with SFD lets the
+       shadow register load (no frame is preempted), and the frame is then
+       cut. The partner discards both parts.
+     - high
+     - The shadow loads only while no preemptable frame is open on the
+       line, whatever its delimiter, and it carries the verification result
+       too.
+     - run ``verify``
+   * - S3
+     - The registered cut decision lets one more word go, so a four-word
+       queue that allowed the cut with 64 bytes left a 52-byte last
+       fragment.
+     - high
+     - Five-word queue. Only the bytes behind the word that leaves in the
+       decision cycle count as left.
+     - run ``cut_rule``
+   * - S4
+     - A core reset alone reset the divider, so a ``cfg_clk`` edge that
+       ``cfg_phase`` had announced never came and an AXI write was lost.
+     - high
+     - The divider and ``cfg_phase`` take only the configuration reset,
+       synchronized to ``core_clk``.
+     - run ``resets``
+   * - S5
+     - The top's IR budget counted only the SRAMs, not the four
+       partitions, so the two levels' results could add to under 3% on
+       paper while the real drop exceeded it.
+     - medium
+     - The top's drop analysis takes each partition as a load at its M6
+       supply pins, at the power measured under the sustained workload.
+     - top IR run (not run yet)
