@@ -104,7 +104,8 @@ so far, with its last two bytes on the line inverted (``mms_pkg::MCRC_MASK``,
 0xFFFF0000 with byte 0 in bits 7:0). The thesis (section 5.1) describes the
 mCRC as the CRC with a different initial value; we use the IEEE 802.3br form,
 which gives the same check on the line, and decided the byte order as above.
-The verify and respond packets carry the mCRC of 60 zero bytes, a constant.
+The verify and respond packets carry the mCRC of 60 zero bytes, the
+constant 0xFBED8908, sent as 08 89 ED FB.
 
 Frame and fragment sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,15 +337,43 @@ bytes and the rest discarded).
 
 Inside a frame, ``rx_exp_ready`` at the partition may stay 0 for up to 8
 consecutive core cycles without loss, provided the previous such stall ended
-at least 16 cycles earlier. When the buffer has one free entry left, the
+at least 16 cycles earlier. This counts the two entries of the partition's
+edge slice beside the eight of the buffer, and a frame's last word, which
+waits 4 cycles at the buffer's head for its check. When the buffer has one
+free entry left (a word leaving in the same cycle counts as leaving), the
 frame in progress is ended there with ``error`` and the rest of it
-discarded; a stall of 32 core cycles or more inside a frame with more than
-64 bytes still to come always does this. Each such frame counts once in
-``RX_EXP_OVERFLOWS`` (and not in ``RX_EXP_ERRORS``). A frame that starts
-while the buffer is full is discarded whole and counted the same way. The
-top's register slice adds two words of buffering in front of the partition,
-so at the top pins the limits are at least these. Preemptable traffic never
-depends on ``rx_exp_ready``.
+discarded. A frame's own end word may take the last entry. The buffer and
+slice absorb about 144 bytes, so a stall of 32 core cycles or more inside a
+frame with more than 160 bytes still to come always ends it. Each such frame
+counts once in ``RX_EXP_OVERFLOWS`` (and not in ``RX_EXP_ERRORS``). A frame
+that starts while all 8 entries are used is discarded whole and counted the
+same way, when it is discarded. The top's register slice adds two more words
+of buffering, so at the top pins the limits are at least these. Preemptable
+traffic never depends on ``rx_exp_ready``.
+
+``RX_EXP_FRAMES``, ``RX_EXP_ERRORS`` and ``RX_EXP_OVERFLOWS`` count when the
+frame's end word leaves the buffer. An express frame that is ended at a word
+boundary by an error gets a 16-byte end word with ``error``. A receive reset
+before any word of an express frame was delivered leaves nothing on
+``rx_exp_`` and counts nothing.
+
+Short and damaged packets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An express frame under 60 bytes is delivered with ``error`` and counted in
+  ``RX_EXP_ERRORS``.
+* A preemptable fragment under 60 bytes fails its check. ``/E/``, a control
+  character other than the four, a missing ``/T/`` or a runt fragment ends
+  the preemptable frame as bad and counts in ``RX_PRE_FCS_ERRORS``.
+* A packet whose ``/T/`` falls in its own start word, or in lanes 0 to 4 of
+  the next word (too short to hold a header and check sequence), is
+  discarded as an SMD error.
+* A packet whose ``/T/`` is missing stays open until the next ``/S/`` or a
+  receive reset, and then ends as bad.
+* A word with ``/S/`` in both lane 0 and lane 8 starts the packet at lane 8.
+* A preemptable frame that passes 2,000 bytes is abandoned at that point
+  (``rx_frag_done`` with error), and its later continuations count as SMD
+  errors, since no frame is open for them.
 
 Preemptable delivery
 ~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +382,9 @@ Preemptable words go to the reassembly buffer on ``rx_frag_``, which has no
 ``ready``: the buffer never stalls the line. ``rx_frag_done`` gives each
 frame's verdict, together with its end word for a frame that ends, or alone
 (with ``rx_frag_error``) for a frame that is abandoned; it always comes
-before the next frame's start word. The buffer keeps a frame until its
+before the next frame's start word. Every frame opened by SMD-S gets exactly
+one verdict. An abandon that falls in the cycle of one of the frame's words
+drops that word, so the verdict comes alone. The buffer keeps a frame until its
 verdict, commits a good one and rolls a bad one back (:doc:`reassembly`).
 Committed frames leave on ``rx_pre_`` in order.
 
