@@ -177,11 +177,14 @@ minimum-fragment rule allows it:
 * at least 60 bytes of the frame remain behind that word.
 
 The remaining bytes are seen in a five-word lookahead queue ahead of the
-cut point. A cut needs the frame's end word inside the queue, or four full
-words behind the word that leaves. A queue that holds neither blocks the
-cut. The decision takes one core cycle from registered inputs and is itself
-registered before it drives the word selects. It is evaluated every cycle,
-so the first cycle in which the rule allows a cut is the one that is taken.
+cut point. The decision takes one core cycle from registered inputs and is
+itself registered before it drives the word selects, and no word leaves the
+queue in the cycle of a decision that cuts. So the word at the head of the
+queue counts as not sent: a cut needs at least four words sent in the
+fragment, and at least 60 bytes in the first four queue positions (the
+frame's end word among them, or four full words). A queue that holds
+neither blocks the cut. The rule is evaluated every cycle, so the first
+cycle in which it allows a cut is the one that is taken.
 
 Hold
 ~~~~
@@ -198,7 +201,7 @@ Express cut bound
 
 Stages are numbered in core cycles from the stream input register (stage 0,
 the cycle in which the express start word is in that register). Once the
-minimum-fragment rule allows a cut (or no preemptable frame is open), the
+minimum-fragment rule allows a cut (or the line is between packets), the
 PCS word that holds the express frame's ``/S/`` is at the transmit FIFO's
 write port within 9 core cycles, whether the FIFO is full or not
 (``EXPRESS_CUT_BOUND``). Stage 1 registers the cut decision. Stage 2 is the
@@ -211,7 +214,11 @@ which counts free FIFO entries less the words still in ``mms_tx_frame``,
 so no stage after the merge ever stalls. Read-pointer changes reach the
 core side one at a time, at most two core cycles apart, so the two credits
 take at most four cycles. An assertion in ``mms_port`` checks the bound on
-every express frame.
+every express frame. The count starts in the first cycle in which the line
+is between packets, or in which an open SMD-S frame may be cut or has been
+cut. Express frames, verify and respond packets and frames sent with SFD are
+never cut, so an express frame that waits behind one of them is counted
+from that packet's last word. :doc:`transmit` numbers every stage.
 
 Credit loop and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,9 +243,12 @@ bytes in the header word, so its data is shifted by 8 lanes. One that starts
 in lane 8 is not shifted. The FCS (express frames, the last fragment of a
 preemptable frame) comes from the transmit CRC of its class after the last
 data word, resolved for an end on any byte lane. The mCRC of a cut fragment
-is taken from the preemptable transmit CRC's state register: that CRC runs
-on the ``tx_pre_`` words as they leave the lookahead queue, before the cut
-select, so the mCRC is ready when the cut is decided.
+comes from the preemptable transmit CRC, which runs on the ``tx_pre_`` words
+as they enter the lookahead queue, before the cut select. Each queue
+position keeps the CRC state after its word, so the mCRC of a cut fragment
+is the kept state of its last word and is ready when the cut is decided.
+The FCS of a frame's end is then also ready before its last word leaves the
+queue, so frame ends never wait for the CRC.
 
 Gaps and errors in a transmit stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,12 +263,20 @@ credit count shows no more than 4 words in the FIFO, it ends the frame with a
 word that holds ``/E/`` in lane 0 and ``/T/`` in lane 1, counts it in
 ``TX_ABORTS``, and discards the rest of that input frame. The FIFO fills
 while the core side runs ahead of the line, so once a frame has sent 16
-words a gap of up to 2 core cycles never ends it, and a gap of 16 core
-cycles or more always does. A gap among a frame's first words can end it,
-because the FIFO has not filled yet, so sources should send a frame's words
-back to back. ``mms_pcs_tx`` also ends an open frame the same way if its
-FIFO ever runs empty, as a safety net, and then drops words until one that
-holds ``/S/``.
+words a gap of up to 2 core cycles never ends it, and a gap of
+``2 x CDC_DEPTH`` core cycles or more always does. A gap among a frame's
+first words can end it, because the FIFO has not filled yet, so sources
+should send a frame's words back to back. ``mms_pcs_tx`` also ends an open
+frame the same way if its FIFO runs empty before the merge's threshold acts
+(seen at depths 6 and 8), and then drops words until one that holds
+``/S/``. ``TX_ABORTS`` is counted where the line closes the frame, in
+``mms_pcs_tx``, so each frame that leaves with ``/E/`` counts once, whichever
+unit wrote the ``/E/``. A frame ended by that safety net also counts in its
+frame counter, since the merge had issued it whole.
+
+A preempted frame whose stream starts a new frame instead of going on is
+abandoned, and counts in ``TX_DISCARDS``. Its partner sees an assembly
+error when the next SMD-S arrives.
 
 Receive
 -------
@@ -403,8 +421,8 @@ failed      3      three verify packets went unanswered
 disabled    4      ``verify_disable`` is 1 (and ``pre_enable`` is 1)
 =========== ====== ==========================================================
 
-Verification starts when ``pre_enable`` is 1 and ``verify_disable`` is 0. A
-verify packet is sent, and the timer waits ``VERIFY_TIME`` units of 1,024
+Verification starts when ``pre_enable`` is 1 and ``verify_disable`` is 0.
+The status reads verifying from that moment. A verify packet is sent, and the timer waits ``VERIFY_TIME`` units of 1,024
 core cycles from the packet's ``/T/`` leaving the merge. A respond packet
 received while verifying is success. At time-out another verify packet is
 sent, up to three in all (``VERIFY_LIMIT``), and then the status is failed.
@@ -497,7 +515,9 @@ aMACMergeFrameAssErrorCount, ``RX_SMD_ERRORS`` aMACMergeFrameSmdErrorCount,
 aMACMergeFragCountRx, ``TX_FRAGMENTS`` aMACMergeFragCountTx (continuation
 fragments sent) and ``TX_HOLDS`` aMACMergeHoldCount. The rest are the
 block's own. ``TX_EXP_FRAMES`` and ``TX_PRE_FRAMES`` count frames whose last
-word was sent without error.
+word the merge issued without error, by the stream they came from (a
+preemptable frame sent with SFD counts in ``TX_PRE_FRAMES``). A frame that a
+later reset clears from the FIFO still counts.
 
 Line rate
 ---------

@@ -6,7 +6,8 @@ module mms_pcs_tx (
   input  logic         fifo_empty,
   output logic         fifo_rd_en,
   output logic [127:0] pcs_data,
-  output logic [15:0]  pcs_ctrl
+  output logic [15:0]  pcs_ctrl,
+  output logic         abort_event    // one cycle for every frame that ends with /E/ on the line
 );
 
   import mms_pkg::*;
@@ -54,6 +55,26 @@ module mms_pcs_tx (
     end else if (send_word) begin
       open_q <= word_start || (open_q && !word_term);
       drop_q <= 1'b0;
+    end
+  end
+
+  // ABORT EVENTS
+  // Every frame that leaves with /E/ counts here once, whether the merge wrote the /E/ or the
+  // safety net did, because the line closes a frame only once.
+  logic [15:0] error_lane;
+  logic        error_word;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_error_lane
+    assign error_lane[lane] = word_ctrl[lane] && (word_data[8*lane+7:8*lane] == PCS_ERROR);
+  end
+
+  assign error_word = send_word && !drop_q && (open_q || word_start) && (error_lane != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_event <= 1'b0;
+    end else begin
+      abort_event <= send_abort || error_word;
     end
   end
 
