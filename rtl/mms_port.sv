@@ -1,6 +1,6 @@
 // One 100GbE port partition of the MAC merge sublayer.
 module mms_port #(
-  parameter int CDC_DEPTH = 8
+  parameter int CDC_DEPTH = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
