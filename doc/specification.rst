@@ -463,7 +463,7 @@ clock edge, then two plain flops, so that every flop using the reset sees it
 assert and release on the same edge of its own clock. The logic uses that
 output synchronously. A reset therefore takes effect two to three cycles of
 the domain's clock after its pin falls and ends four cycles after its pin
-rises. In scan shift, ``test_mode`` holds every synchronizer output inactive.
+rises (the configuration reset takes longer, below). In scan shift, ``test_mode`` holds every synchronizer output inactive.
 
 While the logic behind a port is in reset, that port accepts no transfer
 (its ``ready`` is 0) and offers none (its ``valid`` is 0). The reset of one
@@ -482,7 +482,10 @@ Core reset
 Configuration reset
    ``CONTROL`` and ``VERIFY_TIME`` return to their reset values, and the
    AXI4-Lite port accepts nothing while it lasts. The divider stops with
-   ``cfg_clk`` low and restarts after the reset ends. Counters and traffic
+   ``cfg_clk`` low, 6 core cycles after the reset reaches the core side, so
+   that the configuration flops take their reset on the last ``cfg_clk``
+   edges, and restarts after the reset ends. The AXI port leaves reset 14
+   core edges after the pin rises (:doc:`registers`). Counters and traffic
    continue, with the configuration that the core side then copies.
 
 Receive reset (one port)
