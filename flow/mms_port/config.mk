@@ -1,0 +1,83 @@
+MMS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MMS_FLOW := $(MMS_ROOT)/flow/scripts
+
+export DESIGN_NAME     = mms_port
+export DESIGN_NICKNAME = mms_port
+export PLATFORM        = asap7
+
+# LIBRARIES
+# RVT first: it gives the flops, taps and ties. Timing is repaired at the slow corner.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_port/synth/mms_port.v
+export SDC_FILE            = $(MMS_ROOT)/constraints/mms_port_func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# FLOORPLAN
+# 60 um wide to fit the 64.8 um column pitch of the top. The height follows from the cell
+# area with the scan twins counted, at 48%; with a quarter of the cells being flops this is
+# about 43% of the synthesized area.
+export PRE_FLOORPLAN_TCL   = $(MMS_FLOW)/outline_port.tcl
+export OUTLINE_WIDTH       = 60
+export OUTLINE_UTILIZATION = 48
+export OUTLINE_MARGIN      = 1.08
+export PLACED_UTILIZATION  = 47 53
+
+# SCAN SWAP
+export POST_FLOORPLAN_TCL = $(MMS_FLOW)/scan_swap.tcl
+export SCAN_SWAP          = {DFFHQN SDFH} {DFFLQN SDFL}
+export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2*
+
+# TAPS
+export TAPCELL_TCL       = $(MMS_FLOW)/tapcell.tcl
+export TAP_DISTANCE      = 25
+export TAP_ROW_MIN_WIDTH = 14
+export MACRO_HALO        = 2
+
+# POWER
+export PDN_TCL = $(MMS_FLOW)/pdn_port.tcl
+
+# PINS
+# Placed after the grid so that M5 pins keep clear of the M5 straps. Receive runs north on the
+# west half and transmit south on the east half.
+export POST_PDN_TCL         = $(MMS_FLOW)/pins.tcl
+export PIN_LAYERS           = M3 M5
+export PIN_TRACK_STEP       = 2
+export PIN_CORNER_AVOIDANCE = 1.08
+export PIN_STRAP_REACH      = 5
+export PIN_GROUPS = \
+  {south die 0.00 0.50 {pcs_rx_data* pcs_rx_ctrl* rx_rst_n rx_clk}} \
+  {south die 0.50 1.00 {tx_clk tx_rst_n pcs_tx_ctrl* pcs_tx_data*}} \
+  {north die 0.00 0.45 {rx_exp_* rx_frag_*}} \
+  {north die 0.45 0.55 {cfg_* hold_req core_rst_n core_clk test_mode scan_* stat_*}} \
+  {north die 0.55 1.00 {tx_pre_* tx_exp_*}}
+
+# PLACEMENT
+# The PCS registers are fenced to a band of 16 rows at the south edge, under their pins.
+export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(MMS_FLOW)/regions.tcl
+export PLACE_REGIONS = \
+  {pcs_receive south 0.00 0.50 4.32 {u_pcs_rx.*}} \
+  {pcs_transmit south 0.50 1.00 4.32 {u_pcs_tx.*}}
+
+# SCAN STITCH
+# Chain 0 takes rx_clk flops, chain 1 tx_clk flops, chains 2 and 3 share the core_clk flops.
+export POST_GLOBAL_PLACE_TCL = $(MMS_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS           = {0 rx_clk} {1 tx_clk} {2 core_clk} {3 core_clk}
+export SCAN_BAND_HEIGHT      = 5.4
+export SCAN_EN_BUFFER        = BUFx4_ASAP7_75t_R
+export SCAN_EN_FANOUT        = 24
+export SCAN_CHAIN_FILE       = $(WORK_HOME)/scan_chains.txt
+
+# CHECKS
+export POST_DETAIL_PLACE_TCL = $(MMS_FLOW)/place_checks.tcl
+
+# PICTURE
+# Receive path, transmit path, and the PCS registers of each.
+export PICTURE_GROUPS = {u_rx_* rx_*} {u_tx_*} {u_pcs_rx*} {u_pcs_tx*}
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

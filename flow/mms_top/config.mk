@@ -1,0 +1,116 @@
+MMS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MMS_FLOW := $(MMS_ROOT)/flow/scripts
+
+export DESIGN_NAME     = mms_top
+export DESIGN_NICKNAME = mms_top
+export PLATFORM        = asap7
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+# MACROS
+# The partition views come from the partition's own build next to this one.
+PARTITION_RESULTS        = $(WORK_HOME)/../mms_port/results/asap7/mms_port/base
+export PARTITION_MASTER  = mms_port
+export BANK_MASTER       = fakeram_256x128
+export STORE_MASTER      = fakeram7_64x21
+export ADDITIONAL_LEFS  += $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef $(PLATFORM_DIR)/lef/$(STORE_MASTER).lef \
+                           $(PARTITION_RESULTS)/mms_port.lef
+export ADDITIONAL_LIBS  += $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib $(PLATFORM_DIR)/lib/NLDM/$(STORE_MASTER).lib \
+                           $(PARTITION_RESULTS)/mms_port_typ.lib
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_top/synth/mms_top.v
+export SDC_FILE            = $(MMS_ROOT)/constraints/mms_top_func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# FLOORPLAN
+# Four columns at the partition pitch: partition below, SRAM band above it, and the strip of
+# stream registers and register files along the north edge. Partitions and macros keep to a
+# 0.864 um grid (16 sites, 12 pin slots of M3 and 9 of M5) so that the tracks and the pin slots
+# run on across their edges.
+export PRE_FLOORPLAN_TCL     = $(MMS_FLOW)/outline_top.tcl
+export OUTLINE_MARGIN        = 1.08
+export TOP_COLUMNS           = 4
+export TOP_COLUMN_PITCH      = 64.8
+export TOP_ALIGN_GRID        = 0.864
+export TOP_ROW_HEIGHT        = 0.27
+export TOP_PARTITION_Y       = 5.4
+export TOP_BAND_GAP          = 10.8
+export TOP_BANK_INSET        = 1.08
+export MACRO_Y_GRID          = 2.16
+export TOP_STRIP_CELLS       = u_regs* u_rx_exp_reg* u_rx_pre_reg* u_clk_div* cfg_* divider_*
+export TOP_STRIP_UTILIZATION = 50
+export TOP_STRIP_MIN         = 10.8
+# The rows of the top follow from the macros, not from its cells. The band holds the top's logic
+# to what the band middles and the strip can take.
+export PLACED_UTILIZATION    = 40 55
+
+# SCAN SWAP
+export POST_FLOORPLAN_TCL = $(MMS_FLOW)/scan_swap.tcl
+export SCAN_SWAP          = {DFFHQN SDFH} {DFFLQN SDFL}
+export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2*
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(MMS_FLOW)/macros.tcl
+export MACRO_HALO          = 2
+# The stock macro step keeps soft blockages of this size around the fixed macros.
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+
+# TAPS
+export TAPCELL_TCL       = $(MMS_FLOW)/tapcell.tcl
+export TAP_DISTANCE      = 25
+export TAP_ROW_MIN_WIDTH = 14
+
+# POWER
+export PDN_TCL = $(MMS_FLOW)/pdn_top.tcl
+
+# PINS
+# Per port: PCS pins and the port's own clocks and resets under its partition, the rest above
+# its column. Ports wired straight to a partition pin sit over that pin.
+export POST_PDN_TCL         = $(MMS_FLOW)/pins.tcl
+export PIN_LAYERS           = M3 M5
+export PIN_TRACK_STEP       = 2
+export PIN_CORNER_AVOIDANCE = 1.08
+export PIN_STRAP_REACH      = 5
+export PIN_GROUPS = \
+  {north die 0.48 0.52 {scan_in* test_mode core_rst_n core_clk cfg_rst_n cfg_phase scan_en scan_out*}} \
+  $(foreach n,0 1 2 3, \
+    {south u_port$(n) 0.00 1.00 {p$(n)_pcs_rx_* p$(n)_rx_rst_n p$(n)_rx_clk p$(n)_tx_clk p$(n)_tx_rst_n p$(n)_pcs_tx_*} align} \
+    {north u_port$(n) 0.40 1.04 {p$(n)_hold_req p$(n)_tx_pre_* p$(n)_tx_exp_*} align} \
+    {north u_port$(n) -0.04 0.36 {p$(n)_rx_exp_* p$(n)_rx_pre_*}} \
+    {north u_port$(n) 0.36 0.54 {p$(n)_axi_*}})
+
+# PLACEMENT
+# The stream registers of each port are fenced to a band of 24 rows along the north edge of its
+# column, under their pins.
+export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(MMS_FLOW)/regions.tcl
+export PLACE_REGIONS = \
+  {stream0 north 0.00 0.25 6.48 {u_rx_exp_reg0.* u_rx_pre_reg0.*}} \
+  {stream1 north 0.25 0.50 6.48 {u_rx_exp_reg1.* u_rx_pre_reg1.*}} \
+  {stream2 north 0.50 0.75 6.48 {u_rx_exp_reg2.* u_rx_pre_reg2.*}} \
+  {stream3 north 0.75 1.00 6.48 {u_rx_exp_reg3.* u_rx_pre_reg3.*}}
+
+# SCAN STITCH
+# Chains 16 and 17 take the top's core_clk flops, chain 18 those behind the cfg_clk select. Each
+# partition runs its four chains between scan bits 4N to 4N+3.
+export POST_GLOBAL_PLACE_TCL = $(MMS_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS           = {16 core_clk} {17 core_clk} {18 *u_clk_div*}
+export SCAN_PARTITION_CHAINS = 4
+export SCAN_BAND_HEIGHT      = 5.4
+export SCAN_EN_BUFFER        = BUFx4_ASAP7_75t_R
+export SCAN_EN_FANOUT        = 24
+export SCAN_CHAIN_FILE       = $(WORK_HOME)/scan_chains.txt
+
+# CHECKS
+export POST_DETAIL_PLACE_TCL = $(MMS_FLOW)/place_checks.tcl
+
+# PICTURE
+# Reassembly, register files, stream registers.
+export PICTURE_GROUPS = {u_reasm*} {u_regs*} {u_rx_exp_reg* u_rx_pre_reg*}
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
