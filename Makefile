@@ -1,0 +1,129 @@
+include tools/tools.mk
+
+# SETTINGS
+BUILD     := $(abspath build)
+# The sizing parameter follows the partition's RTL default unless make is given another
+CDC_DEPTH ?= $(shell sed -n 's/^ *parameter int CDC_DEPTH *= *\([0-9]*\).*/\1/p' rtl/mms_port.sv)
+SIGNOFF   ?= signoff
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version)
+
+PORT_RTL    := $(shell scripts/design_files.py designs/mms_port.json files)
+PORT_RESETS := $(shell scripts/design_files.py designs/mms_port.json resets)
+TOP_RTL     := $(shell scripts/design_files.py designs/mms_top.json files)
+TOP_RESETS  := $(shell scripts/design_files.py designs/mms_top.json resets)
+BENCH_FILES := $(shell scripts/design_files.py designs/mms_top.json bench)
+
+# Every stage reads a stamp that holds the sum of its inputs. stamp.sh rewrites a stamp only when
+# the sum changes, so a stage reruns on a change of content and never on the dates of a new checkout.
+STAMP = scripts/stamp.sh
+
+.PHONY: all synth-port synth-top bench early early-port early-top equiv model signoff clean-signoff FORCE
+FORCE:
+
+all: synth-port synth-top flow-place flow-check
+
+# SYNTHESIS
+PORT_SYNTH      := $(BUILD)/mms_port/synth
+PORT_SYNTH_ARGS := top=mms_port out=$(PORT_SYNTH) sdc=constraints/mms_port_func.sdc \
+  parameter=CDC_DEPTH=$(CDC_DEPTH) $(addprefix reset=,$(PORT_RESETS)) record=$(BUILD)/cell_counts.txt
+
+$(PORT_SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_port_func.sdc $(PORT_RTL) -- $(PORT_SYNTH_ARGS) "$(SYNTH_VERSION)"
+
+$(PORT_SYNTH)/mms_port.v: $(PORT_SYNTH)/inputs.sha
+	@rm -f $@
+	$(SYNTH) $(PORT_SYNTH_ARGS) $(PORT_RTL) > $(PORT_SYNTH)/synth.log 2>&1 || { tail -40 $(PORT_SYNTH)/synth.log; exit 1; }
+	@tail -1 $(BUILD)/cell_counts.txt
+
+synth-port: $(PORT_SYNTH)/mms_port.v
+
+# The partition is a black box here: it is hardened on its own and enters the top as a macro.
+TOP_SYNTH      := $(BUILD)/mms_top/synth
+TOP_SYNTH_ARGS := top=mms_top out=$(TOP_SYNTH) sdc=constraints/mms_top_func.sdc blackbox=mms_port \
+  $(addprefix reset=,$(TOP_RESETS)) record=$(BUILD)/cell_counts.txt
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_top_func.sdc $(TOP_RTL) -- $(TOP_SYNTH_ARGS) "$(SYNTH_VERSION)"
+
+$(TOP_SYNTH)/mms_top.v: $(TOP_SYNTH)/inputs.sha
+	@rm -f $@
+	$(SYNTH) $(TOP_SYNTH_ARGS) $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; exit 1; }
+	@tail -1 $(BUILD)/cell_counts.txt
+
+synth-top: $(TOP_SYNTH)/mms_top.v
+
+# LAYOUT
+include flow/flow.mk
+
+PORT_PLACED_DEF := $(call ORFS_RESULTS,mms_port)/3_place.def
+
+# BENCH
+# design and bench need only the sources. The partition is tested in place by the top's bench.
+BENCH_OUT    := $(BUILD)/signoff_bench
+BENCH_INPUTS  = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json $(TOP_RTL) $(BENCH_FILES)
+
+bench: $(BENCH_OUT)/mms_top.pass $(BENCH_OUT)/mms_port.pass
+.PRECIOUS: $(BENCH_OUT)/%.sha
+
+$(BENCH_OUT)/%.sha: FORCE
+	@$(STAMP) $@ $(call BENCH_INPUTS,$*) -- "$(SIGNOFF_VERSION)"
+
+$(BENCH_OUT)/%.pass: $(BENCH_OUT)/%.sha
+	@rm -f $@
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BENCH_OUT)/$*
+	@touch $@
+
+# EARLY CONSTRAINT CHECKS
+# The partition is judged on its placed DEF, the top on its synthesized netlist.
+EARLY_OUT := $(BUILD)/signoff_early
+
+early: early-port early-top
+early-port: $(EARLY_OUT)/mms_port.pass
+early-top: $(EARLY_OUT)/mms_top.pass
+
+$(EARLY_OUT)/mms_port.sha: mms_port-def FORCE
+	@$(STAMP) $@ $(PORT_PLACED_DEF) constraints/mms_port_func.sdc constraints/mms_port_shift.sdc \
+	  signoff/mms_port.toml signoff/mms_port.limits.toml signoff/pending designs/mms_port.json $(PORT_RTL) \
+	  -- "$(SIGNOFF_VERSION)"
+
+$(EARLY_OUT)/mms_top.sha: $(TOP_SYNTH)/mms_top.v FORCE
+	@$(STAMP) $@ $(TOP_SYNTH)/mms_top.v constraints/mms_top_func.sdc constraints/mms_top_shift.sdc \
+	  signoff/mms_top.toml signoff/mms_top.limits.toml signoff/pending designs/mms_top.json $(TOP_RTL) \
+	  -- "$(SIGNOFF_VERSION)"
+
+$(EARLY_OUT)/mms_port.pass: $(EARLY_OUT)/mms_port.sha
+	@rm -f $@
+	$(SIGNOFF) run signoff/mms_port.toml --early $(PORT_PLACED_DEF) --out $(EARLY_OUT)/mms_port
+	@touch $@
+
+$(EARLY_OUT)/mms_top.pass: $(EARLY_OUT)/mms_top.sha
+	@rm -f $@
+	$(SIGNOFF) run signoff/mms_top.toml --early $(TOP_SYNTH)/mms_top.v --out $(EARLY_OUT)/mms_top
+	@touch $@
+
+# EQUIVALENCE
+# The placed partition, scan chains included, against its RTL.
+PORT_EQUIV := $(BUILD)/mms_port/equiv
+
+equiv: $(PORT_EQUIV)/pass
+
+$(PORT_EQUIV)/inputs.sha: mms_port-def FORCE
+	@$(STAMP) $@ $(PORT_PLACED_DEF) $(PORT_RTL) $(EQUIV) scripts/def_netlist.tcl -- CDC_DEPTH=$(CDC_DEPTH) "$(EQUIV_VERSION)"
+
+$(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
+	@rm -f $@
+	$(EQUIV) mms_port $(PORT_PLACED_DEF) $(PORT_SYNTH)/stages $(PORT_EQUIV) CDC_DEPTH=$(CDC_DEPTH) -- $(PORT_RTL)
+	@touch $@
+
+# PROTOCOL MODELS
+model:
+	scripts/run_models.sh $(BUILD)/model model/*.m
+
+# SIGN-OFF
+# Every check at both levels, the partition first since the top takes its views.
+signoff: all
+	$(SIGNOFF) run signoff/mms_port.toml
+	$(SIGNOFF) run signoff/mms_top.toml
+
+clean-signoff:
+	rm -rf $(BENCH_OUT) $(EARLY_OUT)
