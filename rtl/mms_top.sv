@@ -1,7 +1,5 @@
 // Four-port MAC merge sublayer top: partitions, reassembly, registers and stream slices.
-module mms_top #(
-  parameter int CDC_DEPTH = 6
-) (
+module mms_top (
   // CORE AND CONFIGURATION
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -366,9 +364,7 @@ module mms_top #(
   logic         p0_stat_drop;
   logic         p0_stat_oversize;
 
-  mms_port #(
-    .CDC_DEPTH (CDC_DEPTH)
-  ) u_port0 (
+  mms_port u_port0 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .rx_clk                 (p0_rx_clk),
@@ -570,9 +566,7 @@ module mms_top #(
   logic         p1_stat_drop;
   logic         p1_stat_oversize;
 
-  mms_port #(
-    .CDC_DEPTH (CDC_DEPTH)
-  ) u_port1 (
+  mms_port u_port1 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .rx_clk                 (p1_rx_clk),
@@ -774,9 +768,7 @@ module mms_top #(
   logic         p2_stat_drop;
   logic         p2_stat_oversize;
 
-  mms_port #(
-    .CDC_DEPTH (CDC_DEPTH)
-  ) u_port2 (
+  mms_port u_port2 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .rx_clk                 (p2_rx_clk),
@@ -978,9 +970,7 @@ module mms_top #(
   logic         p3_stat_drop;
   logic         p3_stat_oversize;
 
-  mms_port #(
-    .CDC_DEPTH (CDC_DEPTH)
-  ) u_port3 (
+  mms_port u_port3 (
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .rx_clk                 (p3_rx_clk),
