@@ -45,7 +45,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=receive", "+test=cut_rule", "+test=hold", "+test=verify", "+test=stalls", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mms_ref_pkg.sv",

@@ -140,9 +140,9 @@ These cases were found by reading the plan, before the RTL existed.
        shadow register load (no frame is preempted), and the frame is then
        cut. The partner discards both parts.
      - high
-     - The shadow loads only while no preemptable frame is open on the
-       line, whatever its delimiter, and it carries the verification result
-       too.
+     - Every frame's delimiter is fixed when it starts, so a frame started
+       with SFD is never cut. The shadow loads only while no SMD-S frame is
+       open, and it carries the verification result too.
      - run ``verify``
    * - S3
      - The registered cut decision lets one more word go, so a four-word

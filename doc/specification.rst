@@ -132,7 +132,8 @@ between 0 and 7 (0 after a transmit reset). For each packet, let ``g_low``
 be the largest gap of at most 12 that puts ``/S/`` on an 8-byte boundary.
 If ``d + 12 - g_low <= 7`` the gap is ``g_low`` and ``d`` grows by
 ``12 - g_low``. Otherwise the gap is ``g_low + 8`` and ``d`` shrinks by
-``g_low - 4``. The gap is never below 5. Every packet kind follows the same
+``g_low - 4``. The gap is never below 5. If the next packet is not ready
+when the rule would start it, the line idles and ``d`` returns to 0. Every packet kind follows the same
 rule, and the gap between the fragments of a preempted frame and an express
 frame is not shortened. The receiver accepts any gap of one byte or more.
 
@@ -156,9 +157,15 @@ Priority and preemption
 Preemption is active when ``pre_enable`` is set and either
 ``verify_disable`` is set or verification has succeeded. ``mms_tx_merge``
 takes the active flag through a shadow register that loads only while no
-preemptable frame is open on the line. A frame that starts with SFD is sent
-to its end with SFD and is never cut. A frame that starts with SMD-S keeps
-its SMD-C fragments to its end even if preemption stops meanwhile.
+frame started with SMD-S is open on the line. Every frame's delimiter is
+fixed when it starts: a frame that starts with SFD is sent to its end with
+SFD and is never cut, whatever the flag does meanwhile, and a frame that
+starts with SMD-S keeps its SMD-C fragments to its end even if preemption
+stops meanwhile.
+
+A ``tx_pre_`` word passes the partition's two-entry edge slice (whose output
+register is the stream input register) and then the five-word lookahead
+queue before the cut point.
 
 At each packet boundary the merge chooses, in this order:
 
@@ -261,7 +268,8 @@ If ``valid`` drops inside a frame that is on the line, the FIFO keeps the
 line busy for a while. When the merge has no word for the open frame and its
 credit count shows no more than 4 words in the FIFO, it ends the frame with a
 word that holds ``/E/`` in lane 0 and ``/T/`` in lane 1, counts it in
-``TX_ABORTS``, and discards the rest of that input frame. The FIFO fills
+``TX_ABORTS``, and discards the rest of that input frame without a further
+count. The FIFO fills
 while the core side runs ahead of the line, so once a frame has sent 16
 words a gap of up to 2 core cycles never ends it, and a gap of
 ``2 x CDC_DEPTH`` core cycles or more always does. A gap among a frame's
@@ -331,8 +339,8 @@ These end the open preemptable frame as bad, count once in
 * SMD-S while a preemptable frame is open (the new frame then starts
   normally).
 
-``RX_FRAGMENTS`` counts every continuation fragment received with a good
-header. ``RX_SMD_ERRORS`` and ``RX_ASSEMBLY_ERRORS`` count packets.
+``RX_FRAGMENTS`` counts every continuation fragment that is accepted (good
+header, index and count), whatever its check sequence shows. ``RX_SMD_ERRORS`` and ``RX_ASSEMBLY_ERRORS`` count packets.
 
 Realignment
 ~~~~~~~~~~~
@@ -379,7 +387,10 @@ Short and damaged packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * An express frame under 60 bytes is delivered with ``error`` and counted in
-  ``RX_EXP_ERRORS``.
+  ``RX_EXP_ERRORS``. The 60-byte minimum applies to good frames only.
+* A frame ended with ``error`` carries its data up to the damage (the byte
+  before ``/E/``, a new ``/S/`` or the cut). The rest of its end word is not
+  frame data.
 * A preemptable fragment under 60 bytes fails its check. ``/E/``, a control
   character other than the four, a missing ``/T/`` or a runt fragment ends
   the preemptable frame as bad and counts in ``RX_PRE_FCS_ERRORS``.

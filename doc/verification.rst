@@ -1,0 +1,190 @@
+Verification
+============
+
+The block is verified by one self-checking testbench at the top level,
+``tb/mms_tb.sv``, around a single ``mms_top`` instance (``dut``) with its
+default parameters. The partition is judged in place as ``dut.u_port0``, so
+every check at the top pins also judges port 0. The bench was written from
+:doc:`specification`, :doc:`interface`, :doc:`registers` and
+:doc:`reassembly` alone, and its reference model is the package
+``tb/mms_ref_pkg.sv``.
+
+Reference model
+---------------
+
+The package holds:
+
+* the Ethernet CRC-32, the FCS and the mCRC (FCS with the last two bytes on
+  the line inverted), and the constant mCRC of verify and respond packets;
+* a PCS encoder that turns packets into 16-lane words with ``/S/`` in lane 0
+  or 8 and the gap of the deficit idle count rule (or the smallest legal gap
+  where a run asks for it);
+* a partner transmitter that cuts preemptable frames into SMD-S and SMD-C
+  fragments with their counts and mCRCs and puts express frames between them;
+* the receive reference, which classifies every packet that the bench sends
+  as the specification does (headers, fragment counts, SMD and assembly
+  errors, FCS and mCRC, lengths) and gives the expected frames on
+  ``rx_exp_`` and ``rx_pre_`` and the expected receive counters;
+* a transmit line monitor, which parses the PCS output of each port, fails on
+  any data byte or stray control character outside a packet, checks every
+  header, SMD-S index, SMD-C index and count, FCS and mCRC, fragment size and
+  gap, reassembles preemptable frames and compares every frame with what its
+  source sent, in order;
+* the transmit cut reference, described below;
+* stream checkers for ``rx_exp_`` and ``rx_pre_``, which hold every stream
+  rule of :doc:`interface`, and an AXI4-Lite master that steps only in core
+  cycles where ``cfg_phase`` is 1.
+
+The bench keeps its own random number generator, so a run's stimulus does not
+depend on the simulator's seed. Each run has a fixed seed (``+seed=N``
+overrides it).
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at the period that the sign-off command passes
+(``+period_ns``, 0.8 ns). Each receive and transmit clock runs at 1.28 ns
+with its own offset between -100 and +100 ppm and its own phase. Every reset
+pin is driven on its own and between clock edges. The bench samples on rising
+edges and changes its inputs on falling edges, except the AXI4-Lite inputs,
+which change 10 ps after the enabled core edge, since ``cfg_clk`` rises a
+delta after ``core_clk`` in simulation.
+
+While a domain is in reset the bench checks that the ports behind it offer
+and accept nothing: from the fifth core edge after a pin falls to the fourth
+after it rises, every core-side ``valid`` and ``ready`` is 0 in a core reset,
+both transmit ``ready`` are 0 in a transmit reset, and the AXI4-Lite handshake
+outputs and ``cfg_phase`` are 0 in a configuration reset. The PCS output must
+be all control idles from the fifth transmit edge of a transmit reset. Outside
+a configuration reset ``cfg_phase`` must alternate on every core cycle.
+
+Cut reference
+-------------
+
+The bench sees the merge only through the pins, so it places each express
+start word and each ``hold_req`` rise by the count ``G`` of ``tx_pre_`` words
+taken so far. When the preemptable stream is backed up, the stream input
+register and the five-word lookahead queue hold six words, so the merge has
+sent ``G - 6`` words when the request is in the input register. The bench
+takes ``G - 7`` to ``G - 4`` as the window of the merge's position. When the
+stream was not backed up in the four cycles before, the lookahead queue may
+be too short to allow a cut, so the window has no upper end until the
+stream next backs up (``G' - 4`` at that point). For every cut and every
+frame end the monitor then checks:
+
+* the cut is at a word boundary where the minimum-fragment rule allows it
+  (the fragment carries a multiple of 16 bytes and at least 64, and at least
+  60 bytes remain);
+* some express frame or hold was waiting whose window reaches this boundary;
+* no express frame or hold waited past a boundary where a cut was allowed
+  after its window.
+
+A frame that started with SFD has no allowed point but its end.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
+40 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - run
+     - what it covers
+     - prints
+   * - ``workload``
+     - All four ports at line rate both ways for 6,000 core cycles of
+       measured steady state. The receive lines carry back-to-back express
+       and fragmented preemptable frames with the gaps of the deficit idle
+       count rule. Both transmit streams are driven back to back, with
+       express frames arriving at random points so that cuts happen. Every
+       frame is checked end to end, every cut against the cut reference,
+       and every counter at the end.
+     - ``FIGURE line_gbps``: the lowest, over ports and directions, of
+       100 Gb/s times the share of PCS words that carry no avoidable idle
+       and lose nothing
+   * - ``resets``
+     - Under traffic: a transmit reset of port 1 with both transmit streams
+       inside frames (idles on the line, rest of each open frame discarded
+       and counted, first packet a start, ready back), a receive reset of
+       port 2 (express frame in flight ended with ``error``, open
+       preemptable frame rolled back, its continuation an SMD error, a
+       packet in the first receive cycle after the reset, verification
+       restarted and answered), a configuration reset (``CONTROL`` and
+       ``VERIFY_TIME`` back to their reset values, AXI4-Lite silent, a write
+       offered in the first cycle after it), then a core reset (all streams
+       silent, open packet ended with ``/E/`` and ``/T/``, frames left open
+       discarded, counters cleared, ``cfg_phase`` undisturbed, a start word
+       taken in the first cycle after it).
+     - transmit ready delay after each reset
+   * - ``receive``
+     - Bad mCRC and FCS, wrong, repeated and foreign fragment counts and
+       indices, SMD-S with a frame open, SMD-C with none, bad preamble and
+       delimiter bytes, ``/E/`` and a new ``/S/`` inside a packet, frames of
+       60 and 2,000 bytes and over 2,000, fragments of 60 bytes, counts
+       wrapping past 3, ``/T/`` on every lane with the next ``/S/`` in the
+       same word, starts in lanes 0 and 8, verify packets that do not check.
+       Every counter is compared at the end.
+     - counters
+   * - ``cut_rule``
+     - Express frames arriving at every word of preemptable frames of 123,
+       124, 139, 140, 141, 200, 203 and 1,500 bytes and in the six words
+       after, with the transmit FIFO full (the stream is backed up all the
+       time), so every allowed cut point is met with the express cut bound
+       assertion live. Every fragment is checked for the minimum size, every
+       cut against the cut reference, and every frame reassembled.
+     - fragment counts
+   * - ``hold``
+     - ``hold_req`` against open frames (cut at the first allowed point, no
+       preemptable packet starts while it holds), express and hold in the
+       same cycle, hold just after an express frame (the cut stands), hold
+       while preemption is not active (no effect, not counted), and
+       ``TX_HOLDS``.
+     - counters
+   * - ``verify``
+     - Success after one unanswered verify packet, restart on a receive
+       reset and success again, failure after three verify packets at the
+       ``VERIFY_TIME`` interval and no fourth, a partner's verify answered
+       only while ``pre_enable`` is 1, respond before verify and both after
+       waiting express frames, preemption enabled inside a frame sent with
+       SFD (never cut) and disabled inside a preempted frame (its SMD-C
+       fragments kept).
+     - counters
+   * - ``stalls``
+     - ``rx_exp_ready`` low for 8 of every 24 cycles with no loss,
+       ``rx_exp_ready`` low for 40 cycles inside frames of 1,000 bytes or
+       more (the frame ends with ``error`` and counts in
+       ``RX_EXP_OVERFLOWS``, preemptable frames of the same port all
+       arrive), ``rx_pre_ready`` low for 200 cycles four times under
+       sustained preemptable traffic with no frame dropped (review finding
+       R1), ``rx_pre_ready`` low for 1 to 5 cycles at 8 phases of a stream
+       of 1,000-byte frames, ``rx_pre_ready`` held low until the descriptor
+       store (60-byte frames) and then the buffer (2,000-byte frames) is full
+       (whole frames dropped, kept plus ``RX_PRE_DROPS`` equal to the frames
+       sent), transmit ``valid`` gaps of 2 and 20 cycles after 20 words,
+       stray words outside frames, and frames that end with ``error``.
+     - counters
+   * - ``registers``
+     - Reset values, ``ID``, writes with every strobe pattern, a read and a
+       write of one register in the same cycle (the read returns the old
+       value), address before data and data before address, slow ``bready``
+       and ``rready``, ``SLVERR`` on unmapped addresses, counter reads while
+       the counter moves, a clear against counter events, and a clear of
+       every counter. The master steps only where ``cfg_phase`` is 1.
+     - counters
+
+What is not covered
+-------------------
+
+* Counter wrap at 2^32 is not reached in any run.
+* Scan shift is not simulated by this bench.
+* The exact core cycle of a cut is known to the bench only within the window
+  above. The express cut bound of 9 core cycles is checked by the assertion
+  in ``mms_port``, not by the bench.
+* The specification gives no rule for a preemptable frame of more than
+  2,000 bytes. The bench accepts it dropped, or delivered cut at 2,000 bytes
+  with ``error`` and counted in ``RX_PRE_OVERSIZE``.
+* The reassembly cases that need one-word frames on ``rx_frag_`` cannot be
+  driven from the pins and are not in this bench.

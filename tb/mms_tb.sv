@@ -1,0 +1,1957 @@
+module mms_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mms_pkg::*;
+  import mms_ref_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam real LINE_PERIOD_NS = 1.28;
+
+  // CLOCKS AND RESETS
+
+  real  core_period_ns = 0.8;
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic cfg_phase;
+
+  logic rx_clk [PORTS];
+  logic tx_clk [PORTS];
+  logic rx_rst_n [PORTS];
+  logic tx_rst_n [PORTS];
+
+  // Receive clocks off nominal by up to 100 ppm, transmit clocks too, all with unrelated phases
+  real rx_ppm [PORTS] = '{100.0, -100.0, 37.0, -61.0};
+  real tx_ppm [PORTS] = '{-100.0, 100.0, -23.0, 55.0};
+  real rx_phase [PORTS] = '{0.137, 0.611, 0.293, 1.017};
+  real tx_phase [PORTS] = '{0.419, 0.071, 0.887, 0.538};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #0.25;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : line_clock
+    initial begin
+      real half;
+      real next;
+      rx_clk[p] = 0;
+      half = LINE_PERIOD_NS * (1.0 + rx_ppm[p] * 1.0e-6) / 2.0;
+      next = rx_phase[p];
+      forever begin
+        #(next - $realtime);
+        rx_clk[p] = ~rx_clk[p];
+        next += half;
+      end
+    end
+
+    initial begin
+      real half;
+      real next;
+      tx_clk[p] = 0;
+      half = LINE_PERIOD_NS * (1.0 + tx_ppm[p] * 1.0e-6) / 2.0;
+      next = tx_phase[p];
+      forever begin
+        #(next - $realtime);
+        tx_clk[p] = ~tx_clk[p];
+        next += half;
+      end
+    end
+  end
+
+  // PINS
+
+  logic [127:0] pcs_rx_data [PORTS];
+  logic [15:0]  pcs_rx_ctrl [PORTS];
+  logic [127:0] pcs_tx_data [PORTS];
+  logic [15:0]  pcs_tx_ctrl [PORTS];
+
+  logic         rx_exp_valid [PORTS];
+  logic         rx_exp_ready [PORTS];
+  logic [127:0] rx_exp_data  [PORTS];
+  logic         rx_exp_start [PORTS];
+  logic         rx_exp_end   [PORTS];
+  logic [4:0]   rx_exp_bytes [PORTS];
+  logic         rx_exp_error [PORTS];
+
+  logic         rx_pre_valid [PORTS];
+  logic         rx_pre_ready [PORTS];
+  logic [127:0] rx_pre_data  [PORTS];
+  logic         rx_pre_start [PORTS];
+  logic         rx_pre_end   [PORTS];
+  logic [4:0]   rx_pre_bytes [PORTS];
+  logic         rx_pre_error [PORTS];
+
+  logic         tx_exp_valid [PORTS];
+  logic         tx_exp_ready [PORTS];
+  logic [127:0] tx_exp_data  [PORTS];
+  logic         tx_exp_start [PORTS];
+  logic         tx_exp_end   [PORTS];
+  logic [4:0]   tx_exp_bytes [PORTS];
+  logic         tx_exp_error [PORTS];
+
+  logic         tx_pre_valid [PORTS];
+  logic         tx_pre_ready [PORTS];
+  logic [127:0] tx_pre_data  [PORTS];
+  logic         tx_pre_start [PORTS];
+  logic         tx_pre_end   [PORTS];
+  logic [4:0]   tx_pre_bytes [PORTS];
+  logic         tx_pre_error [PORTS];
+
+  logic         hold_req [PORTS];
+
+  logic         axi_awvalid [PORTS];
+  logic         axi_awready [PORTS];
+  logic [11:0]  axi_awaddr  [PORTS];
+  logic         axi_wvalid  [PORTS];
+  logic         axi_wready  [PORTS];
+  logic [31:0]  axi_wdata   [PORTS];
+  logic [3:0]   axi_wstrb   [PORTS];
+  logic         axi_bvalid  [PORTS];
+  logic         axi_bready  [PORTS];
+  logic [1:0]   axi_bresp   [PORTS];
+  logic         axi_arvalid [PORTS];
+  logic         axi_arready [PORTS];
+  logic [11:0]  axi_araddr  [PORTS];
+  logic         axi_rvalid  [PORTS];
+  logic         axi_rready  [PORTS];
+  logic [31:0]  axi_rdata   [PORTS];
+  logic [1:0]   axi_rresp   [PORTS];
+
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [18:0]  scan_in = '0;
+  logic [18:0]  scan_out;
+
+  // DESIGN
+
+`define MMS_TB_PORT(N) \
+    .p``N``_rx_clk        (rx_clk[N]), \
+    .p``N``_rx_rst_n      (rx_rst_n[N]), \
+    .p``N``_tx_clk        (tx_clk[N]), \
+    .p``N``_tx_rst_n      (tx_rst_n[N]), \
+    .p``N``_pcs_rx_data   (pcs_rx_data[N]), \
+    .p``N``_pcs_rx_ctrl   (pcs_rx_ctrl[N]), \
+    .p``N``_pcs_tx_data   (pcs_tx_data[N]), \
+    .p``N``_pcs_tx_ctrl   (pcs_tx_ctrl[N]), \
+    .p``N``_rx_exp_valid  (rx_exp_valid[N]), \
+    .p``N``_rx_exp_ready  (rx_exp_ready[N]), \
+    .p``N``_rx_exp_data   (rx_exp_data[N]), \
+    .p``N``_rx_exp_start  (rx_exp_start[N]), \
+    .p``N``_rx_exp_end    (rx_exp_end[N]), \
+    .p``N``_rx_exp_bytes  (rx_exp_bytes[N]), \
+    .p``N``_rx_exp_error  (rx_exp_error[N]), \
+    .p``N``_rx_pre_valid  (rx_pre_valid[N]), \
+    .p``N``_rx_pre_ready  (rx_pre_ready[N]), \
+    .p``N``_rx_pre_data   (rx_pre_data[N]), \
+    .p``N``_rx_pre_start  (rx_pre_start[N]), \
+    .p``N``_rx_pre_end    (rx_pre_end[N]), \
+    .p``N``_rx_pre_bytes  (rx_pre_bytes[N]), \
+    .p``N``_rx_pre_error  (rx_pre_error[N]), \
+    .p``N``_tx_exp_valid  (tx_exp_valid[N]), \
+    .p``N``_tx_exp_ready  (tx_exp_ready[N]), \
+    .p``N``_tx_exp_data   (tx_exp_data[N]), \
+    .p``N``_tx_exp_start  (tx_exp_start[N]), \
+    .p``N``_tx_exp_end    (tx_exp_end[N]), \
+    .p``N``_tx_exp_bytes  (tx_exp_bytes[N]), \
+    .p``N``_tx_exp_error  (tx_exp_error[N]), \
+    .p``N``_tx_pre_valid  (tx_pre_valid[N]), \
+    .p``N``_tx_pre_ready  (tx_pre_ready[N]), \
+    .p``N``_tx_pre_data   (tx_pre_data[N]), \
+    .p``N``_tx_pre_start  (tx_pre_start[N]), \
+    .p``N``_tx_pre_end    (tx_pre_end[N]), \
+    .p``N``_tx_pre_bytes  (tx_pre_bytes[N]), \
+    .p``N``_tx_pre_error  (tx_pre_error[N]), \
+    .p``N``_hold_req      (hold_req[N]), \
+    .p``N``_axi_awvalid   (axi_awvalid[N]), \
+    .p``N``_axi_awready   (axi_awready[N]), \
+    .p``N``_axi_awaddr    (axi_awaddr[N]), \
+    .p``N``_axi_wvalid    (axi_wvalid[N]), \
+    .p``N``_axi_wready    (axi_wready[N]), \
+    .p``N``_axi_wdata     (axi_wdata[N]), \
+    .p``N``_axi_wstrb     (axi_wstrb[N]), \
+    .p``N``_axi_bvalid    (axi_bvalid[N]), \
+    .p``N``_axi_bready    (axi_bready[N]), \
+    .p``N``_axi_bresp     (axi_bresp[N]), \
+    .p``N``_axi_arvalid   (axi_arvalid[N]), \
+    .p``N``_axi_arready   (axi_arready[N]), \
+    .p``N``_axi_araddr    (axi_araddr[N]), \
+    .p``N``_axi_rvalid    (axi_rvalid[N]), \
+    .p``N``_axi_rready    (axi_rready[N]), \
+    .p``N``_axi_rdata     (axi_rdata[N]), \
+    .p``N``_axi_rresp     (axi_rresp[N])
+
+  mms_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .cfg_phase  (cfg_phase),
+    `MMS_TB_PORT(0),
+    `MMS_TB_PORT(1),
+    `MMS_TB_PORT(2),
+    `MMS_TB_PORT(3),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+`undef MMS_TB_PORT
+
+  // MODEL
+
+  pcs_encoder    rx_encoder [PORTS];
+  rx_reference   rx_ref     [PORTS];
+  stream_checker exp_check  [PORTS];
+  stream_checker pre_check  [PORTS];
+  line_monitor   monitor    [PORTS];
+  tx_source      exp_source [PORTS];
+  tx_source      pre_source [PORTS];
+  axi_master     axi        [PORTS];
+  prng           rx_rng     [PORTS];
+  prng           tx_rng     [PORTS];
+  prng           rng;
+
+  int  rx_ids [PORTS][2];
+  int  tx_ids [PORTS][2];
+  int  partner_index [PORTS];
+  int  holds_expected [PORTS];
+  int  slack [PORTS][COUNTERS];
+  bit  pre_active [PORTS];          // preemption active as configured, for hold counting
+  bit  rx_counts_observed;          // express and preemptable frame counters from what arrived
+  bit  rx_traffic_on [PORTS];
+  bit  tx_traffic_on [PORTS];
+  bit  watching;                    // pins are judged once the first reset has acted
+  bit  measuring;
+  longint rx_window_words [PORTS];
+  logic hold_next [PORTS];
+  int  exp_stall [PORTS];           // cycles left with rx_exp_ready low
+  int  pre_stall [PORTS];
+  string test_name;
+
+  function automatic void build_model(bit [63:0] seed);
+    rng = new(seed);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_encoder[p] = new;
+      rx_ref[p] = new;
+      rx_ref[p].port = p;
+      exp_check[p] = new("rx_exp", p, 1, rx_ref[p]);
+      pre_check[p] = new("rx_pre", p, 0, rx_ref[p]);
+      monitor[p] = new;
+      monitor[p].port = p;
+      exp_source[p] = new(p, 1);
+      pre_source[p] = new(p, 0);
+      axi[p] = new(p);
+      rx_rng[p] = new(seed * 7 + 64'(p) * 1013 + 1);
+      tx_rng[p] = new(seed * 11 + 64'(p) * 2029 + 2);
+    end
+  endfunction
+
+  // CORE CYCLE AND RESET TRACKING
+
+  longint cycle;
+  int core_low;                     // edges in a row that saw the pin low, up to the last edge
+  int core_high;
+  int core_low_run;                 // length of the last low run
+  int cfg_low;
+  int cfg_high;
+  int tx_low_core [PORTS];
+  int tx_high_core [PORTS];
+  int tx_low_run_core [PORTS];
+  logic last_cfg_phase;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (!core_rst_n) begin
+      core_low <= core_low + 1;
+      core_high <= 0;
+    end else begin
+      core_high <= core_high + 1;
+      if (core_high == 0) core_low_run <= core_low;
+      core_low <= 0;
+    end
+    if (!cfg_rst_n) begin
+      cfg_low <= cfg_low + 1;
+      cfg_high <= 0;
+    end else begin
+      cfg_high <= cfg_high + 1;
+      cfg_low <= 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!tx_rst_n[p]) begin
+        tx_low_core[p] <= tx_low_core[p] + 1;
+        tx_high_core[p] <= 0;
+      end else begin
+        tx_high_core[p] <= tx_high_core[p] + 1;
+        if (tx_high_core[p] == 0) tx_low_run_core[p] <= tx_low_core[p];
+        tx_low_core[p] <= 0;
+      end
+    end
+
+    // cfg_phase keeps its rhythm except in a configuration reset
+    last_cfg_phase <= cfg_phase;
+    if (watching && cfg_high > 16 && cfg_phase === last_cfg_phase)
+      fail($sformatf("cfg_phase stayed %b for two core cycles", cfg_phase));
+    if (watching && cfg_low >= 14 && cfg_phase !== 1'b0) fail("cfg_phase is not 0 during the configuration reset");
+  end
+
+  function automatic bit core_in_reset();
+    return (!core_rst_n && core_low >= 5) || (core_rst_n && core_high <= 3 && core_low_run >= 5);
+  endfunction
+
+  function automatic bit core_resetting();
+    return !core_rst_n || core_high <= 5;
+  endfunction
+
+  // PER-PORT AGENTS
+
+  for (genvar p = 0; p < PORTS; p++) begin : agent
+
+    // RECEIVE LINE (driven on the falling edge, sampled on the rising one)
+    always @(negedge rx_clk[p]) begin
+      bit [127:0] data;
+      bit [15:0] control;
+      if (measuring && rx_encoder[p].backlog() < 16) fail($sformatf("port %0d: receive stimulus ran dry", p));
+      rx_encoder[p].next_word(data, control);
+      if (measuring) rx_window_words[p]++;
+      pcs_rx_data[p] <= data;
+      pcs_rx_ctrl[p] <= control;
+    end
+
+    // TRANSMIT LINE
+    int tx_low;
+    bit tx_seen_reset;
+
+    always @(posedge tx_clk[p]) begin
+      if (!tx_rst_n[p]) tx_low <= tx_low + 1;
+      else tx_low <= 0;
+      if (tx_low >= 5) tx_seen_reset <= 1;
+      if (tx_low >= 5 && (pcs_tx_ctrl[p] !== 16'hFFFF || pcs_tx_data[p] !== {16{PCS_IDLE}}))
+        fail($sformatf("port %0d tx: word %h/%h during the transmit reset is not all idle", p, pcs_tx_ctrl[p], pcs_tx_data[p]));
+      if (tx_seen_reset && watching) monitor[p].word(pcs_tx_data[p], pcs_tx_ctrl[p]);
+    end
+
+    // CORE SIDE
+    logic [3:0] pre_blocked;
+    logic       hold_last;
+    axi_request_t axi_driven;
+    beat_t      exp_next;
+    beat_t      pre_next;
+    logic       exp_ready_next = 1;
+    logic       pre_ready_next = 1;
+
+    always @(posedge core_clk) begin
+      beat_t exp_beat;
+      beat_t pre_beat;
+
+      // Transmit handshakes
+      if (tx_pre_valid[p] === 1'b1 && tx_pre_ready[p] === 1'b1) void'(pre_source[p].accept());
+      pre_blocked <= {pre_blocked[2:0], tx_pre_valid[p] === 1'b1 && tx_pre_ready[p] !== 1'b1};
+      if (tx_pre_valid[p] === 1'b1 && tx_pre_ready[p] !== 1'b1 && pre_blocked != 0)
+        foreach (monitor[p].reasons[i])
+          if (monitor[p].reasons[i].high_open) begin
+            monitor[p].reasons[i].high = pre_source[p].words_taken - 4;
+            monitor[p].reasons[i].high_open = 0;
+          end
+      if (tx_exp_valid[p] === 1'b1 && tx_exp_ready[p] === 1'b1) begin
+        int id;
+        id = -1;
+        if (exp_source[p].current != null) id = exp_source[p].current.id;
+        if (exp_source[p].accept()) add_reason(p, 0, id, pre_blocked != 0 || tx_pre_ready[p] !== 1'b1);
+      end
+
+      // Hold rises
+      hold_last <= hold_req[p];
+      if (hold_req[p] === 1'b1 && hold_last !== 1'b1 && pre_active[p]) begin
+        holds_expected[p]++;
+        add_reason(p, 1, 0, pre_blocked != 0 || tx_pre_ready[p] !== 1'b1);
+        monitor[p].hold_active = 1;
+        monitor[p].hold_since = $realtime;
+      end
+      if (hold_req[p] !== 1'b1) monitor[p].hold_active = 0;
+
+      // Nothing crosses a port whose logic is in reset
+      if (watching && (core_in_reset() || (!tx_rst_n[p] && tx_low_core[p] >= 5) ||
+                       (tx_rst_n[p] && tx_high_core[p] <= 3 && tx_low_run_core[p] >= 5))) begin
+        if (tx_exp_ready[p] !== 1'b0) fail($sformatf("port %0d: tx_exp_ready is not 0 in reset", p));
+        if (tx_pre_ready[p] !== 1'b0) fail($sformatf("port %0d: tx_pre_ready is not 0 in reset", p));
+      end
+      if (watching && core_in_reset()) begin
+        if (rx_exp_valid[p] !== 1'b0) fail($sformatf("port %0d: rx_exp_valid is not 0 in the core reset", p));
+        if (rx_pre_valid[p] !== 1'b0) fail($sformatf("port %0d: rx_pre_valid is not 0 in the core reset", p));
+      end
+      if (watching && cfg_low >= 14) begin
+        if ({axi_awready[p], axi_wready[p], axi_arready[p], axi_bvalid[p], axi_rvalid[p]} !== 5'b0)
+          fail($sformatf("port %0d: AXI handshake outputs not 0 in the configuration reset", p));
+      end
+
+      // Receive streams
+      if (watching && core_rst_n && core_high == 0) begin
+        exp_check[p].core_reset();
+        pre_check[p].core_reset();
+      end
+      if (watching && core_rst_n) begin
+        exp_check[p].cycle(rx_exp_valid[p] === 1'b1, rx_exp_ready[p] === 1'b1, rx_exp_data[p], rx_exp_start[p] === 1'b1,
+                           rx_exp_end[p] === 1'b1, rx_exp_bytes[p], rx_exp_error[p] === 1'b1, core_resetting());
+        pre_check[p].cycle(rx_pre_valid[p] === 1'b1, rx_pre_ready[p] === 1'b1, rx_pre_data[p], rx_pre_start[p] === 1'b1,
+                           rx_pre_end[p] === 1'b1, rx_pre_bytes[p], rx_pre_error[p] === 1'b1, core_resetting());
+      end
+
+      // Receive ready low for exactly the requested number of cycles
+      exp_ready_next = exp_stall[p] == 0;
+      pre_ready_next = pre_stall[p] == 0;
+      if (exp_stall[p] > 0) exp_stall[p] <= exp_stall[p] - 1;
+      if (pre_stall[p] > 0) pre_stall[p] <= pre_stall[p] - 1;
+
+      // Transmit words, from sources that are reset with the core
+      if (!core_rst_n) begin
+        exp_source[p].abandon();
+        pre_source[p].abandon();
+        exp_beat = '0;
+        pre_beat = '0;
+      end else begin
+        exp_beat = exp_source[p].next_beat();
+        pre_beat = pre_source[p].next_beat();
+      end
+      exp_next = exp_beat;
+      pre_next = pre_beat;
+
+      // AXI master, clocked on cfg_clk rising edges through cfg_phase
+      if (cfg_phase === 1'b1 && watching) begin
+        axi_response_t response;
+        axi_request_t request;
+        response.awready = axi_awready[p] === 1'b1;
+        response.wready = axi_wready[p] === 1'b1;
+        response.bvalid = axi_bvalid[p] === 1'b1;
+        response.bresp = axi_bresp[p];
+        response.arready = axi_arready[p] === 1'b1;
+        response.rvalid = axi_rvalid[p] === 1'b1;
+        response.rdata = axi_rdata[p];
+        response.rresp = axi_rresp[p];
+        request = axi[p].step(response);
+
+        // cfg_clk comes from a flop and rises a delta after core_clk, so the inputs change just after the edge
+        if (request != axi_driven) begin
+          axi_driven = request;
+          axi_awvalid[p] <= #0.01 request.awvalid;
+          axi_awaddr[p] <= #0.01 request.awaddr;
+          axi_wvalid[p] <= #0.01 request.wvalid;
+          axi_wdata[p] <= #0.01 request.wdata;
+          axi_wstrb[p] <= #0.01 request.wstrb;
+          axi_bready[p] <= #0.01 request.bready;
+          axi_arvalid[p] <= #0.01 request.arvalid;
+          axi_araddr[p] <= #0.01 request.araddr;
+          axi_rready[p] <= #0.01 request.rready;
+        end
+      end
+    end
+
+    // Inputs change on the falling edge, away from every rising edge inside the design
+    always @(negedge core_clk) begin
+      rx_exp_ready[p] <= exp_ready_next;
+      rx_pre_ready[p] <= pre_ready_next;
+      tx_exp_valid[p] <= exp_next.valid;
+      tx_exp_data[p] <= exp_next.data;
+      tx_exp_start[p] <= exp_next.start;
+      tx_exp_end[p] <= exp_next.last;
+      tx_exp_bytes[p] <= exp_next.bytes;
+      tx_exp_error[p] <= exp_next.error;
+      tx_pre_valid[p] <= pre_next.valid;
+      tx_pre_data[p] <= pre_next.data;
+      tx_pre_start[p] <= pre_next.start;
+      tx_pre_end[p] <= pre_next.last;
+      tx_pre_bytes[p] <= pre_next.bytes;
+      tx_pre_error[p] <= pre_next.error;
+      hold_req[p] <= hold_next[p];
+    end
+
+    initial begin
+      axi_awvalid[p] = 0;
+      axi_awaddr[p] = 0;
+      axi_wvalid[p] = 0;
+      axi_wdata[p] = 0;
+      axi_wstrb[p] = 0;
+      axi_bready[p] = 0;
+      axi_arvalid[p] = 0;
+      axi_araddr[p] = 0;
+      axi_rready[p] = 0;
+      hold_req[p] = 0;
+      hold_next[p] = 0;
+      rx_rst_n[p] = 0;
+      tx_rst_n[p] = 0;
+      tx_exp_valid[p] = 0;
+      tx_pre_valid[p] = 0;
+      rx_exp_ready[p] = 1;
+      rx_pre_ready[p] = 1;
+      pcs_rx_data[p] = {16{PCS_IDLE}};
+      pcs_rx_ctrl[p] = '1;
+    end
+  end
+
+  function automatic void add_reason(int p, bit hold, int id, bit blocked);
+    reason_c reason;
+    longint taken;
+    reason = new;
+    taken = pre_source[p].words_taken;
+    reason.hold = hold;
+    reason.express_id = id;
+    reason.low = taken - 7;
+    reason.high = blocked ? taken - 4 : 64'h7FFF_FFFF_FFFF;
+    reason.high_open = !blocked;
+    monitor[p].reasons.push_back(reason);
+  endfunction
+
+
+  // AXI ACCESS
+
+  task automatic axi_write(int p, bit [11:0] address, bit [31:0] data, output bit [1:0] response,
+                           input bit [3:0] strobe = 4'hF);
+    axi_op op;
+    op = new;
+    op.write = 1;
+    op.address = address;
+    op.data = data;
+    op.strobe = strobe;
+    axi[p].writes.push_back(op);
+    while (!op.done) @(posedge core_clk);
+    response = op.response;
+  endtask
+
+  task automatic axi_read(int p, bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    axi_op op;
+    op = new;
+    op.address = address;
+    axi[p].reads.push_back(op);
+    while (!op.done) @(posedge core_clk);
+    data = op.read_data;
+    response = op.response;
+  endtask
+
+  task automatic write_ok(int p, bit [11:0] address, bit [31:0] data);
+    bit [1:0] response;
+    axi_write(p, address, data, response);
+    if (response != RESP_OKAY) fail($sformatf("port %0d AXI: write of 0x%03x answered %0d", p, address, response));
+  endtask
+
+  task automatic read_ok(int p, bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    axi_read(p, address, data, response);
+    if (response != RESP_OKAY) fail($sformatf("port %0d AXI: read of 0x%03x answered %0d", p, address, response));
+  endtask
+
+  task automatic expect_register(int p, bit [11:0] address, bit [31:0] value, string what);
+    bit [31:0] data;
+    read_ok(p, address, data);
+    if (data != value) fail($sformatf("port %0d: %s reads 0x%08x, expected 0x%08x", p, what, data, value));
+  endtask
+
+  task automatic set_control(int p, bit pre_enable, bit verify_disable);
+    write_ok(p, ADDRESS_CONTROL, {30'b0, verify_disable, pre_enable});
+  endtask
+
+  // Poll STATUS until it shows the verification code and active flag
+  task automatic wait_status(int p, int code, bit active, int limit);
+    bit [31:0] data;
+    longint deadline;
+    deadline = cycle + limit;
+    forever begin
+      read_ok(p, ADDRESS_STATUS, data);
+      if (int'(data[2:0]) == code && data[3] == active) return;
+      if (cycle > deadline) begin
+        fail($sformatf("port %0d: STATUS 0x%0x, waited for code %0d and active %0d", p, data, code, active));
+        return;
+      end
+      repeat (8) @(posedge core_clk);
+    end
+  endtask
+
+  // Strict: every later preemptable frame must start with SMD-S (none is in flight with SFD)
+  task automatic configure_active(int p, bit strict = 1);
+    set_control(p, 1, 1);
+    wait_status(p, 4, 1, 400);
+    pre_active[p] = 1;
+    if (strict) monitor[p].pre_mode = 1;
+  endtask
+
+  // START-UP
+
+  task automatic start_up();
+    repeat (12) @(posedge core_clk);
+    watching = 1;
+    #0.13 cfg_rst_n = 1;
+    #0.29 core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      #0.07 rx_rst_n[p] = 1;
+      #0.11 tx_rst_n[p] = 1;
+    end
+    repeat (24) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) monitor[p].pre_mode = 0;
+  endtask
+
+  // FRAMES AND PACKETS
+
+  function automatic int frame_length(prng r, int low, int high);
+    int pick;
+    pick = r.range(0, 9);
+    if (pick < 4) return r.range(low, high < 128 ? high : 128);
+    if (pick < 7) return r.range(low > 128 ? low : 128, high < 600 ? high : 600);
+    return r.range(low > 600 ? low : 600, high);
+  endfunction
+
+  function automatic frame_c tx_frame(int p, bit express, int length);
+    frame_c frame;
+    frame = make_frame(tx_rng[p], p, 1, express, tx_ids[p][express], length);
+    tx_ids[p][express]++;
+    return frame;
+  endfunction
+
+  function automatic void send_tx(int p, frame_c frame);
+    if (frame.express) begin
+      exp_source[p].frames.push_back(frame);
+      monitor[p].exp_q.push_back(frame);
+    end else begin
+      pre_source[p].frames.push_back(frame);
+      monitor[p].pre_q.push_back(frame);
+    end
+  endfunction
+
+  // Words with no start, which the block must discard and count once
+  function automatic void send_stray(int p, bit express, int words);
+    frame_c frame;
+    frame = new;
+    frame.id = -1;
+    frame.port = p;
+    frame.express = express;
+    frame.transmit = 1;
+    repeat (16 * words) frame.data.push_back(8'h3C);
+    if (express) begin
+      exp_source[p].frames.push_back(frame);
+      exp_source[p].discards++;
+    end else begin
+      pre_source[p].frames.push_back(frame);
+      pre_source[p].discards++;
+    end
+  endfunction
+
+  function automatic frame_c rx_frame(int p, bit express, int length);
+    frame_c frame;
+    frame = make_frame(rx_rng[p], p, 0, express, rx_ids[p][express], length);
+    rx_ids[p][express]++;
+    return frame;
+  endfunction
+
+  longint uncertain_until [PORTS];  // receive line words whose frames a reset may take
+
+  function automatic void send_rx(int p, packet_c packet);
+    int before_exp;
+    int before_pre;
+    before_exp = rx_ref[p].exp_q.size();
+    before_pre = rx_ref[p].pre_q.size();
+    rx_encoder[p].add(packet);
+    rx_ref[p].take(packet);
+    if (rx_ref[p].exp_q.size() > before_exp) mark_new(p, rx_ref[p].exp_q[rx_ref[p].exp_q.size() - 1]);
+    if (rx_ref[p].pre_q.size() > before_pre) mark_new(p, rx_ref[p].pre_q[rx_ref[p].pre_q.size() - 1]);
+  endfunction
+
+  function automatic void mark_new(int p, frame_c frame);
+    frame.in_window = measuring;
+    if (frame.first_word <= uncertain_until[p]) begin
+      frame.may_drop = 1;
+      frame.may_error = 1;
+    end
+  endfunction
+
+  function automatic packet_c rx_express(int p, int length);
+    return express_packet(rx_frame(p, 1, length));
+  endfunction
+
+  // A preemptable frame as a partner sends it, with express frames between its fragments
+  function automatic void partner_preemptable(int p, frame_c frame, int cuts[$], int express_between);
+    packet_c packets[$];
+    fragment_packets(frame, partner_index[p], cuts, packets);
+    partner_index[p] = (partner_index[p] + 1) % 4;
+    foreach (packets[i]) begin
+      send_rx(p, packets[i]);
+      if (i < packets.size() - 1) repeat (express_between) send_rx(p, rx_express(p, rx_rng[p].range(60, 256)));
+    end
+  endfunction
+
+  bit partner_no_cuts [PORTS];
+
+  function automatic void partner_unit(int p, int express_percent, int max_length);
+    prng r;
+    r = rx_rng[p];
+    if (r.chance(express_percent)) begin
+      send_rx(p, rx_express(p, frame_length(r, 60, max_length)));
+    end else begin
+      frame_c frame;
+      int cuts[$];
+      int at;
+      frame = rx_frame(p, 0, frame_length(r, 60, max_length));
+      at = 0;
+      while (!partner_no_cuts[p] && frame.data.size() - at >= 124 && cuts.size() < 6 && r.chance(65)) begin
+        int low;
+        int high;
+        low = (at + 64 + 7) / 8;
+        high = (frame.data.size() - 60) / 8;
+        at = 8 * r.range(low, high);
+        cuts.push_back(at);
+      end
+      partner_preemptable(p, frame, cuts, r.range(0, 2));
+    end
+  endfunction
+
+  // TRAFFIC
+
+  task automatic rx_traffic(int p, int express_percent, int max_length);
+    while (rx_traffic_on[p]) begin
+      while (rx_encoder[p].backlog() < 2400) partner_unit(p, express_percent, max_length);
+      repeat (16) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic tx_pre_traffic(int p, int low, int high);
+    while (tx_traffic_on[p]) begin
+      while (pre_source[p].frames.size() < 2) send_tx(p, tx_frame(p, 0, frame_length(tx_rng[p], low, high)));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic tx_exp_traffic(int p, int gap_low, int gap_high, int low, int high);
+    while (tx_traffic_on[p]) begin
+      repeat (tx_rng[p].range(gap_low, gap_high)) @(posedge core_clk);
+      if (!tx_traffic_on[p]) break;
+      send_tx(p, tx_frame(p, 1, tx_rng[p].range(low, high)));
+    end
+  endtask
+
+  function automatic bit only_droppable(int p);
+    foreach (rx_ref[p].exp_q[i]) if (!rx_ref[p].exp_q[i].may_drop) return 0;
+    foreach (rx_ref[p].pre_q[i]) if (!rx_ref[p].pre_q[i].may_drop) return 0;
+    foreach (monitor[p].exp_q[i]) if (!monitor[p].exp_q[i].may_drop) return 0;
+    foreach (monitor[p].pre_q[i]) if (!monitor[p].pre_q[i].may_drop) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit all_sent();
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_encoder[p].backlog() > 0 || !exp_source[p].idle() || !pre_source[p].idle()) return 0;
+      if (!only_droppable(p)) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit);
+    longint deadline;
+    note("stimulus ends, draining");
+    for (int p = 0; p < PORTS; p++) begin
+      rx_traffic_on[p] = 0;
+      tx_traffic_on[p] = 0;
+    end
+    deadline = cycle + limit;
+    while (cycle < deadline && !all_sent()) repeat (16) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  task automatic finish_checks();
+    note("end of run checks");
+    for (int p = 0; p < PORTS; p++) begin
+      exp_check[p].finish();
+      pre_check[p].finish();
+      foreach (monitor[p].exp_q[i])
+        if (!monitor[p].exp_q[i].may_drop) fail($sformatf("port %0d tx: %s never went out", p, monitor[p].exp_q[i].name()));
+      foreach (monitor[p].pre_q[i])
+        if (!monitor[p].pre_q[i].may_drop) fail($sformatf("port %0d tx: %s never went out", p, monitor[p].pre_q[i].name()));
+      if (monitor[p].open) fail($sformatf("port %0d tx: a preemptable frame is still open on the line", p));
+    end
+  endtask
+
+  // COUNTERS
+
+  task automatic check_counters(int p);
+    int expected [COUNTERS];
+    bit [31:0] value;
+    string line;
+    for (int i = 0; i < COUNTERS; i++) expected[i] = 0;
+    expected[TX_EXP_FRAMES] = monitor[p].sent[TX_EXP_FRAMES];
+    expected[TX_PRE_FRAMES] = monitor[p].sent[TX_PRE_FRAMES];
+    expected[TX_FRAGMENTS] = monitor[p].sent[TX_FRAGMENTS];
+    expected[TX_ABORTS] = monitor[p].sent[TX_ABORTS];
+    expected[TX_HOLDS] = holds_expected[p];
+    expected[TX_DISCARDS] = exp_source[p].discards + pre_source[p].discards;
+    for (int i = RX_EXP_FRAMES; i < COUNTERS; i++) expected[i] = rx_ref[p].counters[i];
+    if (rx_counts_observed) begin
+      expected[RX_EXP_FRAMES] = exp_check[p].good_frames;
+      expected[RX_EXP_ERRORS] = exp_check[p].error_frames - exp_check[p].overflow_errors;
+      expected[RX_PRE_FRAMES] = pre_check[p].good_frames;
+    end
+    // Either outcome of an oversized preemptable frame, and its counters
+    slack[p][RX_PRE_OVERSIZE] = rx_ref[p].oversize_frames;
+    slack[p][RX_PRE_FRAMES] += rx_ref[p].oversize_frames;
+    line = $sformatf("port %0d counters:", p);
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_ok(p, ADDRESS_COUNTERS + 12'(4 * i), value);
+      line = {line, $sformatf(" %0d", value)};
+      if (int'(value) < expected[i] || int'(value) > expected[i] + slack[p][i])
+        fail($sformatf("port %0d: %s is %0d, expected %0d%s", p, counter_name(i), value, expected[i],
+                       slack[p][i] > 0 ? $sformatf(" to %0d", expected[i] + slack[p][i]) : ""));
+    end
+    $display("%s", line);
+  endtask
+
+  task automatic check_all_counters();
+    fork
+      check_counters(0);
+      check_counters(1);
+      check_counters(2);
+      check_counters(3);
+    join
+  endtask
+
+  task automatic start_measuring();
+    measuring = 1;
+    for (int p = 0; p < PORTS; p++) monitor[p].measuring = 1;
+  endtask
+
+  task automatic stop_measuring();
+    measuring = 0;
+    for (int p = 0; p < PORTS; p++) monitor[p].measuring = 0;
+  endtask
+
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    real lowest;
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+      configure_active(3);
+    join
+
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      rx_traffic_on[q] = 1;
+      tx_traffic_on[q] = 1;
+      fork
+        rx_traffic(q, 35, MAX_FRAME_BYTES);
+        tx_pre_traffic(q, MIN_FRAME_BYTES, MAX_FRAME_BYTES);
+        tx_exp_traffic(q, 60, 400, MIN_FRAME_BYTES, 320);
+      join_none
+    end
+    repeat (800) @(posedge core_clk);
+    start_measuring();
+    repeat (6000) @(posedge core_clk);
+    stop_measuring();
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+
+    lowest = 100.0;
+    for (int p = 0; p < PORTS; p++) begin
+      real receive;
+      real transmit;
+      receive = rx_window_words[p] == 0 ? 0.0 :
+                100.0 * real'(rx_window_words[p] - exp_check[p].lost_words - pre_check[p].lost_words) / real'(rx_window_words[p]);
+      transmit = monitor[p].window_words == 0 ? 0.0 :
+                 100.0 * real'(monitor[p].window_words - monitor[p].bad_words) / real'(monitor[p].window_words);
+      $display("port %0d: receive %0.2f Gb/s over %0d words, transmit %0.2f Gb/s over %0d words (%0d avoidable idle bytes)",
+               p, receive, rx_window_words[p], transmit, monitor[p].window_words, monitor[p].avoidable_bytes);
+      if (receive < lowest) lowest = receive;
+      if (transmit < lowest) lowest = transmit;
+    end
+    $display("FIGURE line_gbps %0.2f", lowest);
+    if (lowest < 100.0) fail($sformatf("line rate %0.2f Gb/s is below 100", lowest));
+  endtask
+
+  // CUT RULE
+
+  task automatic cut_cases(int p, int lengths[$], int offsets[$]);
+    frame_c frames[$];
+    foreach (lengths[c]) begin
+      frame_c frame;
+      frame = tx_frame(p, 0, lengths[c]);
+      send_tx(p, frame);
+      frames.push_back(frame);
+      send_tx(p, tx_frame(p, 0, 160));
+    end
+    send_tx(p, tx_frame(p, 0, 400));
+    foreach (frames[c]) begin
+      longint target;
+      while (!frames[c].started) @(posedge core_clk);
+      target = frames[c].global_word + offsets[c];
+      while (pre_source[p].words_taken < target) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, tx_rng[p].range(MIN_FRAME_BYTES, 160)));
+    end
+  endtask
+
+  task automatic test_cut_rule();
+    int lengths [4][$];
+    int offsets [4][$];
+    int sizes[$];
+    int next;
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+      configure_active(3);
+    join
+
+    // Express arrives at every word of each frame and the six words after it, spread over the ports
+    sizes = '{200, 1500, 123, 124, 139, 140, 141, 203};
+    next = 0;
+    foreach (sizes[k]) begin
+      for (int offset = 0; offset < (sizes[k] + 15) / 16 + 7; offset++) begin
+        lengths[next % PORTS].push_back(sizes[k]);
+        offsets[next % PORTS].push_back(offset);
+        next++;
+      end
+    end
+    fork
+      cut_cases(0, lengths[0], offsets[0]);
+      cut_cases(1, lengths[1], offsets[1]);
+      cut_cases(2, lengths[2], offsets[2]);
+      cut_cases(3, lengths[3], offsets[3]);
+    join
+    drain(8000);
+    finish_checks();
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d fragments, %0d express and %0d preemptable frames sent, %0d cuts inside a closed window, offsets %p",
+               p, monitor[p].sent[TX_FRAGMENTS], monitor[p].sent[TX_EXP_FRAMES], monitor[p].sent[TX_PRE_FRAMES],
+               monitor[p].cuts_judged, monitor[p].cut_offsets);
+  endtask
+
+
+  // HOLD
+
+  function automatic void retire_holds(int p);
+    foreach (monitor[p].reasons[i]) if (monitor[p].reasons[i].hold) monitor[p].reasons[i].retired = 1;
+  endfunction
+
+  // Hold pulses, with an express frame express_lag cycles after each rise (none below -100)
+  task automatic hold_pulses(int p, int count, int express_lag, bit expect_flow);
+    repeat (count) begin
+      int prior;
+      repeat (tx_rng[p].range(80, 400)) @(posedge core_clk);
+      if (express_lag > -100 && express_lag < 0) begin
+        send_tx(p, tx_frame(p, 1, tx_rng[p].range(MIN_FRAME_BYTES, 200)));
+        repeat (-express_lag) @(posedge core_clk);
+      end
+      // A queued frame reaches the pins one cycle later than hold does
+      if (express_lag == 0) begin
+        send_tx(p, tx_frame(p, 1, tx_rng[p].range(MIN_FRAME_BYTES, 200)));
+        @(posedge core_clk);
+      end
+      hold_next[p] = 1;
+      if (express_lag > 0) begin
+        repeat (express_lag) @(posedge core_clk);
+        send_tx(p, tx_frame(p, 1, tx_rng[p].range(MIN_FRAME_BYTES, 200)));
+      end
+      repeat (60) @(posedge core_clk);
+      prior = monitor[p].sent[TX_PRE_FRAMES];
+      repeat (240) @(posedge core_clk);
+      if (expect_flow && monitor[p].sent[TX_PRE_FRAMES] == prior)
+        fail($sformatf("port %0d: hold stopped preemptable frames while preemption was not active", p));
+      hold_next[p] = 0;
+      repeat (64) @(posedge core_clk);
+      retire_holds(p);
+    end
+  endtask
+
+  task automatic test_hold();
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+    join
+    monitor[3].pre_mode = 0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      tx_traffic_on[q] = 1;
+      fork
+        tx_pre_traffic(q, 300, 1500);
+      join_none
+    end
+    fork
+      tx_exp_traffic(0, 250, 700, MIN_FRAME_BYTES, 400);
+    join_none
+    fork
+      hold_pulses(0, 7, -1000, 0);
+      hold_pulses(1, 6, 0, 0);
+      hold_pulses(2, 6, -3, 0);
+      hold_pulses(3, 5, 2, 1);
+    join
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
+  // VERIFICATION
+
+  bit responder_on [PORTS];
+  int responder_skip [PORTS];
+
+  // Link partner: answers every verify packet that the port sends
+  task automatic responder(int p);
+    int answered;
+    answered = 0;
+    forever begin
+      if (monitor[p].verify_times.size() > answered) begin
+        answered++;
+        if (responder_on[p] && responder_skip[p] > 0) responder_skip[p]--;
+        else if (responder_on[p]) send_rx(p, verify_packet(1));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_verify_packets(int p, int count, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (monitor[p].verify_times.size() < count && cycle < deadline) @(posedge core_clk);
+    if (monitor[p].verify_times.size() < count)
+      fail($sformatf("port %0d: %0d verify packets, waited for %0d", p, monitor[p].verify_times.size(), count));
+  endtask
+
+  task automatic verify_success_and_restart(int p);
+    monitor[p].pre_mode = 2;
+    write_ok(p, ADDRESS_VERIFY_TIME, 2);
+    responder_on[p] = 1;
+    responder_skip[p] = 1;
+    set_control(p, 1, 0);
+    wait_status(p, 2, 1, 4000);
+    if (monitor[p].verify_times.size() != 2)
+      fail($sformatf("port %0d: %0d verify packets before success, expected 2", p, monitor[p].verify_times.size()));
+    monitor[p].pre_mode = 1;
+    pre_active[p] = 1;
+
+    // Preemptable traffic now starts with SMD-S and can be cut
+    for (int k = 0; k < 3; k++) begin
+      send_tx(p, tx_frame(p, 0, 1500));
+      repeat (60) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 100));
+    end
+    while (!pre_source[p].idle() || !exp_source[p].idle()) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+
+    // Receive reset is link failure
+    responder_on[p] = 0;
+    monitor[p].pre_mode = 2;
+    @(posedge rx_clk[p]);
+    #0.2 rx_rst_n[p] = 0;
+    rx_encoder[p].flush();
+    rx_ref[p].abandon();
+    repeat (20) @(posedge rx_clk[p]);
+    #0.2 rx_rst_n[p] = 1;
+    wait_verify_packets(p, 3, 2000);
+    wait_status(p, 1, 0, 400);
+    send_rx(p, verify_packet(1));
+    wait_status(p, 2, 1, 2000);
+    monitor[p].pre_mode = 1;
+  endtask
+
+  task automatic verify_failure(int p);
+    real period;
+    monitor[p].pre_mode = 0;
+    write_ok(p, ADDRESS_VERIFY_TIME, 1);
+    set_control(p, 1, 0);
+    wait_verify_packets(p, 3, 4000);
+    period = VERIFY_TICK_CYCLES * core_period_ns;
+    for (int k = 1; k < 3; k++) begin
+      real interval;
+      interval = monitor[p].verify_times[k] - monitor[p].verify_times[k - 1];
+      if (interval < period || interval > period + 150.0)
+        fail($sformatf("port %0d: verify packets %0.1f ns apart, timer is %0.1f ns", p, interval, period));
+      else note($sformatf("port %0d: verify packets %0.1f ns apart, timer %0.1f ns", p, interval, period));
+    end
+    repeat (int'(1.3 * VERIFY_TICK_CYCLES)) @(posedge core_clk);
+    wait_status(p, 3, 0, 200);
+    repeat (VERIFY_TICK_CYCLES) @(posedge core_clk);
+    if (monitor[p].verify_times.size() != VERIFY_LIMIT)
+      fail($sformatf("port %0d: %0d verify packets after failure", p, monitor[p].verify_times.size()));
+  endtask
+
+  task automatic verify_answers(int p);
+    // No respond while pre_enable is 0
+    monitor[p].pre_mode = 0;
+    send_rx(p, verify_packet(0));
+    repeat (400) @(posedge core_clk);
+    if (monitor[p].respond_times.size() != 0) fail($sformatf("port %0d: respond sent while pre_enable is 0", p));
+
+    configure_active(p);
+    send_rx(p, verify_packet(0));
+    repeat (400) @(posedge core_clk);
+    if (monitor[p].respond_times.size() != 1)
+      fail($sformatf("port %0d: %0d respond packets for one verify", p, monitor[p].respond_times.size()));
+
+    // Respond and verify both due behind a burst of express frames: express, then respond, then verify
+    set_control(p, 0, 0);
+    monitor[p].pre_mode = 2;
+    repeat (40) @(posedge core_clk);
+    for (int k = 0; k < 3; k++) send_tx(p, tx_frame(p, 1, MAX_FRAME_BYTES));
+    while (!exp_source[p].mid_frame()) @(posedge core_clk);
+    fork
+      set_control(p, 1, 0);
+      send_rx(p, verify_packet(0));
+    join
+    while (!exp_source[p].idle()) @(posedge core_clk);
+    repeat (600) @(posedge core_clk);
+    if (monitor[p].respond_times.size() != 2 || monitor[p].verify_times.size() != 1)
+      fail($sformatf("port %0d: %0d respond and %0d verify packets after the burst, expected 2 and 1", p,
+                     monitor[p].respond_times.size(), monitor[p].verify_times.size()));
+    else if (!(monitor[p].respond_times[1] < monitor[p].verify_times[0] &&
+               monitor[p].last_express_at < monitor[p].respond_times[1]))
+      fail($sformatf("port %0d: order after the burst is express %0.1f, respond %0.1f, verify %0.1f ns", p,
+                     monitor[p].last_express_at, monitor[p].respond_times[1], monitor[p].verify_times[0]));
+  endtask
+
+  task automatic verify_enable_mid_frame(int p);
+    frame_c first;
+    frame_c second;
+    monitor[p].pre_mode = 0;
+    set_control(p, 0, 1);
+
+    // Enabled inside a frame sent with SFD: the frame is never cut
+    first = tx_frame(p, 0, MAX_FRAME_BYTES);
+    send_tx(p, first);
+    while (!first.started) @(posedge core_clk);
+    while (pre_source[p].words_taken < first.global_word + 20) @(posedge core_clk);
+    monitor[p].pre_mode = 2;
+    fork
+      set_control(p, 1, 1);
+      send_tx(p, tx_frame(p, 1, 100));
+    join
+    wait_status(p, 4, 1, 600);
+    while (!pre_source[p].idle() || !exp_source[p].idle()) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    monitor[p].pre_mode = 1;
+
+    // Disabled while a frame started with SMD-S is cut: it keeps its SMD-C fragments
+    second = tx_frame(p, 0, MAX_FRAME_BYTES);
+    send_tx(p, second);
+    while (!second.started) @(posedge core_clk);
+    while (pre_source[p].words_taken < second.global_word + 10) @(posedge core_clk);
+    send_tx(p, tx_frame(p, 1, MAX_FRAME_BYTES));
+    while (!exp_source[p].mid_frame()) @(posedge core_clk);
+    repeat (30) @(posedge core_clk);
+    monitor[p].pre_mode = 2;
+    set_control(p, 0, 1);
+    send_tx(p, tx_frame(p, 0, 300));
+    send_tx(p, tx_frame(p, 1, 80));
+    while (!pre_source[p].idle() || !exp_source[p].idle()) @(posedge core_clk);
+    wait_status(p, 0, 0, 2000);
+  endtask
+
+  task automatic test_verify();
+    start_up();
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        responder(q);
+      join_none
+    end
+    fork
+      verify_success_and_restart(0);
+      verify_failure(1);
+      verify_answers(2);
+      verify_enable_mid_frame(3);
+    join
+    drain(3000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
+
+  // RESETS
+
+  // The next word offered on a transmit stream is taken within a bound after a reset ends
+  task automatic expect_ready_after_reset(int p, string what);
+    int waited;
+    waited = 0;
+    while (!(tx_exp_ready[p] === 1'b1 && tx_pre_ready[p] === 1'b1) && waited < 40) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 40) fail($sformatf("port %0d: transmit ready still 0 40 cycles after the %s", p, what));
+    else note($sformatf("port %0d: transmit ready back %0d core cycles after the %s ended", p, waited, what));
+  endtask
+
+  task automatic transmit_reset(int p);
+    longint deadline;
+    int discards;
+    deadline = cycle + 3000;
+    while (cycle < deadline && !(exp_source[p].mid_frame() && exp_source[p].words_left() > 8 &&
+                              pre_source[p].mid_frame() && pre_source[p].words_left() > 8))
+      @(posedge core_clk);
+    if (cycle >= deadline) fail($sformatf("port %0d: no point with both transmit streams inside frames", p));
+    discards = 2;
+
+    #0.17 tx_rst_n[p] = 0;
+    monitor[p].mark_in_flight();
+    monitor[p].transmit_reset();
+    exp_source[p].discards++;
+    pre_source[p].discards++;
+    slack[p][TX_EXP_FRAMES]++;
+    slack[p][TX_PRE_FRAMES]++;
+    slack[p][TX_FRAGMENTS]++;
+    repeat (30) @(posedge tx_clk[p]);
+    #0.05 tx_rst_n[p] = 1;
+    repeat (5) @(posedge core_clk);
+    expect_ready_after_reset(p, "transmit reset");
+    repeat (2) @(posedge tx_clk[p]);
+    monitor[p].transmit_reset_done();
+    note($sformatf("port %0d: transmit reset with %0d open input frames", p, discards));
+  endtask
+
+  task automatic receive_reset(int p);
+    frame_c express;
+    frame_c open_frame;
+    frame_c after;
+    packet_c packets[$];
+    int cuts[$];
+    rx_traffic_on[p] = 0;
+    while (rx_encoder[p].backlog() > 0) @(posedge core_clk);
+
+    // A preemptable frame left open, then an express frame in flight when the reset comes
+    open_frame = rx_frame(p, 0, 600);
+    cuts = '{128};
+    fragment_packets(open_frame, partner_index[p], cuts, packets);
+    partner_index[p] = (partner_index[p] + 1) % 4;
+    send_rx(p, packets[0]);
+    express = rx_frame(p, 1, 1500);
+    send_rx(p, express_packet(express));
+    while (rx_encoder[p].popped / 16 < rx_ref[p].exp_q[rx_ref[p].exp_q.size() - 1].first_word + 40) @(posedge rx_clk[p]);
+    #0.1 rx_rst_n[p] = 0;
+    rx_encoder[p].flush();
+    rx_ref[p].abandon();
+    rx_ref[p].exp_q[rx_ref[p].exp_q.size() - 1].must_error = 1;
+    rx_ref[p].counters[RX_EXP_FRAMES]--;
+    rx_ref[p].counters[RX_EXP_ERRORS]++;
+    repeat (20) @(posedge rx_clk[p]);
+    #0.1 rx_rst_n[p] = 1;
+
+    // The /S/ word is driven after the fourth receive edge and sampled at the fifth, the first after the reset ends
+    repeat (4) @(posedge rx_clk[p]);
+    #0.1;
+    send_rx(p, rx_express(p, 200));
+    send_rx(p, packets[1]);
+    repeat (40) @(posedge core_clk);
+    rx_traffic_on[p] = 1;
+    fork
+      rx_traffic(p, 40, 1200);
+    join_none
+  endtask
+
+  task automatic reconfigure(int p);
+    wait_status(p, 0, 0, 400);
+    if (p == 2) begin
+      write_ok(p, ADDRESS_VERIFY_TIME, 1);
+      set_control(p, 1, 0);
+      wait_status(p, 2, 1, 4000);
+    end else configure_active(p, 0);
+  endtask
+
+  task automatic configuration_reset();
+    axi_op op;
+    for (int p = 0; p < PORTS; p++) while (axi[p].busy()) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      monitor[p].pre_mode = 2;
+      pre_active[p] = 0;
+    end
+    #0.21 cfg_rst_n = 0;
+    repeat (10) @(posedge core_clk);
+    op = new;
+    op.write = 1;
+    op.address = ADDRESS_VERIFY_TIME;
+    op.data = 32'd77;
+    axi[0].writes.push_back(op);
+    repeat (30) @(posedge core_clk);
+    #0.33 cfg_rst_n = 1;
+    while (!op.done) @(posedge core_clk);
+    if (op.response != RESP_OKAY) fail("AXI write in the first cycle after the configuration reset was refused");
+    expect_register(0, ADDRESS_VERIFY_TIME, 77, "VERIFY_TIME written after the configuration reset");
+    for (int p = 1; p < PORTS; p++) begin
+      expect_register(p, ADDRESS_CONTROL, 0, "CONTROL after the configuration reset");
+      expect_register(p, ADDRESS_VERIFY_TIME, 32'(VERIFY_TIME_RESET), "VERIFY_TIME after the configuration reset");
+    end
+    fork
+      reconfigure(0);
+      reconfigure(1);
+      reconfigure(2);
+      reconfigure(3);
+    join
+    for (int p = 0; p < PORTS; p++) monitor[p].pre_mode = 2;
+  endtask
+
+  task automatic core_reset();
+    for (int p = 0; p < PORTS; p++) partner_no_cuts[p] = 1;
+    repeat (500) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      monitor[p].lenient = 1;
+      monitor[p].pre_mode = 2;
+      monitor[p].mark_in_flight();
+      pre_active[p] = 0;
+      uncertain_until[p] = rx_encoder[p].popped / 16 + 120;
+      foreach (rx_ref[p].exp_q[i]) begin
+        rx_ref[p].exp_q[i].may_drop = 1;
+        rx_ref[p].exp_q[i].may_error = 1;
+      end
+      foreach (rx_ref[p].pre_q[i]) rx_ref[p].pre_q[i].may_drop = 1;
+    end
+    #0.27 core_rst_n = 0;
+    repeat (40) @(posedge core_clk);
+    #0.31 core_rst_n = 1;
+
+    // The line is idle by now and the merge starts over, so the monitor does too
+    for (int p = 0; p < PORTS; p++) begin
+      monitor[p].drop_open();
+      monitor[p].next_index = 0;
+      monitor[p].deficits = 8'hFF;
+      monitor[p].have_terminate = 0;
+      if (monitor[p].in_packet) fail($sformatf("port %0d tx: packet still open on the line when the core reset ends", p));
+    end
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        rx_ref[p].counters[i] = 0;
+        monitor[p].sent[i] = 0;
+        slack[p][i] = 0;
+      end
+      rx_ref[p].abandon();
+      exp_source[p].discards = 0;
+      pre_source[p].discards = 0;
+      holds_expected[p] = 0;
+    end
+    rx_counts_observed = 1;
+    repeat (3) @(posedge core_clk);
+    fork
+      expect_ready_after_reset(0, "core reset");
+      expect_ready_after_reset(1, "core reset");
+      expect_ready_after_reset(2, "core reset");
+      expect_ready_after_reset(3, "core reset");
+    join
+    repeat (60) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      monitor[p].lenient = 0;
+      foreach (rx_ref[p].pre_q[i]) rx_ref[p].pre_q[i].may_drop = 1;
+    end
+    repeat (400) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) partner_no_cuts[p] = 0;
+    for (int p = 0; p < PORTS; p++) uncertain_until[p] = -1;
+  endtask
+
+  task automatic test_resets();
+    start_up();
+    for (int p = 0; p < PORTS; p++) uncertain_until[p] = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      fork
+        responder(q);
+      join_none
+    end
+    responder_on[2] = 1;
+    fork
+      configure_active(0);
+      configure_active(1);
+      begin
+        write_ok(2, ADDRESS_VERIFY_TIME, 1);
+        set_control(2, 1, 0);
+        wait_status(2, 2, 1, 4000);
+        monitor[2].pre_mode = 2;
+      end
+      configure_active(3);
+    join
+
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      rx_traffic_on[q] = 1;
+      tx_traffic_on[q] = 1;
+      fork
+        rx_traffic(q, 40, 1200);
+        tx_pre_traffic(q, 500, 1500);
+        tx_exp_traffic(q, 150, 300, 600, 1000);
+      join_none
+    end
+    repeat (400) @(posedge core_clk);
+    transmit_reset(1);
+    repeat (300) @(posedge core_clk);
+    receive_reset(2);
+    wait_verify_packets(2, 2, 3000);
+    wait_status(2, 2, 1, 3000);
+    repeat (300) @(posedge core_clk);
+    configuration_reset();
+    repeat (300) @(posedge core_clk);
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int q = p;
+      rx_traffic_on[q] = 1;
+      tx_traffic_on[q] = 1;
+      fork
+        rx_traffic(q, 40, 1200);
+        tx_pre_traffic(q, 500, 1500);
+        tx_exp_traffic(q, 150, 300, 200, 1000);
+      join_none
+    end
+    repeat (300) @(posedge core_clk);
+    core_reset();
+    for (int p = 0; p < PORTS; p++) if (p != 2) configure_active(p, 0);
+    repeat (600) @(posedge core_clk);
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
+
+  // RECEIVE CHECKS
+
+  function automatic void corrupt_check(packet_c packet);
+    int last;
+    last = packet.body.size() - 1;
+    packet.body[last] = packet.body[last] ^ 8'h01;
+  endfunction
+
+  function automatic packet_c with_header(packet_c packet, bit [55:0] header);
+    packet.header = header;
+    return packet;
+  endfunction
+
+  // Build one preemptable frame's packets without sending them
+  function automatic void pre_packets(int p, frame_c frame, int cuts[$], ref packet_c packets[$]);
+    packets.delete();
+    fragment_packets(frame, partner_index[p], cuts, packets);
+    partner_index[p] = (partner_index[p] + 1) % 4;
+  endfunction
+
+  task automatic receive_assembly(int p);
+    packet_c packets[$];
+    packet_c open_packet;
+    int index;
+
+    // Good frame in three fragments with express frames between them
+    partner_preemptable(p, rx_frame(p, 0, 400), '{128, 256}, 1);
+
+    // Bad mCRC, then its continuation finds no open frame
+    pre_packets(p, rx_frame(p, 0, 300), '{104}, packets);
+    corrupt_check(packets[0]);
+    send_rx(p, packets[0]);
+    send_rx(p, packets[1]);
+
+    // Bad FCS on the last fragment
+    pre_packets(p, rx_frame(p, 0, 300), '{96, 200}, packets);
+    corrupt_check(packets[2]);
+    foreach (packets[i]) send_rx(p, packets[i]);
+
+    // Wrong fragment count, then the rest finds no open frame
+    pre_packets(p, rx_frame(p, 0, 300), '{96, 200}, packets);
+    index = (partner_index[p] + 3) % 4;
+    packets[1].header = header_continue(index, 1);
+    foreach (packets[i]) send_rx(p, packets[i]);
+
+    // Repeated fragment count
+    pre_packets(p, rx_frame(p, 0, 400), '{96, 200, 304}, packets);
+    index = (partner_index[p] + 3) % 4;
+    packets[2].header = header_continue(index, 0);
+    foreach (packets[i]) send_rx(p, packets[i]);
+
+    // SMD-C of another index
+    pre_packets(p, rx_frame(p, 0, 300), '{120}, packets);
+    index = (partner_index[p] + 3) % 4;
+    packets[1].header = header_continue((index + 1) % 4, 0);
+    foreach (packets[i]) send_rx(p, packets[i]);
+
+    // SMD-S while a frame is open: the old frame is lost, the new one arrives
+    pre_packets(p, rx_frame(p, 0, 300), '{120}, packets);
+    open_packet = packets[0];
+    send_rx(p, open_packet);
+    partner_preemptable(p, rx_frame(p, 0, 250), '{}, 0);
+
+    // SMD-C with no frame open
+    send_rx(p, with_header(rx_express(p, 100), header_continue(2, 0)));
+
+    // Smallest fragments, largest frame, count wrapping past 3, an oversized frame
+    partner_preemptable(p, rx_frame(p, 0, 120), '{60}, 1);
+    partner_preemptable(p, rx_frame(p, 0, MAX_FRAME_BYTES), '{504, 1000, 1496}, 1);
+    partner_preemptable(p, rx_frame(p, 0, 1000), '{128, 256, 384, 512, 640, 768}, 0);
+    partner_preemptable(p, rx_frame(p, 0, MAX_FRAME_BYTES + 16), '{1000}, 0);
+    partner_preemptable(p, rx_frame(p, 0, MIN_FRAME_BYTES), '{}, 0);
+    for (int k = 0; k < 5; k++) partner_preemptable(p, rx_frame(p, 0, 64 + 40 * k), '{}, 0);
+
+  endtask
+
+  task automatic receive_delimiters(int p);
+    packet_c packet;
+    // A bad preamble byte in each position, unknown delimiters, a bad count byte
+    for (int k = 0; k < 6; k++) begin
+      packet = rx_express(p, 80);
+      packet.header[8*k +: 8] = 8'h57;
+      send_rx(p, packet);
+    end
+    send_rx(p, with_header(rx_express(p, 80), {8'h00, {6{PREAMBLE}}}));
+    send_rx(p, with_header(rx_express(p, 80), {8'hAB, {6{PREAMBLE}}}));
+    send_rx(p, with_header(rx_express(p, 80), {SMD_C[1], {6{PREAMBLE}}}));
+    send_rx(p, with_header(rx_express(p, 80), {8'h00, SMD_C[0], {5{PREAMBLE}}}));
+
+    // Express frames: smallest, largest, too long, bad FCS, /E/, a new /S/ before /T/
+    send_rx(p, rx_express(p, MIN_FRAME_BYTES));
+    send_rx(p, rx_express(p, MAX_FRAME_BYTES));
+    send_rx(p, rx_express(p, MAX_FRAME_BYTES + 10));
+    packet = rx_express(p, 300);
+    corrupt_check(packet);
+    send_rx(p, packet);
+    packet = rx_express(p, 61);
+    packet.body[0] ^= 8'h80;
+    send_rx(p, packet);
+    packet = rx_express(p, 300);
+    packet.error_at = 150;
+    send_rx(p, packet);
+    packet = rx_express(p, 300);
+    packet.error_at = 302;
+    send_rx(p, packet);
+    packet = rx_express(p, 300);
+    packet.terminated = 0;
+    void'(packet.body.pop_back());
+    send_rx(p, packet);
+    send_rx(p, rx_express(p, 300));
+
+    // Verify packets that do not check are ignored, and with pre_enable 0 none is answered
+    packet = verify_packet(0);
+    void'(packet.body.pop_front());
+    send_rx(p, packet);
+    packet = verify_packet(0);
+    packet.body[10] = 8'h01;
+    send_rx(p, packet);
+    packet = verify_packet(0);
+    corrupt_check(packet);
+    send_rx(p, packet);
+    send_rx(p, verify_packet(0));
+    send_rx(p, verify_packet(1));
+    send_rx(p, rx_express(p, 100));
+  endtask
+
+  // /T/ on every lane with the next /S/ as soon as allowed, in the same word where it fits
+  task automatic receive_lanes(int p);
+    packet_c packet;
+    for (int length = MIN_FRAME_BYTES; length < MIN_FRAME_BYTES + 32; length++) begin
+      packet = rx_express(p, length);
+      packet.short_gap = 1;
+      send_rx(p, packet);
+    end
+    for (int length = MIN_FRAME_BYTES; length < MIN_FRAME_BYTES + 32; length++) begin
+      packet_c packets[$];
+      pre_packets(p, rx_frame(p, 0, length), '{}, packets);
+      packets[0].short_gap = 1;
+      send_rx(p, packets[0]);
+      packet = rx_express(p, 1000 + length);
+      packet.short_gap = 1;
+      send_rx(p, packet);
+    end
+
+    // /E/ inside a fragment: the frame is lost, with no stated counter
+    begin
+      packet_c packets[$];
+      pre_packets(p, rx_frame(p, 0, 300), '{120}, packets);
+      packets[1].error_at = 30;
+      foreach (packets[i]) send_rx(p, packets[i]);
+      slack[p][RX_PRE_FCS_ERRORS]++;
+      partner_preemptable(p, rx_frame(p, 0, 200), '{}, 0);
+    end
+  endtask
+
+  task automatic receive_fragment_lanes(int p);
+    for (int k = 0; k < 16; k++) begin
+      packet_c packets[$];
+      packet_c packet;
+      pre_packets(p, rx_frame(p, 0, 700 + k), '{64 + k, 200 + 3 * k, 420}, packets);
+      foreach (packets[i]) begin
+        packets[i].short_gap = k % 2;
+        send_rx(p, packets[i]);
+        if (i < 2) begin
+          packet = rx_express(p, MIN_FRAME_BYTES + k);
+          packet.short_gap = 1;
+          send_rx(p, packet);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_receive();
+    start_up();
+    configure_active(3);
+    receive_assembly(0);
+    receive_delimiters(1);
+    receive_lanes(2);
+    receive_fragment_lanes(3);
+    drain(8000);
+    finish_checks();
+    for (int p = 0; p < PORTS; p++)
+      if (monitor[p].respond_times.size() != 0) fail($sformatf("port %0d: respond sent for a verify that does not check", p));
+    check_all_counters();
+  endtask
+
+  // STALLS
+
+  // rx_exp_ready low 8 cycles in every 24, all frames arrive
+  task automatic short_stalls(int p, int cycles);
+    longint deadline;
+    deadline = cycle + cycles;
+    while (cycle < deadline) begin
+      exp_stall[p] <= 8;
+      repeat (24) @(posedge core_clk);
+    end
+  endtask
+
+  // rx_exp_ready low 40 cycles inside a long frame: it ends with error and is counted
+  task automatic long_stalls(int p, int count);
+    repeat (count) begin
+      frame_c target;
+      target = null;
+      while (target == null) begin
+        @(posedge core_clk);
+        if (exp_check[p].in_frame && exp_check[p].data.size() >= 160 && exp_check[p].queue_size() > 0) begin
+          target = exp_check[p].queue_head();
+          if (target.data.size() < 1000) target = null;
+        end
+      end
+      if (!target.must_error) begin
+        target.must_error = 1;
+        target.overflow_window = 1;
+        rx_ref[p].counters[RX_EXP_FRAMES]--;
+        rx_ref[p].counters[RX_EXP_OVERFLOWS]++;
+      end
+      foreach (rx_ref[p].exp_q[i]) begin
+        if (rx_ref[p].exp_q[i] != target && rx_ref[p].exp_q[i].first_word <= rx_encoder[p].popped / 16 + 60) begin
+          rx_ref[p].exp_q[i].overflow_window = 1;
+          rx_ref[p].exp_q[i].may_drop = 1;
+          rx_ref[p].exp_q[i].may_error = 1;
+        end
+      end
+      exp_stall[p] <= 40;
+      repeat (400) @(posedge core_clk);
+    end
+  endtask
+
+  // rx_pre_ready low for 200 cycles under sustained preemptable traffic, four times
+  task automatic preemptable_stalls(int p);
+    repeat (4) begin
+      repeat (300) @(posedge core_clk);
+      pre_stall[p] <= 200;
+      repeat (250) @(posedge core_clk);
+    end
+  endtask
+
+  // rx_pre_ready low for 1 to 5 cycles at 8 phases of a stream of 1,000-byte frames
+  task automatic preemptable_short_stalls(int p);
+    for (int length = 1; length <= 5; length++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        repeat (9 + phase) @(posedge core_clk);
+        pre_stall[p] <= length;
+        repeat (length + 1) @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // Frames offered while rx_pre_ready is 0 until the buffer or the descriptor store is full
+  task automatic preemptable_overflow(int p, int frames, int length, int stall);
+    int arrived;
+    int before_good;
+    while (rx_encoder[p].backlog() > 0 || !only_droppable(p)) @(posedge core_clk);
+    repeat (50) @(posedge core_clk);
+    before_good = pre_check[p].good_frames;
+    pre_stall[p] <= stall;
+    @(posedge core_clk);
+    repeat (frames) begin
+      partner_preemptable(p, rx_frame(p, 0, length), '{}, 0);
+      rx_ref[p].pre_q[rx_ref[p].pre_q.size() - 1].may_drop = 1;
+    end
+    while (pre_stall[p] > 0 || rx_encoder[p].backlog() > 0) @(posedge core_clk);
+    repeat (800) @(posedge core_clk);
+    arrived = pre_check[p].good_frames - before_good;
+    rx_ref[p].counters[RX_PRE_FRAMES] -= frames - arrived;
+    rx_ref[p].counters[RX_PRE_DROPS] += frames - arrived;
+    if (arrived == frames) fail($sformatf("port %0d: all %0d frames of %0d bytes kept while rx_pre_ready was 0", p, frames, length));
+    note($sformatf("port %0d: %0d of %0d preemptable frames of %0d bytes kept while rx_pre_ready was 0 for %0d cycles",
+                   p, arrived, frames, length, stall));
+  endtask
+
+  task automatic transmit_gaps(int p);
+    frame_c frame;
+    for (int k = 0; k < 4; k++) begin
+      bit express;
+      express = k % 2;
+      frame = tx_frame(p, express, 1000);
+      frame.gap_after = 20;
+      frame.gap_cycles = 2;
+      send_tx(p, frame);
+      frame = tx_frame(p, express, 600);
+      send_tx(p, frame);
+      frame = tx_frame(p, express, 1000);
+      frame.gap_after = 20;
+      frame.gap_cycles = 20;
+      frame.abort_expected = 1;
+      send_tx(p, frame);
+      slack[p][TX_DISCARDS]++;
+      send_stray(p, express, 3);
+      frame = tx_frame(p, express, 300);
+      frame.error = 1;
+      send_tx(p, frame);
+      send_tx(p, tx_frame(p, express, 200));
+      while (!exp_source[p].idle() || !pre_source[p].idle()) @(posedge core_clk);
+      repeat (100) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_stalls();
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+      configure_active(3);
+    join
+    rx_traffic_on[0] = 1;
+    rx_traffic_on[1] = 1;
+    rx_traffic_on[2] = 1;
+    fork
+      rx_traffic(0, 60, 1500);
+      rx_traffic(1, 50, 1500);
+      rx_traffic(2, 0, 1500);
+    join_none
+    fork
+      short_stalls(0, 3000);
+      long_stalls(1, 3);
+      begin
+        preemptable_stalls(2);
+        preemptable_short_stalls(2);
+      end
+      transmit_gaps(3);
+      begin
+        preemptable_overflow(3, 72, MIN_FRAME_BYTES, 900);
+        preemptable_overflow(3, 6, MAX_FRAME_BYTES, 1100);
+      end
+    join
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+    if (rx_ref[2].counters[RX_PRE_FRAMES] < 20) fail("too few preemptable frames in the rx_pre stall test");
+  endtask
+
+  // REGISTERS
+
+  task automatic register_basics(int p);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_op read;
+    axi_op write;
+    int unmapped[$];
+
+    expect_register(p, ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(p, ADDRESS_CONTROL, 0, "CONTROL reset value");
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'(VERIFY_TIME_RESET), "VERIFY_TIME reset value");
+    expect_register(p, ADDRESS_STATUS, 0, "STATUS reset value");
+    for (int i = 0; i < COUNTERS; i++) expect_register(p, ADDRESS_COUNTERS + 12'(4 * i), 0, counter_name(i));
+
+    write_ok(p, ADDRESS_VERIFY_TIME, 32'h0000_1234);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h1234, "VERIFY_TIME");
+    axi_write(p, ADDRESS_VERIFY_TIME, 32'h0000_ABCD, response, 4'b0001);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h12CD, "VERIFY_TIME after a low byte strobe");
+    axi_write(p, ADDRESS_VERIFY_TIME, 32'h0000_5678, response, 4'b0010);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h56CD, "VERIFY_TIME after a high byte strobe");
+    axi_write(p, ADDRESS_VERIFY_TIME, 32'h0000_0000, response, 4'b0000);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h56CD, "VERIFY_TIME after an empty strobe");
+    axi_write(p, ADDRESS_VERIFY_TIME, 32'hFFFF_0000, response, 4'b1100);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h56CD, "VERIFY_TIME after an upper half strobe");
+    write_ok(p, ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    expect_register(p, ADDRESS_CONTROL, 2, "CONTROL");
+    axi_write(p, ADDRESS_CONTROL, 32'h0000_0001, response, 4'b1110);
+    if (response != RESP_OKAY) fail($sformatf("port %0d: CONTROL write without wstrb[0] answered %0d", p, response));
+    expect_register(p, ADDRESS_CONTROL, 2, "CONTROL after a write without wstrb[0]");
+
+    // Address bits 1:0 select nothing, and ID and STATUS refuse writes
+    expect_register(p, ADDRESS_CONTROL + 12'h2, 2, "CONTROL at an unaligned address");
+    write_ok(p, ADDRESS_VERIFY_TIME + 12'h3, 32'h0000_0456);
+    expect_register(p, ADDRESS_VERIFY_TIME, 32'h456, "VERIFY_TIME written at an unaligned address");
+    axi_write(p, ADDRESS_ID, 32'h0, response);
+    if (response != RESP_SLVERR) fail($sformatf("port %0d: write to ID answered %0d, not SLVERR", p, response));
+    axi_write(p, ADDRESS_STATUS, 32'hF, response);
+    if (response != RESP_SLVERR) fail($sformatf("port %0d: write to STATUS answered %0d, not SLVERR", p, response));
+    expect_register(p, ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_register(p, ADDRESS_STATUS, 0, "STATUS after a write");
+
+    // Read and write of one register in one cycle: the read returns the old value
+    read = new;
+    read.address = ADDRESS_CONTROL;
+    write = new;
+    write.write = 1;
+    write.address = ADDRESS_CONTROL;
+    write.data = 0;
+    while (axi[p].busy()) @(posedge core_clk);
+    axi[p].reads.push_back(read);
+    axi[p].writes.push_back(write);
+    while (!read.done || !write.done) @(posedge core_clk);
+    if (read.read_data != 2) fail($sformatf("port %0d: read beside a write of CONTROL returned 0x%0x, expected the old 2", p, read.read_data));
+    expect_register(p, ADDRESS_CONTROL, 0, "CONTROL after the write beside a read");
+
+    // Address before data, data before address, slow bready and rready
+    write = new;
+    write.write = 1;
+    write.address = ADDRESS_VERIFY_TIME;
+    write.data = 32'h0000_0321;
+    write.data_delay = 3;
+    write.ready_delay = 4;
+    axi[p].writes.push_back(write);
+    while (!write.done) @(posedge core_clk);
+    write = new;
+    write.write = 1;
+    write.address = ADDRESS_VERIFY_TIME;
+    write.data = 32'h0000_0123;
+    write.address_delay = 3;
+    axi[p].writes.push_back(write);
+    while (!write.done) @(posedge core_clk);
+    read = new;
+    read.address = ADDRESS_VERIFY_TIME;
+    read.ready_delay = 5;
+    axi[p].reads.push_back(read);
+    while (!read.done) @(posedge core_clk);
+    if (read.read_data != 32'h123) fail($sformatf("port %0d: VERIFY_TIME reads 0x%0x after two writes", p, read.read_data));
+    write_ok(p, ADDRESS_VERIFY_TIME, 32'(VERIFY_TIME_RESET));
+
+    // Unmapped addresses
+    unmapped = '{12'h010, 12'h0FC, 12'h140, 12'h800, 12'hFFC, 12'h013};
+    foreach (unmapped[i]) begin
+      axi_read(p, 12'(unmapped[i]), data, response);
+      if (response != RESP_SLVERR || data != 0)
+        fail($sformatf("port %0d: read of 0x%03x answered %0d with 0x%0x, not SLVERR and 0", p, unmapped[i], response, data));
+      axi_write(p, 12'(unmapped[i]), 32'hFFFF_FFFF, response);
+      if (response != RESP_SLVERR) fail($sformatf("port %0d: write of 0x%03x answered %0d, not SLVERR", p, unmapped[i], response));
+    end
+    expect_register(p, ADDRESS_CONTROL, 0, "CONTROL after unmapped writes");
+    expect_register(p, ADDRESS_ID, ID_VALUE, "ID after unmapped writes");
+  endtask
+
+  // Reads while a counter moves, and a clear against events
+  task automatic register_counting(int p);
+    bit [31:0] value;
+    bit [31:0] last;
+    int delivered_before;
+    int delivered_after;
+    int at_issue;
+    int at_response;
+    axi_op clear;
+
+    rx_traffic_on[p] = 1;
+    fork
+      rx_traffic(p, 100, 64);
+    join_none
+    repeat (200) @(posedge core_clk);
+    last = 0;
+    for (int k = 0; k < 12; k++) begin
+      delivered_before = exp_check[p].good_frames;
+      read_ok(p, ADDRESS_COUNTERS + 12'(4 * RX_EXP_FRAMES), value);
+      delivered_after = exp_check[p].good_frames;
+      if (value < last) fail($sformatf("port %0d: RX_EXP_FRAMES went back from %0d to %0d", p, last, value));
+      if (int'(value) < delivered_before - 8 || int'(value) > delivered_after + 8)
+        fail($sformatf("port %0d: RX_EXP_FRAMES read %0d while %0d to %0d frames arrived", p, value, delivered_before, delivered_after));
+      last = value;
+      repeat (tx_rng[p].range(3, 20)) @(posedge core_clk);
+    end
+
+    clear = new;
+    clear.write = 1;
+    clear.address = ADDRESS_COUNTERS + 12'(4 * RX_EXP_FRAMES);
+    clear.data = 32'h1234_5678;
+    at_issue = exp_check[p].good_frames;
+    axi[p].writes.push_back(clear);
+    while (!clear.done) @(posedge core_clk);
+    repeat (16) @(posedge core_clk);
+    at_response = exp_check[p].good_frames;
+    repeat (200) @(posedge core_clk);
+    rx_traffic_on[p] = 0;
+    while (rx_encoder[p].backlog() > 0) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    read_ok(p, ADDRESS_COUNTERS + 12'(4 * RX_EXP_FRAMES), value);
+    if (int'(value) < exp_check[p].good_frames - at_response || int'(value) > exp_check[p].good_frames - at_issue)
+      fail($sformatf("port %0d: RX_EXP_FRAMES is %0d after a clear, %0d to %0d frames followed it", p, value,
+                     exp_check[p].good_frames - at_response, exp_check[p].good_frames - at_issue));
+    rx_ref[p].counters[RX_EXP_FRAMES] = int'(value);
+
+    // Every counter clears on a write
+    for (int i = 0; i < COUNTERS; i++) write_ok(p, ADDRESS_COUNTERS + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < COUNTERS; i++) expect_register(p, ADDRESS_COUNTERS + 12'(4 * i), 0, $sformatf("%s after a clear", counter_name(i)));
+    for (int i = 0; i < COUNTERS; i++) rx_ref[p].counters[i] = 0;
+  endtask
+
+  task automatic test_registers();
+    start_up();
+    fork
+      begin
+        register_basics(0);
+        register_counting(0);
+      end
+      begin
+        register_basics(1);
+        register_counting(1);
+      end
+      register_basics(2);
+      register_basics(3);
+    join
+    drain(2000);
+    finish_checks();
+  endtask
+
+  // RUN
+
+  initial begin
+    bit [63:0] seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload":  seed = 1;
+      "resets":    seed = 2;
+      "receive":   seed = 3;
+      "cut_rule":  seed = 4;
+      "hold":      seed = 5;
+      "verify":    seed = 6;
+      "stalls":    seed = 7;
+      "registers": seed = 8;
+      default:     seed = 0;
+    endcase
+    void'($value$plusargs("seed=%d", seed));
+    build_model(seed);
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload":  test_workload();
+      "resets":    test_resets();
+      "receive":   test_receive();
+      "cut_rule":  test_cut_rule();
+      "hold":      test_hold();
+      "verify":    test_verify();
+      "stalls":    test_stalls();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d cycles", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #40000;
+    fail("watchdog: the run did not finish in 40 us of simulated time");
+    $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
