@@ -400,9 +400,11 @@ Short and damaged packets
 * A packet whose ``/T/`` is missing stays open until the next ``/S/`` or a
   receive reset, and then ends as bad.
 * A word with ``/S/`` in both lane 0 and lane 8 starts the packet at lane 8.
-* A preemptable frame that passes 2,000 bytes is abandoned at that point
-  (``rx_frag_done`` with error), and its later continuations count as SMD
-  errors, since no frame is open for them.
+* A preemptable frame that passes 2,000 bytes goes on to the reassembly
+  buffer whole. The buffer keeps its first 2,000 bytes. If its verdict is
+  good it is delivered cut at 2,000 bytes with ``error`` on its end word and
+  counts in ``RX_PRE_FRAMES`` and ``RX_PRE_OVERSIZE``; a bad one is rolled
+  back like any other.
 
 Preemptable delivery
 ~~~~~~~~~~~~~~~~~~~~

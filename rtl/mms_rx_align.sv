@@ -506,8 +506,6 @@ module mms_rx_align (
   logic [1:0]  frame_index_q;
   logic [1:0]  frame_count_q;
   logic        frame_started_q;
-  logic [6:0]  frame_words_q;
-  logic        frame_full_q;           // 2,000 bytes out, so any further byte is too many
   logic        squash_q;
   logic        resync_q;
 
@@ -552,15 +550,9 @@ module mms_rx_align (
     end
     if (live) begin
       case (t_entry.kind)
+        // A frame past 2,000 bytes goes on whole: the reassembly buffer truncates and counts it
         KIND_WORD: begin
-          if (frame_full_q) begin
-            done        = 1'b1;
-            done_bad    = 1'b1;
-            open_mid    = 1'b0;
-            squash_next = 1'b1;
-          end else begin
-            out_word = 1'b1;
-          end
+          out_word = 1'b1;
         end
         KIND_CHECK: begin
           if (check_bad) begin
@@ -571,20 +563,14 @@ module mms_rx_align (
           end else if (pre_match_fcs_q) begin
             open_mid = 1'b0;
             done     = 1'b1;
-            if (frame_full_q || (t_entry.bytes == 5'd0)) begin
+            if (t_entry.bytes == 5'd0) begin
               done_bad = 1'b1;
             end else begin
               out_word = 1'b1;
               out_end  = 1'b1;
             end
           end else if (t_entry.bytes == 5'd16) begin
-            if (frame_full_q) begin
-              done     = 1'b1;
-              done_bad = 1'b1;
-              open_mid = 1'b0;
-            end else begin
-              out_word = 1'b1;
-            end
+            out_word = 1'b1;
           end
         end
         default: begin
@@ -663,16 +649,8 @@ module mms_rx_align (
     if (frame_new) begin
       frame_index_q <= t_entry.index;
       frame_count_q <= 2'd0;
-      frame_words_q <= 7'd0;
-      frame_full_q  <= 1'b0;
-    end else begin
-      if (event_fragment) begin
-        frame_count_q <= frame_count_q + 2'd1;
-      end
-      if (out_word && !out_end) begin
-        frame_words_q <= frame_words_q + 7'd1;
-        frame_full_q  <= frame_words_q == 7'(MAX_FRAME_BYTES / 16 - 1);
-      end
+    end else if (event_fragment) begin
+      frame_count_q <= frame_count_q + 2'd1;
     end
   end
 

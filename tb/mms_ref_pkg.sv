@@ -541,18 +541,19 @@ package mms_ref_pkg;
       for (int i = 0; i < size - 4; i++) assembled.push_back(packet.body[i]);
       check = check_of(packet);
       if (check == fcs_of(assembled, 0, assembled.size())) begin
-        // No rule covers a preemptable frame over 2,000 bytes: it may vanish, or arrive cut at 2,000 with error
+        // A good preemptable frame over 2,000 bytes arrives cut at 2,000 with error and counts as oversize
         if (assembled.size() > MAX_FRAME_BYTES) begin
           frame_c expected;
           expected = new;
           expected.port = port;
           expected.express = 0;
           for (int i = 0; i < MAX_FRAME_BYTES; i++) expected.data.push_back(assembled[i]);
-          expected.may_drop = 1;
           expected.must_error = 1;
           if (open_frame != null) expected.id = open_frame.id;
           pre_q.push_back(expected);
           oversize_frames++;
+          counters[RX_PRE_FRAMES]++;
+          counters[RX_PRE_OVERSIZE]++;
         end else begin
           frame_c expected;
           expected = new;

@@ -786,11 +786,9 @@ module mms_tb;
     if (rx_counts_observed) begin
       expected[RX_EXP_FRAMES] = exp_check[p].good_frames;
       expected[RX_EXP_ERRORS] = exp_check[p].error_frames - exp_check[p].overflow_errors;
-      expected[RX_PRE_FRAMES] = pre_check[p].good_frames;
+      // A frame cut at 2,000 bytes arrives with error and still counts as reassembled
+      expected[RX_PRE_FRAMES] = pre_check[p].good_frames + rx_ref[p].oversize_frames;
     end
-    // Either outcome of an oversized preemptable frame, and its counters
-    slack[p][RX_PRE_OVERSIZE] = rx_ref[p].oversize_frames;
-    slack[p][RX_PRE_FRAMES] += rx_ref[p].oversize_frames;
     line = $sformatf("port %0d counters:", p);
     for (int i = 0; i < COUNTERS; i++) begin
       read_ok(p, ADDRESS_COUNTERS + 12'(4 * i), value);
