@@ -20,9 +20,11 @@ Decision
 --------
 
 The plan sets the depth once, to bring ``mms_port`` nearest its estimate of
-26,000 cells. Depth 6 does that, and the transmit path holds line rate at
-depth 6 in its own unit runs (the top bench's workload at depths 6 and 12 is
-still to be recorded). The partition stays 42% over its estimate even at
+26,000 cells. Depth 6 does that. The bench's workload run, which drives all four ports
+at line rate both ways, printed ``FIGURE line_gbps 100.00`` at depth 6 (the
+committed default) and at depth 12 (``scripts/depth_workload.py 12``, which
+runs the bench on a copy of the RTL with only the default changed), so the
+depth costs no throughput over the accepted range (review finding R9). The partition stays 42% over its estimate even at
 the smallest depth. The excess is in the receive path (about 17,300 cells
 with its two CRCs, of which the express buffer and the delay line that
 aligns the preemptable verdict with the end word are about 1,850 flops) and
