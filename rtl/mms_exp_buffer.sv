@@ -203,10 +203,11 @@ module mms_exp_buffer (
 
   // READ SIDE
   assign out_data  = entry_data[rd_ptr_q];
-  assign out_bytes = entry_bytes[rd_ptr_q];
-  assign out_start = entry_start[rd_ptr_q];
-  assign out_end   = entry_end[rd_ptr_q];
-  assign out_error = entry_error[rd_ptr_q];
+  // Entries have no reset, so the flags are held at 0 while nothing is offered
+  assign out_bytes = entry_bytes[rd_ptr_q] & {5{out_valid}};
+  assign out_start = entry_start[rd_ptr_q] && out_valid;
+  assign out_end   = entry_end[rd_ptr_q] && out_valid;
+  assign out_error = entry_error[rd_ptr_q] && out_valid;
 
   // COUNTER EVENTS
   // Events are taken a cycle after the read from the entry just read, which no write reaches that soon.

@@ -555,6 +555,7 @@ module mms_port #(
       rx_frag_end <= 1'b0;
       rx_frag_done <= 1'b0;
       rx_frag_error <= 1'b0;
+      rx_frag_bytes <= 5'd0;
       stat_rx_exp_frame <= 1'b0;
       stat_rx_exp_error <= 1'b0;
       stat_rx_exp_overflow <= 1'b0;
@@ -568,6 +569,7 @@ module mms_port #(
       rx_frag_end <= frag_end;
       rx_frag_done <= frag_done;
       rx_frag_error <= frag_error;
+      rx_frag_bytes <= frag_valid ? frag_bytes : 5'd0;
       stat_rx_exp_frame <= rx_exp_frame_event;
       stat_rx_exp_error <= rx_exp_error_event;
       stat_rx_exp_overflow <= rx_exp_overflow_event;
@@ -581,7 +583,6 @@ module mms_port #(
   // Data needs no reset: it is read only with its valid
   always_ff @(posedge core_clk) begin
     rx_frag_data <= frag_data;
-    rx_frag_bytes <= frag_bytes;
   end
 
   // EXPRESS CUT BOUND
