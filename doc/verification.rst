@@ -175,11 +175,95 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        every counter. The master steps only where ``cfg_phase`` is 1.
      - counters
 
+Reset simulation
+----------------
+
+``make reset-sim`` runs a short four-state simulation of each level, the
+partition alone and ``mms_top``, from ``tools/reset_sim.sh``. The harness,
+written into ``build/reset_sim/<level>/``, drives every input to a fixed value
+(idle characters on the receive lines, every ``ready`` input at 1, everything
+else 0), runs every clock at its own period and phase, holds every reset pin
+low for 64 core cycles and releases them together between clock edges. It
+then runs 400 core cycles and fails if any control output is x or z on a
+falling edge of its clock after its domain's reset has ended, which is the
+fourth edge of that clock after release, or the 14th core edge for the
+AXI4-Lite outputs and ``cfg_phase``. Control outputs are all outputs but the
+data buses ``rx_exp_data``, ``rx_pre_data``, ``rx_frag_data`` and
+``axi_rdata``. ``pcs_tx_data`` is checked too, because the line must carry
+idles.
+
+The SRAM macros and the two library cells that the RTL instantiates (the
+clock gate and the AND-OR cell of the divider) run on small models of our
+own in ``tests/models/``. The SRAM models are read-first, store every write
+and return x until a written word is read.
+
+========= =============== ====== ======= ======= ======
+level     control outputs bits   samples unknown result
+========= =============== ====== ======= ======= ======
+mms_port  31              186    11,976  1,591   fail
+mms_top   86              712    32,570  6,336   fail
+========= =============== ====== ======= ======= ======
+
+The last run fails at both levels on these outputs:
+
+* ``rx_exp_start``, ``rx_exp_end``, ``rx_exp_bytes`` and ``rx_exp_error``
+  (``p<N>_rx_exp_*`` at the top) are x in all 396 samples while
+  ``rx_exp_valid`` is 0. The output register ``u_rx_exp_reg`` loads its
+  payload in every cycle from the express buffer, whose entries have no
+  reset, so an entry that was never written shows through.
+* ``rx_frag_bytes`` of the partition is x in the first 7 samples after the
+  reset, since neither it nor its source is reset.
+
+A copy of the RTL without the reset of ``tx_abort_toggle`` in ``mms_port``
+added ``stat_tx_abort``, x in 395 samples, to these failures. Note that an
+``if`` on an unknown condition takes its ``else`` branch in RTL simulation,
+so an unknown state can stay hidden behind it. When the reset assignments of
+the partition's RTL were removed one at a time (106 runs), 18 of them made a
+further control output unknown.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` runs ``tools/scan_sim.sh`` on the placed partition. It
+writes a netlist from ``3_place.def`` with ``scripts/def_netlist.tcl`` and
+simulates it with the cell models of the PDK, without timing, so every flop
+starts at x. The PDK models its RVT cells only, so the script gives a copy of
+them in ``build/scan_sim/`` the names of the LVT and SLVT cells, which have
+the same function. Every clock port carries a 100 MHz scan clock, ``test_mode``
+and ``scan_en`` are 1 and the reset pins are inactive. Each chain of
+``build/mms_port/scan_chains.txt`` is shifted with a random pattern of its
+length plus 64 bits, and the run fails unless:
+
+* ``scan_out`` of the chain is still x after one shift less than the chain's
+  length, and then gives the pattern for 64 shifts from exactly the chain's
+  length on, complemented where the length is odd;
+* in the last 16 shifts every flop in the chain list holds the bit expected
+  at its position;
+* the chains match the width of ``scan_out`` and every scan flop of the
+  netlist is on a chain.
+
+The last run passed on the placed DEF of the current flow:
+
+===== ========== ===== ============
+chain clock      flops ``scan_out``
+===== ========== ===== ============
+0     rx_clk     1,039 complement
+1     tx_clk     162   true
+2     core_clk   4,111 complement
+3     core_clk   4,111 complement
+===== ========== ===== ============
+
+It failed on two changed netlists: with two flops of chain 0 exchanged
+(positions 100 and 200, 20 mismatches) and with the scan inputs of a flop of
+chain 0 and one of chain 1 exchanged (``scan_out[1]`` known after 161 shifts,
+8,817 mismatches). The top's chains 16 to 18 are not simulated.
+
 What is not covered
 -------------------
 
 * Counter wrap at 2^32 is not reached in any run.
-* Scan shift is not simulated by this bench.
+* Scan shift is not simulated by this bench, only by the scan shift
+  simulation of the partition above.
 * The exact core cycle of a cut is known to the bench only within the window
   above. The express cut bound of 9 core cycles is checked by the assertion
   in ``mms_port``, not by the bench.
