@@ -6,6 +6,8 @@ BUILD     := $(abspath build)
 CDC_DEPTH ?= $(shell sed -n 's/^ *parameter int CDC_DEPTH *= *\([0-9]*\).*/\1/p' rtl/mms_port.sv)
 SIGNOFF   ?= signoff
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version)
+# Sign-off times every mode and corner side by side: four at a time keeps to the machine's share.
+SIGNOFF_RUN = $(SIGNOFF) run -j 4
 
 PORT_RTL    := $(shell scripts/design_files.py designs/mms_port.json files)
 PORT_RESETS := $(shell scripts/design_files.py designs/mms_port.json resets)
@@ -70,12 +72,14 @@ $(BENCH_OUT)/%.sha: FORCE
 
 $(BENCH_OUT)/%.pass: $(BENCH_OUT)/%.sha
 	@rm -f $@
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BENCH_OUT)/$*
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BENCH_OUT)/$*
 	@touch $@
 
 # EARLY CONSTRAINT CHECKS
-# The partition is judged on its placed DEF, the top on its synthesized netlist.
-EARLY_OUT := $(BUILD)/signoff_early
+# The partition is judged on its placed DEF, the top on its synthesized netlist with the partition's
+# views from placement, so that paths into and out of the partitions are judged too.
+EARLY_OUT  := $(BUILD)/signoff_early
+PORT_VIEWS := $(addprefix $(call ORFS_RESULTS,mms_port)/,mms_port.lef mms_port_slow.lib mms_port_typical.lib mms_port_fast.lib)
 
 early: early-port early-top
 early-port: $(EARLY_OUT)/mms_port.pass
@@ -86,19 +90,19 @@ $(EARLY_OUT)/mms_port.sha: mms_port-def FORCE
 	  signoff/mms_port.toml signoff/mms_port.limits.toml signoff/pending designs/mms_port.json $(PORT_RTL) \
 	  -- "$(SIGNOFF_VERSION)"
 
-$(EARLY_OUT)/mms_top.sha: $(TOP_SYNTH)/mms_top.v FORCE
-	@$(STAMP) $@ $(TOP_SYNTH)/mms_top.v constraints/mms_top_func.sdc constraints/mms_top_shift.sdc \
+$(EARLY_OUT)/mms_top.sha: $(TOP_SYNTH)/mms_top.v mms_port-abstract FORCE
+	@$(STAMP) $@ $(TOP_SYNTH)/mms_top.v $(PORT_VIEWS) constraints/mms_top_func.sdc constraints/mms_top_shift.sdc \
 	  signoff/mms_top.toml signoff/mms_top.limits.toml signoff/pending designs/mms_top.json $(TOP_RTL) \
 	  -- "$(SIGNOFF_VERSION)"
 
 $(EARLY_OUT)/mms_port.pass: $(EARLY_OUT)/mms_port.sha
 	@rm -f $@
-	$(SIGNOFF) run signoff/mms_port.toml --early $(PORT_PLACED_DEF) --out $(EARLY_OUT)/mms_port
+	$(SIGNOFF_RUN) signoff/mms_port.toml --early $(PORT_PLACED_DEF) --out $(EARLY_OUT)/mms_port
 	@touch $@
 
 $(EARLY_OUT)/mms_top.pass: $(EARLY_OUT)/mms_top.sha
 	@rm -f $@
-	$(SIGNOFF) run signoff/mms_top.toml --early $(TOP_SYNTH)/mms_top.v --out $(EARLY_OUT)/mms_top
+	$(SIGNOFF_RUN) signoff/mms_top.toml --early $(TOP_SYNTH)/mms_top.v --out $(EARLY_OUT)/mms_top
 	@touch $@
 
 # EQUIVALENCE
@@ -115,6 +119,17 @@ $(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
 	$(EQUIV) mms_port $(PORT_PLACED_DEF) $(PORT_SYNTH)/stages $(PORT_EQUIV) CDC_DEPTH=$(CDC_DEPTH) -- $(PORT_RTL)
 	@touch $@
 
+# OWN SIMULATIONS
+# No control output unknown after reset, at both levels, and a shift through every chain of the
+# placed partition.
+.PHONY: reset-sim scan-sim
+
+reset-sim:
+	@status=0; for top in mms_port mms_top; do tools/reset_sim.sh $$top $(BUILD)/reset_sim/$$top || status=1; done; exit $$status
+
+scan-sim: mms_port-def
+	tools/scan_sim.sh $(PORT_PLACED_DEF) $(BUILD)/mms_port/scan_chains.txt $(BUILD)/scan_sim
+
 # PROTOCOL MODELS
 model:
 	scripts/run_models.sh $(BUILD)/model model/*.m
@@ -122,8 +137,8 @@ model:
 # SIGN-OFF
 # Every check at both levels, the partition first since the top takes its views.
 signoff: all
-	$(SIGNOFF) run signoff/mms_port.toml
-	$(SIGNOFF) run signoff/mms_top.toml
+	$(SIGNOFF_RUN) signoff/mms_port.toml
+	$(SIGNOFF_RUN) signoff/mms_top.toml
 
 clean-signoff:
 	rm -rf $(BENCH_OUT) $(EARLY_OUT)

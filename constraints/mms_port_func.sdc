@@ -10,8 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Functional mode holds test_mode at 0: clock gates follow their enables and the reset synchronizers drive.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode holds scan_en at 0: scan flops capture functional data.
-set_case_analysis 0 [get_ports scan_en]
+# Layout leaves scan_en free (SCAN_EN_FREE), so that hold repair also sees the stitched shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode holds scan_en at 0: scan flops capture functional data.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -16,8 +16,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Functional mode holds test_mode at 0: the divider drives cfg_clk, clock gates follow their enables and the reset synchronizers drive.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode holds scan_en at 0: scan flops capture functional data.
-set_case_analysis 0 [get_ports scan_en]
+# Layout leaves scan_en free (SCAN_EN_FREE), so that hold repair also sees the stitched shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode holds scan_en at 0: scan flops capture functional data.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -45,21 +48,11 @@ set stream_outputs [get_ports -filter "direction == output" {p*_rx_exp_* p*_rx_p
 set_output_delay {*}$outside -max 360 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-## Scan chains on core_clk, idle in this mode
-set scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[6] scan_in[7] scan_in[10] scan_in[11] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
-set_input_delay {*}$outside -max 320 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[6] scan_out[7] scan_out[10] scan_out[11] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
-set_output_delay {*}$outside -max 360 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
-
 ## Resets into core synchronizers
 # The resets are asynchronous inputs: assertion is bounded to one core period and release is retimed by the synchronizer.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells {u_core_rst_sync.meta_q* u_core_rst_sync.sync_q* u_cfg_rst_core_sync.meta_q* u_cfg_rst_core_sync.sync_q*}]
 # No hold requirement on an asynchronous reset, since the synchronizer removes the metastable release.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells {u_core_rst_sync.meta_q* u_core_rst_sync.sync_q* u_cfg_rst_core_sync.meta_q* u_cfg_rst_core_sync.sync_q*}]
-# core_rst_n is asynchronous into the partitions, whose own constraints bound it from their pins to their synchronizers.
-set_max_delay 400 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n}]
 
 # CFG_CLK
 set outside [at_mean_arrival cfg_clk]
@@ -72,12 +65,6 @@ set axi_outputs [get_ports -filter "direction == output" p*_axi_*]
 set_output_delay {*}$outside -max 880 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
-## Scan chain 18, idle in this mode
-set_input_delay {*}$outside -max 880 [get_ports {scan_in[18]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$outside -max 880 [get_ports {scan_out[18]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[18]}]
-
 ## Reset into the cfg_clk synchronizer
 # The reset is an asynchronous input: assertion is bounded to one cfg_clk period and release is retimed by the synchronizer.
 set_max_delay 1600 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_rst_sync.meta_q* u_cfg_rst_sync.sync_q*}]
@@ -88,29 +75,35 @@ set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_rst_sync.
 foreach port {0 1 2 3} {
   set outside [at_mean_arrival p${port}_rx_clk]
 
-  ## PCS receive and scan chain 4N
+  ## PCS receive
   set_input_delay {*}$outside -max 576 [get_ports "p${port}_pcs_rx_*"]
   set_input_delay {*}$outside -min 0 [get_ports "p${port}_pcs_rx_*"]
-  set_input_delay {*}$outside -max 320 [get_ports "scan_in\[[expr {4 * $port}]\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[[expr {4 * $port}]\]"]
-  set_output_delay {*}$outside -max 360 [get_ports "scan_out\[[expr {4 * $port}]\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[[expr {4 * $port}]\]"]
-
-  ## Receive reset
-  # The receive reset is asynchronous into the partition, whose own constraints bound it from its pin to its synchronizers.
-  set_max_delay 400 -ignore_clock_latency -to [get_pins "u_port${port}/rx_rst_n"]
 
   set outside [at_mean_arrival p${port}_tx_clk]
 
-  ## PCS transmit and scan chain 4N+1
+  ## PCS transmit
   set_output_delay {*}$outside -max 640 [get_ports "p${port}_pcs_tx_*"]
   set_output_delay {*}$outside -min 0 [get_ports "p${port}_pcs_tx_*"]
-  set_input_delay {*}$outside -max 320 [get_ports "scan_in\[[expr {4 * $port + 1}]\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[[expr {4 * $port + 1}]\]"]
-  set_output_delay {*}$outside -max 360 [get_ports "scan_out\[[expr {4 * $port + 1}]\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[[expr {4 * $port + 1}]\]"]
-
-  ## Transmit reset
-  # The transmit reset is asynchronous into the partition, whose own constraints bound it from its pin to its synchronizers.
-  set_max_delay 400 -ignore_clock_latency -to [get_pins "u_port${port}/tx_rst_n"]
 }
+
+# PARTITION RESETS
+# A partition reset pin leads only to reset synchronizers, so the partition's view has no check on it. The
+# partition's constraints bound the way on from the pin, and these bound the way to it.
+set partition_resets [get_pins {u_port*/core_rst_n u_port*/rx_rst_n u_port*/tx_rst_n}]
+set_max_delay 400 -ignore_clock_latency -to $partition_resets
+# No hold requirement on an asynchronous reset, since the synchronizers in the partition remove the metastable release.
+set_false_path -hold -to $partition_resets
+
+# SCAN
+# Scan ports are timed in shift only. The tester holds the scan inputs low in this mode.
+set_case_analysis 0 [get_ports scan_in*]
+
+## Scan outputs, each on the clock of its chain
+set_output_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_out[2] scan_out[3] scan_out[6] scan_out[7] scan_out[10] scan_out[11] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+set_output_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports {scan_out[18]}]
+foreach port {0 1 2 3} {
+  set_output_delay {*}[at_mean_arrival p${port}_rx_clk] 0 [get_ports "scan_out\[[expr {4 * $port}]\]"]
+  set_output_delay {*}[at_mean_arrival p${port}_tx_clk] 0 [get_ports "scan_out\[[expr {4 * $port + 1}]\]"]
+}
+# A scan output follows the last flop of its chain, which nothing reads outside shift.
+set_false_path -to [get_ports scan_out*]

@@ -56,8 +56,6 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells {u_core_rst_sync.meta_q* u_core_rst_sync.sync_q* u_cfg_rst_core_sync.meta_q* u_cfg_rst_core_sync.sync_q*}]
 # No hold requirement on an asynchronous reset, since the synchronizer removes the metastable release.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [get_cells {u_core_rst_sync.meta_q* u_core_rst_sync.sync_q* u_cfg_rst_core_sync.meta_q* u_cfg_rst_core_sync.sync_q*}]
-# core_rst_n is asynchronous into the partitions, whose own constraints bound it from their pins to their synchronizers.
-set_max_delay 2000 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n}]
 
 # CFG_CLK
 set outside [at_mean_arrival cfg_clk]
@@ -94,10 +92,6 @@ foreach port {0 1 2 3} {
   set_input_delay {*}$outside -max 3000 [get_ports "p${port}_pcs_rx_*"]
   set_input_delay {*}$outside -min 0 [get_ports "p${port}_pcs_rx_*"]
 
-  ## Receive reset
-  # The receive reset is asynchronous into the partition, whose own constraints bound it from its pin to its synchronizers.
-  set_max_delay 2000 -ignore_clock_latency -to [get_pins "u_port${port}/rx_rst_n"]
-
   set outside [at_mean_arrival p${port}_tx_clk]
 
   ## Scan chain 4N+1 and PCS transmit, idle in this mode
@@ -107,8 +101,12 @@ foreach port {0 1 2 3} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[[expr {4 * $port + 1}]\]"]
   set_output_delay {*}$outside -max 3000 [get_ports "p${port}_pcs_tx_*"]
   set_output_delay {*}$outside -min 0 [get_ports "p${port}_pcs_tx_*"]
-
-  ## Transmit reset
-  # The transmit reset is asynchronous into the partition, whose own constraints bound it from its pin to its synchronizers.
-  set_max_delay 2000 -ignore_clock_latency -to [get_pins "u_port${port}/tx_rst_n"]
 }
+
+# PARTITION RESETS
+# A partition reset pin leads only to reset synchronizers, so the partition's view has no check on it. The
+# resets stay asynchronous in shift, bounded to the pin by a fifth of the scan period.
+set partition_resets [get_pins {u_port*/core_rst_n u_port*/rx_rst_n u_port*/tx_rst_n}]
+set_max_delay 2000 -ignore_clock_latency -to $partition_resets
+# No hold requirement on an asynchronous reset, since the synchronizers in the partition remove the metastable release.
+set_false_path -hold -to $partition_resets

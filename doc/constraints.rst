@@ -28,7 +28,10 @@ them is a bounded crossing (below), never a clock group.
 In ``shift`` every clock port carries the 100 MHz scan clock (10000 ps) under
 its own name, with 300 ps of setup and 8 ps of hold uncertainty, and
 ``cfg_clk`` follows ``core_clk`` (divide by 1). ``test_mode`` and ``scan_en``
-are 1 by case analysis in ``shift`` and 0 in ``func``. Both modes carry 5%
+are 1 by case analysis in ``shift`` and 0 in ``func``. The layout flow sets
+``SCAN_EN_FREE``, which leaves ``scan_en`` free in ``func``, so that hold
+repair also sees the stitched shift paths. No mode of sign-off times
+``scan_en`` itself. Both modes carry 5%
 early and late derates on cells and nets. At the top the SRAM views are
 typical only, so the SRAMs take 10% instead.
 
@@ -88,9 +91,13 @@ partition ports                               clock top      allowance budget le
 
 All figures are in ps. The last column is what the partition keeps for its
 own side after setup uncertainty. These budgets are the partition's port
-limits in ``signoff/mms_port.toml``. The scan ports take 300 ps in ``func``,
-where they are idle. In ``shift`` every port of either level takes 3000 ps,
-30% of the scan period.
+limits in ``signoff/mms_port.toml``. The partition's scan ports take 300 ps
+in ``func``, where they are idle, so that its timing views keep the scan arcs
+that the top's ``shift`` mode needs. At the top the scan ports are timed in
+``shift`` only. In ``func`` the scan inputs are held at 0 by case analysis,
+and each scan output has a zero delay on the clock of its chain and a false
+path, since nothing reads it outside shift. In ``shift`` every port of either
+level takes 3000 ps, 30% of the scan period.
 
 Crossings and resets
 --------------------
@@ -120,3 +127,9 @@ shows it, so one core period is a safe bound on its read path as well. In
 ``shift`` the synchronizer stages are off the scan chains, and the paths into
 them are bounded by the scan period only. The reset ports carry no input
 delay: assertion is asynchronous, and each synchronizer retimes the release.
+
+A partition reset pin leads only to reset synchronizers. The partition's
+timing views are written with those paths cut, so the pin has no check in
+them, and the top bounds the way to the pin with its own maximum delay and
+a false hold path. The partition's own constraints bound the way on from the
+pin.

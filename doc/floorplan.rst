@@ -182,6 +182,21 @@ Chains 16 and 17 take the top's ``core_clk`` flops (west and east halves) and
 chain 18 the flops clocked through the ``cfg_clk`` select of the divider. The
 four chains of partition N run from ``scan_in[4N+i]`` to ``scan_out[4N+i]``.
 
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads each partition as an abstract LEF and one Liberty view per
+corner (slow, typical and fast), written from the placed partition by
+``make mms_port-abstract``. Each corner is written in a session of its own,
+because with several corners loaded the fast view would take the slow
+clock-to-output. The views are written from a copy of the partition's
+functional constraints without ``set_driving_cell``, since the timing model
+would otherwise count the clock port's driver into every arc. The reset pins
+lead only to reset synchronizers, so their paths are cut and the views have
+no check on them. The flow times the top with the slow view. Until the
+partition is routed, every top figure that rests on these views is an
+estimate.
+
 Checks
 ------
 

@@ -41,8 +41,6 @@ FLOOR_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl outline_port.tcl outline_top.tcl
 PLACE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl regions.tcl scan_stitch.tcl place_checks.tcl)
 
 # ONE LEVEL
-# The netlist reader of layout takes no parameter values on an instance, and those of a hardened
-# block (#(.CDC_DEPTH(6)) on each partition) mean nothing there, so they are dropped on import.
 # $(1) level, $(2) targets that come first, $(3) further input files of the import
 define level_rules
 .PHONY: $(1)-import $(1)-floorplan $(1)-place $(1)-def $(1)-check $(1)-picture
@@ -52,7 +50,7 @@ $(1)-import: $(FLOW_BUILD)/$(1)/synth/$(1).v $(2)
 	  $(FLOW_BUILD)/$(1)/synth/$(1).v $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_DIR)/$(1)/config.mk $(3),\
 	  $(call ORFS_RESULTS,$(1))/1_synth.odb,\
 	  mkdir -p $(call ORFS_RESULTS,$(1)) && \
-	  sed 's/ #[(][^ ]*[)] / /' $(FLOW_BUILD)/$(1)/synth/$(1).v > $(call ORFS_RESULTS,$(1))/1_2_yosys.v && \
+	  cp $(FLOW_BUILD)/$(1)/synth/$(1).v $(call ORFS_RESULTS,$(1))/1_2_yosys.v && \
 	  cp $(FLOW_ROOT)/constraints/$(1)_func.sdc $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc && \
 	  $(call ORFS,$(1)) do-1_synth)
 
@@ -93,13 +91,19 @@ $(eval $(call level_rules,mms_port))
 $(eval $(call level_rules,mms_top,mms_port-abstract,$(call STAMPS,mms_port)/abstract))
 
 # PARTITION VIEWS FOR THE TOP
-# Taken from the placed partition for this trial; the routed views replace them later.
+# Taken from the placed partition until it is routed. Each corner's Liberty is written in a session
+# of its own, since with several corners loaded every view takes the slow clock-to-output.
+VIEW_CORNERS := WC:slow TC:typical BC:fast
+
 .PHONY: mms_port-abstract
 mms_port-abstract: mms_port-place
 	$(call flow_stage,mms_port,abstract,\
-	  $(call STAMPS,mms_port)/place,\
-	  $(call ORFS_RESULTS,mms_port)/mms_port.lef,\
-	  $(call ORFS,mms_port) do-generate_abstract ABSTRACT_SOURCE=3_place)
+	  $(call STAMPS,mms_port)/place $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
+	  $(call ORFS_RESULTS,mms_port)/mms_port_fast.lib,\
+	  for pair in $(VIEW_CORNERS); do \
+	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} || exit 1; \
+	  done)
 
 .PHONY: flow-place flow-check
 flow-place: $(addsuffix -place,$(FLOW_LEVELS))

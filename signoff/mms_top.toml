@@ -20,14 +20,8 @@ name = "shift"
 sdc = ["constraints/mms_top_shift.sdc"]
 
 # PORT BUDGETS
-# The specification's budgets are in the limits. Scan ports idle in func, and shift takes 30%
-# of the scan period at every port.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.36]
-
+# The specification's budgets are in the limits. Scan ports are timed in shift only, where every
+# port takes 30% of the scan period.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

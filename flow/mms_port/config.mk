@@ -14,6 +14,9 @@ export CORNER       = WC
 export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_port/synth/mms_port.v
 export SDC_FILE            = $(MMS_ROOT)/constraints/mms_port_func.sdc
 export FLOW_SDC            = $(SDC_FILE)
+# scan_en stays free in layout, so that hold repair also sees the stitched shift paths. Sign-off
+# holds it by case analysis in each mode.
+export SCAN_EN_FREE        = 1
 
 # FLOORPLAN
 # 60 um wide to fit the 64.8 um column pitch of the top. The height follows from the cell
@@ -77,6 +80,10 @@ export POST_DETAIL_PLACE_TCL = $(MMS_FLOW)/place_checks.tcl
 # PICTURE
 # Receive path, transmit path, and the PCS registers of each.
 export PICTURE_GROUPS = {u_rx_* rx_*} {u_tx_*} {u_pcs_rx*} {u_pcs_tx*}
+
+# PARTITION VIEWS
+# Resets enter reset synchronizers only, so the views give them no check.
+export VIEW_ASYNC_INPUTS = core_rst_n rx_rst_n tx_rst_n
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -17,13 +17,20 @@ export BANK_MASTER       = fakeram_256x128
 export STORE_MASTER      = fakeram7_64x21
 export ADDITIONAL_LEFS  += $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef $(PLATFORM_DIR)/lef/$(STORE_MASTER).lef \
                            $(PARTITION_RESULTS)/mms_port.lef
+# The partition's Liberty is the one of the corner that the flow times.
+PARTITION_VIEW_WC        = slow
+PARTITION_VIEW_TC        = typical
+PARTITION_VIEW_BC        = fast
 export ADDITIONAL_LIBS  += $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib $(PLATFORM_DIR)/lib/NLDM/$(STORE_MASTER).lib \
-                           $(PARTITION_RESULTS)/mms_port_typ.lib
+                           $(PARTITION_RESULTS)/mms_port_$(PARTITION_VIEW_$(CORNER)).lib
 
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_top/synth/mms_top.v
 export SDC_FILE            = $(MMS_ROOT)/constraints/mms_top_func.sdc
 export FLOW_SDC            = $(SDC_FILE)
+# scan_en stays free in layout, so that hold repair also sees the stitched shift paths. Sign-off
+# holds it by case analysis in each mode.
+export SCAN_EN_FREE        = 1
 
 # FLOORPLAN
 # Four columns at the partition pitch: partition below, SRAM band above it, and the strip of

@@ -9,10 +9,11 @@ foreach lef [setting ADDITIONAL_LEFS] {
 read_def [required_setting PICTURE_DEF]
 
 # VIEW
-# Cells and macros without the supply grid, about 2,000 pixels along the longer side. The cells of
-# each entry of PICTURE_GROUPS (instance name patterns) are drawn in a colour of their own.
+# Cells and macros without the supply grid, about 800 pixels along the longer side, small enough for
+# the documents. The cells of each entry of PICTURE_GROUPS (instance name patterns) are drawn in a
+# colour of their own.
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([to_um [$die dx]], [to_um [$die dy]]) / 2000.0}]
+set resolution [expr {max([to_um [$die dx]], [to_um [$die dy]]) / 800.0}]
 set view {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

@@ -22,7 +22,9 @@ if {$placed != $synthesized} {
 }
 
 # The constraints are read once more with the object queries watched, so that a pattern that
-# matches nothing fails here instead of being dropped with a warning.
+# matches nothing fails here instead of being dropped with a warning. They are read as sign-off
+# reads them, with scan_en held: layout leaves it free for hold repair, and no mode times it.
+unset -nocomplain ::env(SCAN_EN_FREE)
 set ::sdc_misses {}
 set queries {get_ports get_pins get_cells get_nets get_clocks}
 foreach query $queries {

@@ -69,6 +69,10 @@ proc cut_tie {port source_net} {
   if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
+  } elseif {[$net getName] eq $port} {
+    # A tie that also holds other inputs stays, but its net must lose the port's name. A netlist
+    # written from the layout would otherwise join it to the port, which then has two drivers.
+    $net rename "[string map {[ _ ] {}} $port]_tie"
   }
 }
 
@@ -177,9 +181,10 @@ while {[llength $loads] > $fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set name "scan_en_l${level}_[expr {$first / $fanout}]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffers and their nets take different names: a netlist reader refuses a cell and a wire of one name.
+    set name "${level}_[expr {$first / $fanout}]"
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$name]
+    set net [odb::dbNet_create $block scan_en_$name]
     [pin_of $buffer OUTPUT] connect $net
     set sum_x 0
     set sum_y 0
