@@ -69,7 +69,7 @@ rx_clk / tx_clk WNS            +477.4 / +264.6   +476.4 / +266.0
 structure on the placed DEF    Yosys error       every item passes
 crossings on the placed DEF    Yosys error       every item passes
 ``signoff run --early``        not run on DEF    PARTIAL, 5 passed
-equivalence (eqcheck)          not run           equivalent, 24 s
+equivalence                    not run           equivalent, 24 s
 ============================== ================= =================
 
 Re-run on the current RTL (r04)
