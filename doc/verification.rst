@@ -85,7 +85,8 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
-40 us of simulated time.
+40 us of simulated time. The longest run, ``stalls``, ends at about 10 us,
+and the eight runs take about 5 s of CPU time together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -106,18 +107,21 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        100 Gb/s times the share of PCS words that carry no avoidable idle
        and lose nothing
    * - ``resets``
-     - Under traffic: a transmit reset of port 1 with both transmit streams
-       inside frames (idles on the line, rest of each open frame discarded
-       and counted, first packet a start, ready back), a receive reset of
-       port 2 (express frame in flight ended with ``error``, open
-       preemptable frame rolled back, its continuation an SMD error, a
-       packet in the first receive cycle after the reset, verification
-       restarted and answered), a configuration reset (``CONTROL`` and
-       ``VERIFY_TIME`` back to their reset values, AXI4-Lite silent, a write
-       offered in the first cycle after it), then a core reset (all streams
-       silent, open packet ended with ``/E/`` and ``/T/``, frames left open
-       discarded, counters cleared, ``cfg_phase`` undisturbed, a start word
-       taken in the first cycle after it).
+     - Under traffic: a transmit reset of every port with both transmit
+       streams inside frames (idles on the line, rest of each open frame
+       discarded and counted, first packet a start, ready back), a receive
+       reset of every port (express frame in flight ended with ``error``,
+       open preemptable frame rolled back, its continuation an SMD error, a
+       packet in the first receive cycle after the reset, and on port 2
+       verification restarted and answered), a second receive reset of
+       every port in which the partner starts a packet whose ``/S/`` is
+       sampled at the fourth receive edge after the pin rises, still inside
+       the reset, so that packet must not arrive, a configuration reset
+       (``CONTROL`` and ``VERIFY_TIME`` back to their reset values,
+       AXI4-Lite silent, a write offered in the first cycle after it), then
+       a core reset (all streams silent, open packet ended with ``/E/`` and
+       ``/T/``, frames left open discarded, counters cleared, ``cfg_phase``
+       undisturbed, a start word taken in the first cycle after it).
      - transmit ready delay after each reset
    * - ``receive``
      - Bad mCRC and FCS, wrong, repeated and foreign fragment counts and
@@ -126,7 +130,10 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        60 and 2,000 bytes and over 2,000, fragments of 60 bytes, counts
        wrapping past 3, ``/T/`` on every lane with the next ``/S/`` in the
        same word, starts in lanes 0 and 8, verify packets that do not check.
-       Every counter is compared at the end.
+       Every port runs all four groups of cases, each port starting with
+       another group. Port 3 has ``pre_enable`` set and must answer the one
+       good verify packet among them, the other ports none. Every counter is
+       compared at the end.
      - counters
    * - ``cut_rule``
      - Express frames arriving at every word of preemptable frames of 123,
@@ -150,7 +157,11 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        only while ``pre_enable`` is 1, respond before verify and both after
        waiting express frames, preemption enabled inside a frame sent with
        SFD (never cut) and disabled inside a preempted frame (its SMD-C
-       fragments kept).
+       fragments kept). Then on every port: while verifying, a verify
+       packet from the partner is answered with one respond and does not end
+       verification, respond packets with a bad mCRC, 59 bytes or a byte
+       that is not zero are ignored (``STATUS`` still reads verifying), and
+       a good respond gives success.
      - counters
    * - ``stalls``
      - ``rx_exp_ready`` low for 8 of every 24 cycles with no loss,
@@ -163,8 +174,23 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        of 1,000-byte frames, ``rx_pre_ready`` held low until the descriptor
        store (60-byte frames) and then the buffer (2,000-byte frames) is full
        (whole frames dropped, kept plus ``RX_PRE_DROPS`` equal to the frames
-       sent), transmit ``valid`` gaps of 2 and 20 cycles after 20 words,
-       stray words outside frames, and frames that end with ``error``.
+       sent), and on every port transmit ``valid`` gaps of 2 and 20 cycles
+       after 20 words, stray words outside frames and frames that end with
+       ``error``. ``TX_DISCARDS`` counts the stray runs only. Then every
+       counter of every port is cleared and must count from zero through:
+       ``rx_exp_ready`` low for 150 cycles under 16 short express frames
+       (frames that start while the buffer is full are discarded whole, at
+       least one must be, and every frame lost counts in
+       ``RX_EXP_OVERFLOWS``), ``rx_pre_ready`` held low under six
+       2,000-byte frames, frames sent with ``error`` that put ``/E/`` on
+       every lane, ``valid`` gaps of 24 cycles among a frame's first words
+       (ended with ``/E/``, the rest discarded without a count), gaps of 3
+       to 9 cycles there (the frame goes whole or ends with ``/E/``), gaps
+       of 7 to 9 cycles before the end word (the FIFO may run dry, and the
+       line then ends the frame and drops the words that follow, which the
+       monitor would see as bytes outside a packet, and the frame may then
+       count as sent too), and an express frame ended by a gap while it
+       preempts a frame, which must go on.
      - counters
    * - ``registers``
      - Reset values, ``ID``, writes with every strobe pattern, a read and a
@@ -174,6 +200,38 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
        the counter moves, a clear against counter events, and a clear of
        every counter. The master steps only where ``cfg_phase`` is 1.
      - counters
+
+Mutation check
+--------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the whole bench on each. Most survivors of the first
+check sat in ports 1 to 3, where some cases were driven on one port only, so
+the error, stall, abort, respond, reset and counter cases now run on every
+port. The same draw gave:
+
+========= ============ =========== ===
+draw      first check  last check  bar
+========= ============ =========== ===
+all       22 of 30     29 of 30    26
+control   14 of 20     19 of 20    14
+========= ============ =========== ===
+
+The two mutants that survive change nothing that the pins show:
+
+* Bit 0 of the synchronized read pointer in the receive FIFO of port 0,
+  inverted. The write side then sees the read pointer one step off, so its
+  full flag rises at 5 entries in use, or not before 7, instead of 6. The
+  FIFO is read in every core cycle in which it is not empty, 1.6 times as
+  fast as it is written, so the write side sees about 4 entries at most
+  from the synchronizer delays alone. A probe of that count in the
+  ``workload``, ``resets``, ``receive`` and ``stalls`` runs found 3.
+* The test of a check entry that ends the squash of a discarded packet in
+  ``mms_rx_align`` of port 3, inverted. ``squash_q`` is only read together
+  with ``frame_open_q``, every path that sets ``squash_q`` also clears
+  ``frame_open_q``, and only an SMD-S sets ``frame_open_q``, which clears
+  ``squash_q`` at the same time. So ``squash_q`` is 0 wherever it matters,
+  with or without the mutant.
 
 Reset simulation
 ----------------

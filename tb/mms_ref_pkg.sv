@@ -617,6 +617,7 @@ package mms_ref_pkg;
     bit open_cuttable;
 
     int sent [COUNTERS];
+    int loose [COUNTERS];   // frames that may or may not count
     int pre_mode = 1;       // 1: preemptable frames start with SMD-S, 0: with SFD, 2: either
     bit lenient;            // a reset may end packets early
     int tx_reset_state;     // 0 none, 1 truncation allowed
@@ -628,6 +629,7 @@ package mms_ref_pkg;
     realtime respond_times[$];
     realtime last_express_at;
 
+    bit [15:0] error_lanes; // lanes that held the /E/ of a frame sent with error
     int cuts_judged;        // cuts placed inside a closed window
     int cut_offsets [8];    // where in the window, from its low end
     bit measuring;
@@ -847,9 +849,12 @@ package mms_ref_pkg;
           if (data.size() != frame.data.size() || !same_bytes(data, frame.data, data.size()))
             fail($sformatf("port %0d tx: %s ended with /E/ after %0d bytes, not at its check sequence", port,
                            frame.name(), data.size()));
+          error_lanes[(position - 1) % 16] = 1;
         end else if (frame.may_error || frame.may_drop || frame.abort_expected || lenient) begin
           if (!same_bytes(data, frame.data, data.size()))
             fail($sformatf("port %0d tx: %s aborted with data that is not its prefix", port, frame.name()));
+          // Ended by the line's safety net, the frame was issued whole and counts as sent as well
+          if (frame.may_error && !frame.abort_expected) loose[frame.express ? TX_EXP_FRAMES : TX_PRE_FRAMES]++;
         end else fail($sformatf("port %0d tx: %s ended with /E/ after %0d bytes", port, frame.name(), data.size()));
         if (frame.abort_expected && (position - 1) % 16 != 0)
           fail($sformatf("port %0d tx: %s ended by a valid gap with /E/ in lane %0d", port, frame.name(), (position - 1) % 16));
@@ -1051,6 +1056,7 @@ package mms_ref_pkg;
     int good_frames;        // since the last core reset
     int error_frames;
     int overflow_errors;
+    int missing_frames;     // expected frames that never arrived
     longint lost_words;
 
     function new(string name, int port, bit express, rx_reference reference);
@@ -1073,6 +1079,7 @@ package mms_ref_pkg;
     // A frame that a long rx_exp_ready stall could take was counted as good by the reference
     function void resolve(frame_c head, int outcome);
       if (outcome != 1 && head.in_window) lost_words += head.last_word - head.first_word + 1;
+      if (outcome == 3) missing_frames++;
       if (head.overflow_window && outcome != 1 && !head.must_error) begin
         reference.counters[RX_EXP_FRAMES]--;
         reference.counters[RX_EXP_OVERFLOWS]++;

@@ -793,9 +793,10 @@ module mms_tb;
     for (int i = 0; i < COUNTERS; i++) begin
       read_ok(p, ADDRESS_COUNTERS + 12'(4 * i), value);
       line = {line, $sformatf(" %0d", value)};
-      if (int'(value) < expected[i] || int'(value) > expected[i] + slack[p][i])
+      if (int'(value) < expected[i] || int'(value) > expected[i] + slack[p][i] + monitor[p].loose[i])
         fail($sformatf("port %0d: %s is %0d, expected %0d%s", p, counter_name(i), value, expected[i],
-                       slack[p][i] > 0 ? $sformatf(" to %0d", expected[i] + slack[p][i]) : ""));
+                       slack[p][i] + monitor[p].loose[i] > 0 ?
+                       $sformatf(" to %0d", expected[i] + slack[p][i] + monitor[p].loose[i]) : ""));
     end
     $display("%s", line);
   endtask
@@ -1149,6 +1150,42 @@ module mms_tb;
     wait_status(p, 0, 0, 2000);
   endtask
 
+  // A verify packet from the partner is answered and not taken for a respond, damaged respond packets are
+  // ignored, and a good respond ends verification with success
+  task automatic verify_handshake(int p);
+    packet_c packet;
+    int responds;
+    responder_on[p] = 0;
+    monitor[p].pre_mode = 2;
+    pre_active[p] = 0;
+    set_control(p, 0, 0);
+    wait_status(p, 0, 0, 400);
+    write_ok(p, ADDRESS_VERIFY_TIME, 3);
+    responds = monitor[p].respond_times.size();
+    set_control(p, 1, 0);
+    wait_status(p, 1, 0, 400);
+
+    send_rx(p, verify_packet(0));
+    packet = verify_packet(1);
+    corrupt_check(packet);
+    send_rx(p, packet);
+    packet = verify_packet(1);
+    void'(packet.body.pop_front());
+    send_rx(p, packet);
+    packet = verify_packet(1);
+    packet.body[20] = 8'h40;
+    send_rx(p, packet);
+    while (rx_encoder[p].backlog() > 0) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    expect_register(p, ADDRESS_STATUS, 1, "STATUS after a verify and three damaged respond packets");
+    if (monitor[p].respond_times.size() != responds + 1)
+      fail($sformatf("port %0d: %0d respond packets for one verify", p, monitor[p].respond_times.size() - responds));
+
+    send_rx(p, verify_packet(1));
+    wait_status(p, 2, 1, 1000);
+    pre_active[p] = 1;
+  endtask
+
   task automatic test_verify();
     start_up();
     for (int p = 0; p < PORTS; p++) begin
@@ -1162,6 +1199,12 @@ module mms_tb;
       verify_failure(1);
       verify_answers(2);
       verify_enable_mid_frame(3);
+    join
+    fork
+      verify_handshake(0);
+      verify_handshake(1);
+      verify_handshake(2);
+      verify_handshake(3);
     join
     drain(3000);
     finish_checks();
@@ -1210,7 +1253,7 @@ module mms_tb;
     note($sformatf("port %0d: transmit reset with %0d open input frames", p, discards));
   endtask
 
-  task automatic receive_reset(int p);
+  task automatic receive_reset(int p, bit early = 0);
     frame_c express;
     frame_c open_frame;
     frame_c after;
@@ -1237,9 +1280,16 @@ module mms_tb;
     repeat (20) @(posedge rx_clk[p]);
     #0.1 rx_rst_n[p] = 1;
 
-    // The /S/ word is driven after the fourth receive edge and sampled at the fifth, the first after the reset ends
-    repeat (4) @(posedge rx_clk[p]);
-    #0.1;
+    // The /S/ word is driven after the fourth receive edge and sampled at the fifth, the first after the reset ends.
+    // An early packet has its /S/ sampled at the fourth edge, still inside the reset, so it must never arrive.
+    if (early) begin
+      repeat (3) @(posedge rx_clk[p]);
+      #0.1;
+      rx_encoder[p].add(rx_express(p, 200));
+    end else begin
+      repeat (4) @(posedge rx_clk[p]);
+      #0.1;
+    end
     send_rx(p, rx_express(p, 200));
     send_rx(p, packets[1]);
     repeat (40) @(posedge core_clk);
@@ -1322,6 +1372,7 @@ module mms_tb;
       for (int i = 0; i < COUNTERS; i++) begin
         rx_ref[p].counters[i] = 0;
         monitor[p].sent[i] = 0;
+        monitor[p].loose[i] = 0;
         slack[p][i] = 0;
       end
       rx_ref[p].abandon();
@@ -1380,10 +1431,29 @@ module mms_tb;
       join_none
     end
     repeat (400) @(posedge core_clk);
-    transmit_reset(1);
+    fork
+      transmit_reset(0);
+      transmit_reset(1);
+      transmit_reset(2);
+      transmit_reset(3);
+    join
     repeat (300) @(posedge core_clk);
-    receive_reset(2);
+    fork
+      receive_reset(0);
+      receive_reset(1);
+      receive_reset(2);
+      receive_reset(3);
+    join
     wait_verify_packets(2, 2, 3000);
+    wait_status(2, 2, 1, 3000);
+    repeat (300) @(posedge core_clk);
+    fork
+      receive_reset(0, 1);
+      receive_reset(1, 1);
+      receive_reset(2, 1);
+      receive_reset(3, 1);
+    join
+    wait_verify_packets(2, 3, 3000);
     wait_status(2, 2, 1, 3000);
     repeat (300) @(posedge core_clk);
     configuration_reset();
@@ -1584,17 +1654,27 @@ module mms_tb;
     end
   endtask
 
+  task automatic receive_case(int p, int which);
+    case (which)
+      0: receive_assembly(p);
+      1: receive_delimiters(p);
+      2: receive_lanes(p);
+      default: receive_fragment_lanes(p);
+    endcase
+  endtask
+
+  // Every case on every port, each port starting with another one
   task automatic test_receive();
     start_up();
     configure_active(3);
-    receive_assembly(0);
-    receive_delimiters(1);
-    receive_lanes(2);
-    receive_fragment_lanes(3);
-    drain(8000);
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < PORTS; p++) receive_case(p, (p + k) % 4);
+    drain(30000);
     finish_checks();
+    // Port 3 has pre_enable set, so it answers the one good verify packet of its delimiter case
     for (int p = 0; p < PORTS; p++)
-      if (monitor[p].respond_times.size() != 0) fail($sformatf("port %0d: respond sent for a verify that does not check", p));
+      if (monitor[p].respond_times.size() != (p == 3 ? 1 : 0))
+        fail($sformatf("port %0d: %0d respond packets sent", p, monitor[p].respond_times.size()));
     check_all_counters();
   endtask
 
@@ -1699,7 +1779,6 @@ module mms_tb;
       frame.gap_cycles = 20;
       frame.abort_expected = 1;
       send_tx(p, frame);
-      slack[p][TX_DISCARDS]++;
       send_stray(p, express, 3);
       frame = tx_frame(p, express, 300);
       frame.error = 1;
@@ -1708,6 +1787,131 @@ module mms_tb;
       while (!exp_source[p].idle() || !pre_source[p].idle()) @(posedge core_clk);
       repeat (100) @(posedge core_clk);
     end
+  endtask
+
+  task automatic wait_transmit_idle(int p);
+    while (!exp_source[p].idle() || !pre_source[p].idle()) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  // Frames ended with error, gaps among a frame's first words, and a gap in an express frame that preempts
+  task automatic transmit_errors(int p);
+    frame_c frame;
+    frame_c preempted;
+    int fragments;
+
+    // Lengths in steps of one byte, so that /E/ meets every lane
+    for (int express = 0; express < 2; express++) begin
+      for (int length = 64; length < 96; length++) begin
+        frame = tx_frame(p, express, length);
+        frame.error = 1;
+        send_tx(p, frame);
+      end
+      wait_transmit_idle(p);
+    end
+    if (monitor[p].error_lanes != 16'hFFFF)
+      fail($sformatf("port %0d: /E/ of frames sent with error met lanes %b only", p, monitor[p].error_lanes));
+
+    // Long gaps among a frame's first words end it, and the rest of it is discarded without a count
+    for (int at = 1; at <= 4; at++) begin
+      frame = tx_frame(p, at % 2, 300);
+      frame.gap_after = at;
+      frame.gap_cycles = 24;
+      frame.abort_expected = 1;
+      send_tx(p, frame);
+      send_tx(p, tx_frame(p, at % 2, 100));
+      wait_transmit_idle(p);
+    end
+
+    // Short gaps among a frame's first words may end it
+    for (int at = 2; at <= 8; at += 2) begin
+      for (int gap = 3; gap <= 9; gap += 3) begin
+        frame = tx_frame(p, (at + gap) % 2, 400);
+        frame.gap_after = at;
+        frame.gap_cycles = gap;
+        frame.may_error = 1;
+        send_tx(p, frame);
+        wait_transmit_idle(p);
+      end
+    end
+
+    // Gaps before the end word, whose check sequence then waits for the FCS. The FIFO may run dry and
+    // the line end the frame, so the words that follow must be dropped.
+    for (int k = 0; k < 24; k++) begin
+      frame = tx_frame(p, k % 2, 498 + k % 8);
+      frame.gap_after = frame.words() - 1;
+      frame.gap_cycles = 7 + k / 8;
+      frame.may_error = 1;
+      send_tx(p, frame);
+      wait_transmit_idle(p);
+    end
+
+    // The express frame ends with /E/, and the frame that it cut goes on
+    fragments = monitor[p].sent[TX_FRAGMENTS];
+    preempted = tx_frame(p, 0, 1500);
+    send_tx(p, preempted);
+    while (!preempted.started) @(posedge core_clk);
+    while (pre_source[p].words_taken < preempted.global_word + 12) @(posedge core_clk);
+    frame = tx_frame(p, 1, 1000);
+    frame.gap_after = 20;
+    frame.gap_cycles = 24;
+    frame.abort_expected = 1;
+    send_tx(p, frame);
+    wait_transmit_idle(p);
+    if (monitor[p].sent[TX_FRAGMENTS] == fragments) fail($sformatf("port %0d: the express frame with a gap cut nothing", p));
+  endtask
+
+  // rx_exp_ready low under a burst of short express frames: once the buffer is full, frames that start are
+  // discarded whole, and every frame lost counts in RX_EXP_OVERFLOWS
+  task automatic express_overflow(int p, int frames, int stall);
+    int missing;
+    while (rx_encoder[p].backlog() > 0 || !only_droppable(p)) @(posedge core_clk);
+    repeat (50) @(posedge core_clk);
+    missing = exp_check[p].missing_frames;
+    exp_stall[p] <= stall;
+    @(posedge core_clk);
+    repeat (frames) begin
+      frame_c expected;
+      send_rx(p, rx_express(p, rx_rng[p].range(MIN_FRAME_BYTES, 200)));
+      expected = rx_ref[p].exp_q[rx_ref[p].exp_q.size() - 1];
+      expected.overflow_window = 1;
+      expected.may_drop = 1;
+      expected.may_error = 1;
+    end
+    send_rx(p, rx_express(p, 300));
+    while (exp_stall[p] > 0 || rx_encoder[p].backlog() > 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    missing = exp_check[p].missing_frames - missing;
+    if (missing == 0) fail($sformatf("port %0d: no express frame discarded while rx_exp_ready was 0 for %0d cycles", p, stall));
+    note($sformatf("port %0d: %0d of %0d express frames discarded whole while rx_exp_ready was 0 for %0d cycles",
+                   p, missing, frames, stall));
+  endtask
+
+  // Clear every counter of a quiet port, which then counts from zero
+  task automatic clear_counters(int p);
+    for (int i = 0; i < COUNTERS; i++) write_ok(p, ADDRESS_COUNTERS + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < COUNTERS; i++) begin
+      rx_ref[p].counters[i] = 0;
+      monitor[p].sent[i] = 0;
+      monitor[p].loose[i] = 0;
+      slack[p][i] = 0;
+    end
+    rx_ref[p].oversize_frames = 0;
+    holds_expected[p] = 0;
+    exp_source[p].discards = 0;
+    pre_source[p].discards = 0;
+  endtask
+
+  // Every port again, counting from cleared counters
+  task automatic overflow_and_errors(int p);
+    clear_counters(p);
+    fork
+      begin
+        express_overflow(p, 16, 150);
+        preemptable_overflow(p, 6, MAX_FRAME_BYTES, 1100);
+      end
+      transmit_errors(p);
+    join
   endtask
 
   task automatic test_stalls();
@@ -1733,6 +1937,9 @@ module mms_tb;
         preemptable_stalls(2);
         preemptable_short_stalls(2);
       end
+      transmit_gaps(0);
+      transmit_gaps(1);
+      transmit_gaps(2);
       transmit_gaps(3);
       begin
         preemptable_overflow(3, 72, MIN_FRAME_BYTES, 900);
@@ -1743,6 +1950,16 @@ module mms_tb;
     finish_checks();
     check_all_counters();
     if (rx_ref[2].counters[RX_PRE_FRAMES] < 20) fail("too few preemptable frames in the rx_pre stall test");
+
+    fork
+      overflow_and_errors(0);
+      overflow_and_errors(1);
+      overflow_and_errors(2);
+      overflow_and_errors(3);
+    join
+    drain(6000);
+    finish_checks();
+    check_all_counters();
   endtask
 
   // REGISTERS
