@@ -17,8 +17,9 @@ The package holds:
 * the Ethernet CRC-32, the FCS and the mCRC (FCS with the last two bytes on
   the line inverted), and the constant mCRC of verify and respond packets;
 * a PCS encoder that turns packets into 16-lane words with ``/S/`` in lane 0
-  or 8 and the gap of the deficit idle count rule (or the smallest legal gap
-  where a run asks for it);
+  or 8 and the gap of the deficit idle count rule (or, where a run asks for
+  it, the smallest legal gap or a fixed start lane), and that can put
+  all-idle words inside a packet;
 * a partner transmitter that cuts preemptable frames into SMD-S and SMD-C
   fragments with their counts and mCRCs and puts express frames between them;
 * the receive reference, which classifies every packet that the bench sends
@@ -85,8 +86,8 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
-40 us of simulated time. The longest run, ``stalls``, ends at about 10 us,
-and the eight runs take about 5 s of CPU time together in Verilator.
+40 us of simulated time. The longest run, ``stalls``, ends at about 13 us,
+and the eight runs take about 5.5 s of CPU time together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,10 @@ and the eight runs take about 5 s of CPU time together in Verilator.
        60 and 2,000 bytes and over 2,000, fragments of 60 bytes, counts
        wrapping past 3, ``/T/`` on every lane with the next ``/S/`` in the
        same word, starts in lanes 0 and 8, verify packets that do not check.
+       One to three all-idle words inside an express frame and inside
+       preemptable frames that start in lane 8 straight behind a 72-byte
+       frame in lane 0. Such words are never written to the receive FIFO,
+       so every one of these frames must arrive whole.
        Every port runs all four groups of cases, each port starting with
        another group. Port 3 has ``pre_enable`` set and must answer the one
        good verify packet among them, the other ports none. Every counter is
@@ -157,11 +162,13 @@ and the eight runs take about 5 s of CPU time together in Verilator.
        only while ``pre_enable`` is 1, respond before verify and both after
        waiting express frames, preemption enabled inside a frame sent with
        SFD (never cut) and disabled inside a preempted frame (its SMD-C
-       fragments kept). Then on every port: while verifying, a verify
-       packet from the partner is answered with one respond and does not end
-       verification, respond packets with a bad mCRC, 59 bytes or a byte
-       that is not zero are ignored (``STATUS`` still reads verifying), and
-       a good respond gives success.
+       fragments kept). Then on every port: while verifying, two verify
+       packets from the partner, the second in lane 8, are each answered
+       with one respond and do not end verification, respond packets with a
+       bad mCRC, 59 bytes or a byte that is not zero are ignored
+       (``STATUS`` still reads verifying), and a good respond in lane 8
+       gives success. A packet in lane 8 has its ``/T/`` in lane 0 of the
+       word after its last data.
      - counters
    * - ``stalls``
      - ``rx_exp_ready`` low for 8 of every 24 cycles with no loss,
@@ -190,7 +197,12 @@ and the eight runs take about 5 s of CPU time together in Verilator.
        line then ends the frame and drops the words that follow, which the
        monitor would see as bytes outside a packet, and the frame may then
        count as sent too), and an express frame ended by a gap while it
-       preempts a frame, which must go on.
+       preempts a frame, which must go on. Last, gaps of 1 to 16 cycles
+       before the end word of express frames, express frames sent with
+       ``error`` and preemptable frames, each of the last followed by a
+       stray run. Either outcome of the gap is accepted, but a frame sent
+       with ``error`` must never leave without ``/E/``, and every stray run
+       counts once in ``TX_DISCARDS``.
      - counters
    * - ``registers``
      - Reset values, ``ID``, writes with every strobe pattern, a read and a
@@ -205,7 +217,13 @@ Mutation check
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and runs the whole bench on each. Most survivors of the first
+control logic, and runs the whole bench on each. Each level has its own
+draw.
+
+Top level
+~~~~~~~~~
+
+Most survivors of the first
 check sat in ports 1 to 3, where some cases were driven on one port only, so
 the error, stall, abort, respond, reset and counter cases now run on every
 port. The same draw gave:
@@ -217,7 +235,8 @@ all       22 of 30     29 of 30    26
 control   14 of 20     19 of 20    14
 ========= ============ =========== ===
 
-The two mutants that survive change nothing that the pins show:
+The bench with the partition's cases below gives the same last result. The
+two mutants that survive change nothing that the pins show:
 
 * Bit 0 of the synchronized read pointer in the receive FIFO of port 0,
   inverted. The write side then sees the read pointer one step off, so its
@@ -232,6 +251,50 @@ The two mutants that survive change nothing that the pins show:
   ``frame_open_q``, and only an SMD-S sets ``frame_open_q``, which clears
   ``squash_q`` at the same time. So ``squash_q`` is 0 wherever it matters,
   with or without the mutant.
+
+Partition
+~~~~~~~~~
+
+The partition's draw comes from ``mms_port`` alone, and the bench judges it
+as ``dut.u_port0``. Six mutants survived the bench before the cases for
+idle words, lane 8 verify and respond packets and end-word gaps were added.
+Each changes something at the pins, and each is now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - what the pins showed
+   * - idle lane decode of ``mms_pcs_rx`` stuck at 0, so all-idle words
+       are written to the receive FIFO
+     - the express frame with idle words inside arrived with ``error``
+   * - lane rotation of ``mms_rx_parse`` loaded in cycles with no word
+     - the frames in lane 8 with idle words after their header failed their
+       FCS. During the idle words the FIFO head shows the entry written six
+       words earlier, the start word of the frame in lane 0, whose rotation
+       then replaced the new frame's
+   * - abort of a preemptable frame in ``mms_tx_merge`` in the cycle that
+       takes its end word, with the discard test inverted
+     - ``TX_DISCARDS`` one or two short, since the stray run behind the
+       frame was taken for the rest of the aborted frame
+   * - express buffer of ``mms_tx_merge``, byte count of a word pushed
+       while the one word held leaves
+     - the end word left with 16 bytes, so the frame went out with 512
+       bytes and a bad FCS
+   * - express buffer of ``mms_tx_merge``, error flag of a word pushed into
+       the empty buffer
+     - a frame sent with ``error`` left without ``/E/``
+   * - zero test of ``mms_rx_parse`` for a packet whose ``/T/`` is in lanes
+       0 to 4 of the next word, stuck at 0
+     - the verify packet in lane 8 was not answered
+
+========= ============== ========== ===
+draw      earlier bench  this bench bar
+========= ============== ========== ===
+all       27 of 30       30 of 30   26
+control   17 of 20       20 of 20   14
+========= ============== ========== ===
 
 Reset simulation
 ----------------

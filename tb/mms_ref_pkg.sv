@@ -295,6 +295,8 @@ package mms_ref_pkg;
     int error_at = -1;      // body index sent as /E/
     bit terminated = 1;     // 0: the next /S/ follows with no /T/
     bit short_gap;          // smallest gap before it instead of the idle count rule
+    int start_lane = -1;    // 0 or 8: the /S/ goes in this lane, after a gap of at least the /T/
+    int idle_words;         // all-idle words sent inside the packet, at the first word boundary after its header
     frame_c frame;
     longint first_word;
     longint last_word;
@@ -372,10 +374,14 @@ package mms_ref_pkg;
     endfunction
 
     function void add(packet_c packet);
+      int idle_left;
       if (!running) begin
         while (pushed % 8 != 0) put(LANE_IDLE);
+        if (packet.start_lane >= 0) while (pushed % 16 != packet.start_lane) put(LANE_IDLE);
         deficit = 0;
       end else if (last_open) begin
+      end else if (packet.start_lane >= 0) begin
+        while (pushed % 16 != packet.start_lane) put(LANE_IDLE);
       end else if (packet.short_gap) begin
         while (pushed % 8 != 0) put(LANE_IDLE);
       end else begin
@@ -395,7 +401,14 @@ package mms_ref_pkg;
       packet.first_word = pushed / 16;
       put(LANE_START);
       for (int i = 0; i < 7; i++) put({1'b0, packet.header[8*i +: 8]});
-      for (int i = 0; i < packet.body.size(); i++) put(i == packet.error_at ? LANE_ERROR : {1'b0, packet.body[i]});
+      idle_left = packet.idle_words;
+      for (int i = 0; i < packet.body.size(); i++) begin
+        if (idle_left > 0 && pushed % 16 == 0) begin
+          repeat (16 * idle_left) put(LANE_IDLE);
+          idle_left = 0;
+        end
+        put(i == packet.error_at ? LANE_ERROR : {1'b0, packet.body[i]});
+      end
       if (packet.terminated) put(LANE_TERMINATE);
       else while (pushed % 8 != 0) put({1'b0, pad_value});
       last_open = !packet.terminated;
@@ -845,7 +858,7 @@ package mms_ref_pkg;
     function void delivered(frame_c frame, ref byte unsigned data[$], input bit aborted_frame);
       if (frame == null) return;
       if (aborted_frame) begin
-        if (frame.error) begin
+        if (frame.error && !(frame.may_error && data.size() < frame.data.size())) begin
           if (data.size() != frame.data.size() || !same_bytes(data, frame.data, data.size()))
             fail($sformatf("port %0d tx: %s ended with /E/ after %0d bytes, not at its check sequence", port,
                            frame.name(), data.size()));
@@ -854,7 +867,7 @@ package mms_ref_pkg;
           if (!same_bytes(data, frame.data, data.size()))
             fail($sformatf("port %0d tx: %s aborted with data that is not its prefix", port, frame.name()));
           // Ended by the line's safety net, the frame was issued whole and counts as sent as well
-          if (frame.may_error && !frame.abort_expected) loose[frame.express ? TX_EXP_FRAMES : TX_PRE_FRAMES]++;
+          if (frame.may_error && !frame.abort_expected && !frame.error) loose[frame.express ? TX_EXP_FRAMES : TX_PRE_FRAMES]++;
         end else fail($sformatf("port %0d tx: %s ended with /E/ after %0d bytes", port, frame.name(), data.size()));
         if (frame.abort_expected && (position - 1) % 16 != 0)
           fail($sformatf("port %0d tx: %s ended by a valid gap with /E/ in lane %0d", port, frame.name(), (position - 1) % 16));

@@ -1166,6 +1166,9 @@ module mms_tb;
     wait_status(p, 1, 0, 400);
 
     send_rx(p, verify_packet(0));
+    packet = verify_packet(0);
+    packet.start_lane = 8;
+    send_rx(p, packet);
     packet = verify_packet(1);
     corrupt_check(packet);
     send_rx(p, packet);
@@ -1177,11 +1180,14 @@ module mms_tb;
     send_rx(p, packet);
     while (rx_encoder[p].backlog() > 0) @(posedge core_clk);
     repeat (200) @(posedge core_clk);
-    expect_register(p, ADDRESS_STATUS, 1, "STATUS after a verify and three damaged respond packets");
-    if (monitor[p].respond_times.size() != responds + 1)
-      fail($sformatf("port %0d: %0d respond packets for one verify", p, monitor[p].respond_times.size() - responds));
+    expect_register(p, ADDRESS_STATUS, 1, "STATUS after two verify and three damaged respond packets");
+    if (monitor[p].respond_times.size() != responds + 2)
+      fail($sformatf("port %0d: %0d respond packets for two verify packets", p, monitor[p].respond_times.size() - responds));
 
-    send_rx(p, verify_packet(1));
+    // A good respond in lane 8 ends with its /T/ in lane 0
+    packet = verify_packet(1);
+    packet.start_lane = 8;
+    send_rx(p, packet);
     wait_status(p, 2, 1, 1000);
     pre_active[p] = 1;
   endtask
@@ -1626,6 +1632,22 @@ module mms_tb;
       send_rx(p, packet);
     end
 
+    // All-idle words are never written to the receive FIFO, so packets with such words inside arrive whole. A
+    // frame in lane 8 takes them after its header, straight behind a 72-byte frame in lane 0.
+    for (int words = 1; words <= 3; words++) begin
+      packet_c packets[$];
+      pre_packets(p, rx_frame(p, 0, 72), '{}, packets);
+      packets[0].start_lane = 0;
+      send_rx(p, packets[0]);
+      pre_packets(p, rx_frame(p, 0, 200 + words), '{}, packets);
+      packets[0].start_lane = 8;
+      packets[0].idle_words = words;
+      send_rx(p, packets[0]);
+    end
+    packet = rx_express(p, 300);
+    packet.idle_words = 2;
+    send_rx(p, packet);
+
     // /E/ inside a fragment: the frame is lost, with no stated counter
     begin
       packet_c packets[$];
@@ -1844,6 +1866,23 @@ module mms_tb;
       frame.may_error = 1;
       send_tx(p, frame);
       wait_transmit_idle(p);
+    end
+
+    // Gaps of 1 to 16 cycles before the end word, so that it also comes just as the merge runs out of words.
+    // The frame goes whole or ends with /E/, one sent with error never leaves without /E/, and the stray run
+    // behind a preemptable one counts once in TX_DISCARDS.
+    for (int gap = 1; gap <= 16; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        frame = tx_frame(p, kind < 2, 498 + gap % 8);
+        frame.gap_after = frame.words() - 1;
+        frame.gap_cycles = gap;
+        frame.may_error = 1;
+        frame.error = kind == 1;
+        send_tx(p, frame);
+        if (kind == 2) send_stray(p, 0, 2);
+        while (!exp_source[p].idle() || !pre_source[p].idle()) @(posedge core_clk);
+        repeat (30) @(posedge core_clk);
+      end
     end
 
     // The express frame ends with /E/, and the frame that it cut goes on
