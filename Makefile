@@ -135,8 +135,9 @@ model:
 	scripts/run_models.sh $(BUILD)/model model/*.m
 
 # SIGN-OFF
-# Every check at both levels, the partition first since the top takes its views.
-signoff: all
+# Every check at both levels, the partition first since the top takes its views. The partition is
+# judged routed, with its views written from the routed database.
+signoff: all mms_port-gds mms_port-views
 	$(SIGNOFF_RUN) signoff/mms_port.toml
 	$(SIGNOFF_RUN) signoff/mms_top.toml
 

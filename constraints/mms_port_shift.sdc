@@ -60,6 +60,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_cells u_tx_fifo.rd_gray_q*]
 # What the first synchronizer stage takes during shift is never used, so it has no hold requirement.
 set_false_path -hold -from [get_cells u_tx_fifo.rd_gray_q*] -to [get_cells u_tx_fifo.u_sync_rd_ptr.meta_q*]
 
+## Receive FIFO words, rx_clk to core_clk
+# Every scan flop takes its scan input in shift, so no core register captures a FIFO word: bounded by the scan period.
+set_max_delay 10000 -ignore_clock_latency -from [get_cells u_rx_fifo.g_row*.data_q*] -to [get_clocks core_clk]
+# No hold requirement: a FIFO word reaches only functional inputs, which shift does not select.
+set_false_path -hold -from [get_cells u_rx_fifo.g_row*.data_q*] -to [get_clocks core_clk]
+
 ## Transmit abort count, tx_clk to core_clk
 # The synchronizer stages are off the chains, so the toggle crossing carries no scan data in shift: bounded by the scan period.
 set_max_delay 10000 -ignore_clock_latency -from [get_cells tx_abort_toggle*] -to [get_cells u_abort_sync.meta_q*]
@@ -117,3 +123,7 @@ set_false_path -hold -from [get_ports {core_rst_n tx_rst_n}] -to [get_cells {u_t
 set_max_delay 10000 -ignore_clock_latency -from [get_cells u_tx_fifo.wr_gray_q*] -to [get_cells u_tx_fifo.u_sync_wr_ptr.meta_q*]
 # What the first synchronizer stage takes during shift is never used, so it has no hold requirement.
 set_false_path -hold -from [get_cells u_tx_fifo.wr_gray_q*] -to [get_cells u_tx_fifo.u_sync_wr_ptr.meta_q*]
+# Every scan flop takes its scan input in shift, so no transmit register captures a FIFO word: bounded by the scan period.
+set_max_delay 10000 -ignore_clock_latency -from [get_cells u_tx_fifo.g_row*.data_q*] -to [get_clocks tx_clk]
+# No hold requirement: a FIFO word reaches only functional inputs, which shift does not select.
+set_false_path -hold -from [get_cells u_tx_fifo.g_row*.data_q*] -to [get_clocks tx_clk]

@@ -90,20 +90,81 @@ endef
 $(eval $(call level_rules,mms_port))
 $(eval $(call level_rules,mms_top,mms_port-abstract,$(call STAMPS,mms_port)/abstract))
 
+# CLOCK TREE, ROUTING AND GDS
+# The partition alone goes on from placement. Each stage takes the stamp of the one before it.
+CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl)
+ROUTE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl grt_report.tcl clock_report.tcl)
+FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tcl)
+
+# $(1) level
+define route_rules
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-routed-picture
+
+$(1)-cts: $(1)-place
+	$$(call flow_stage,$(1),cts,\
+	  $(call STAMPS,$(1))/place $(FLOW_DIR)/$(1)/config.mk $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS),\
+	  $(call ORFS_RESULTS,$(1))/4_cts.odb,\
+	  $(call ORFS,$(1)) do-cts)
+
+$(1)-grt: $(1)-cts
+	$$(call flow_stage,$(1),grt,\
+	  $(call STAMPS,$(1))/cts $(FLOW_DIR)/$(1)/config.mk $(ROUTE_SCRIPTS),\
+	  $(call ORFS_RESULTS,$(1))/5_1_grt.odb,\
+	  $(call ORFS,$(1)) do-grt)
+
+$(1)-route: $(1)-grt
+	$$(call flow_stage,$(1),route,\
+	  $(call STAMPS,$(1))/grt $(FLOW_DIR)/$(1)/config.mk,\
+	  $(call ORFS_RESULTS,$(1))/5_route.odb,\
+	  $(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(1)-final: $(1)-route
+	$$(call flow_stage,$(1),final,\
+	  $(call STAMPS,$(1))/route $(FLOW_DIR)/$(1)/config.mk $(FINAL_SCRIPTS),\
+	  $(call ORFS_RESULTS,$(1))/6_final.def,\
+	  $(call ORFS,$(1)) do-finish)
+
+$(1)-gds: $(1)-final
+	$$(call flow_stage,$(1),gds,\
+	  $(call STAMPS,$(1))/final,\
+	  $(call ORFS_RESULTS,$(1))/6_final.gds,\
+	  $(call ORFS,$(1)) do-gds)
+
+$(1)-routed-picture: $(1)-final
+	$$(call flow_stage,$(1),routed_picture,\
+	  $(call STAMPS,$(1))/final $(call FLOW_SCRIPTS,picture.tcl),\
+	  $(FLOW_BUILD)/$(1)/$(1)_routed.png,\
+	  $(call ORFS,$(1)) run OPENROAD_EXE=$(shell command -v $(IMAGE_EXE)) RUN_SCRIPT=$(call FLOW_SCRIPTS,picture.tcl) \
+	    RUN_LOG_NAME_STEM=routed_picture PICTURE_DEF=$(call ORFS_RESULTS,$(1))/6_final.def \
+	    PICTURE_FILE=$(FLOW_BUILD)/$(1)/$(1)_routed.png)
+endef
+
+$(eval $(call route_rules,mms_port))
+
 # PARTITION VIEWS FOR THE TOP
-# Taken from the placed partition until it is routed. Each corner's Liberty is written in a session
-# of its own, since with several corners loaded every view takes the slow clock-to-output.
+# mms_port-abstract takes the placed partition, so that the top can start before the partition is
+# routed; mms_port-views takes the routed one. Both write the same files under one stamp, which
+# records the database they came from. Each corner's Liberty is written in a session of its own,
+# since with several corners loaded every view takes the slow clock-to-output.
 VIEW_CORNERS := WC:slow TC:typical BC:fast
 
-.PHONY: mms_port-abstract
-mms_port-abstract: mms_port-place
+# $(1) stage the views come from (place or final)
+define write_views
 	$(call flow_stage,mms_port,abstract,\
-	  $(call STAMPS,mms_port)/place $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
+	  $(call STAMPS,mms_port)/$(1) $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
 	  $(call ORFS_RESULTS,mms_port)/mms_port_fast.lib,\
 	  for pair in $(VIEW_CORNERS); do \
-	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) \
-	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} || exit 1; \
+	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=$(1) || exit 1; \
 	  done)
+endef
+
+.PHONY: mms_port-abstract mms_port-views
+mms_port-abstract: mms_port-place
+	$(call write_views,place)
+
+mms_port-views: mms_port-final
+	$(call write_views,final)
 
 .PHONY: flow-place flow-check
 flow-place: $(addsuffix -place,$(FLOW_LEVELS))

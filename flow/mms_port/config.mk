@@ -10,6 +10,12 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 
+# CORNERS
+# Repair sees both corners, so that setup is closed at SS and hold at FF.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_port/synth/mms_port.v
 export SDC_FILE            = $(MMS_ROOT)/constraints/mms_port_func.sdc
@@ -85,6 +91,31 @@ export PICTURE_GROUPS = {u_rx_* rx_*} {u_tx_*} {u_pcs_rx*} {u_pcs_tx*}
 # Resets enter reset synchronizers only, so the views give them no check.
 export VIEW_ASYNC_INPUTS = core_rst_n rx_rst_n tx_rst_n
 
+# REPAIR
+# Extracted slew on the long test_mode net to the clock gates came 3% over the Liberty limit,
+# where the estimate had it just under, so repair keeps 10% of the limit in hand.
+export SLEW_MARGIN = 10
+
+# CLOCK TREE
+# LVT buffers, with clock wires estimated on M5. The tree builder would spend skew on setup unless
+# bounded: 60 ps of the 80 ps budget, the rest kept for routing. Timing is repaired after the tree
+# in our own hook, which reads the constraints again so that port budgets follow the tree.
+export PRE_CTS_TCL            = $(MMS_FLOW)/cts_setup.tcl
+export CLOCK_WIRE_LAYER       = M5
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MMS_FLOW)/cts_repair.tcl
+# Hold is repaired at FF with 10 ps in hand, because flat timing across the hierarchy has not
+# been run yet and may read the partition's hold differently from its own run.
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_BUFFER_NAMES      = hold*
+
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals on M2 to M6, over the M1 rails and cell pins. The M6 straps are the partition's supply pins.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export POST_GLOBAL_ROUTE_TCL = $(MMS_FLOW)/grt_report.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(MMS_FLOW)/final_report.tcl

@@ -4,7 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 # One corner a session: CORNER picks the platform's libraries for it.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join [required_setting RESULTS_DIR] 3_place.odb]
+set routed [expr {[setting VIEW_STAGE place] eq "final"}]
+if {$routed} {
+  read_db [file join [required_setting RESULTS_DIR] 6_final.odb]
+  set ::clock_tree_built 1
+} else {
+  read_db [file join [required_setting RESULTS_DIR] 3_place.odb]
+}
 
 # CONSTRAINTS
 # The timing model counts the driving cell of the clock ports into every arc, which would hide
@@ -27,8 +33,14 @@ read_sdc $view_sdc
 set_false_path -from [get_ports [required_setting VIEW_ASYNC_INPUTS]]
 
 # PARASITICS
+# The routed partition is timed on its extracted wires and its built tree.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef [file join [required_setting RESULTS_DIR] 6_final.spef]
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # The top adds its own clock latency, so the model carries none.

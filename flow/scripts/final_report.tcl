@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] clock_report.tcl]
+
+clock_report final
