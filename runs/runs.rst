@@ -4,8 +4,9 @@ Runs
 One row per run that reached a stage. Slack figures are at the slow corner
 (SS, 0.63 V, 100 C) unless a column says otherwise; a dash is a figure the
 stage does not give. After placement, cells and area count the standard cells
-and taps, not the macros, and timing uses ideal clocks. Records of the runs
-that decided something are in this folder.
+and taps, not the macros, and timing uses ideal clocks. From r06 on, slack is
+sign-off's on the routed layout and DRC is the router's count. Records of the
+runs that decided something are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +77,25 @@ that decided something are in this folder.
      - 46,825
      - 6,640
      - :doc:`r03_top_place`
+   * - r06
+     - mms_port
+     - GDS, sign-off timing
+     - +23.3
+     - 0
+     - -40.3 (shift, FF)
+     - 0
+     - 0
+     - 43,190
+     - 7,014
+     - :doc:`r06_port_route`
+   * - r07
+     - mms_port
+     - GDS, sign-off timing, layout, DRC and LVS
+     - +34.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 43,544
+     - 7,068
+     - :doc:`r06_port_route`
