@@ -111,8 +111,8 @@ path                                                          func shift
 ============================================================= ==== =====
 Gray pointers of both FIFOs into the first synchronizer stage 800  10000
 transmit abort toggle into the first synchronizer stage       800  10000
-receive FIFO words, read on core_clk                          800
-transmit FIFO words, read on tx_clk                           800
+receive FIFO words, read on core_clk                          800  10000
+transmit FIFO words, read on tx_clk                           800  10000
 resets into core synchronizers                                800  10000
 resets into receive and transmit synchronizers                1280 10000
 ``cfg_rst_n`` into the cfg_clk synchronizer (top)             1600 10000
@@ -125,7 +125,10 @@ changes at most once a frame and takes the same bound. A FIFO word is
 written at least two destination edges before the synchronized write pointer
 shows it, so one core period is a safe bound on its read path as well. In
 ``shift`` the synchronizer stages are off the scan chains, and the paths into
-them are bounded by the scan period only. The reset ports carry no input
+them are bounded by the scan period only. The FIFO words are bounded there
+too: every scan flop takes its scan input in ``shift``, so no word is ever
+captured, and without the bound their hold check at FF failed by 40 ps
+against the later core tree (run r06). The reset ports carry no input
 delay: assertion is asynchronous, and each synchronizer retimes the release.
 
 A partition reset pin leads only to reset synchronizers. The partition's

@@ -186,16 +186,19 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 The top reads each partition as an abstract LEF and one Liberty view per
-corner (slow, typical and fast), written from the placed partition by
-``make mms_port-abstract``. Each corner is written in a session of its own,
+corner (slow, typical and fast), written by ``make mms_port-abstract`` from
+the placed partition (as CI does) or by ``make mms_port-views`` from the
+routed one with its parasitics. Both write the same files, so the last of
+the two that ran is what the top sees; ``make signoff`` takes the routed
+views. Each corner is written in a session of its own,
 because with several corners loaded the fast view would take the slow
 clock-to-output. The views are written from a copy of the partition's
 functional constraints without ``set_driving_cell``, since the timing model
 would otherwise count the clock port's driver into every arc. The reset pins
 lead only to reset synchronizers, so their paths are cut and the views have
-no check on them. The flow times the top with the slow view. Until the
-partition is routed, every top figure that rests on these views is an
-estimate.
+no check on them. The flow times the top with the slow view. The top's
+placement (r05) used the views from placement, so every top figure that
+rests on them is an estimate.
 
 Checks
 ------
