@@ -388,8 +388,28 @@ What is not covered
 * The exact core cycle of a cut is known to the bench only within the window
   above. The express cut bound of 9 core cycles is checked by the assertion
   in ``mms_port``, not by the bench.
-* The specification gives no rule for a preemptable frame of more than
-  2,000 bytes. The bench accepts it dropped, or delivered cut at 2,000 bytes
-  with ``error`` and counted in ``RX_PRE_OVERSIZE``.
+* A preemptable frame of more than 2,000 bytes must arrive cut at 2,000
+  bytes with ``error`` and count in ``RX_PRE_FRAMES`` and
+  ``RX_PRE_OVERSIZE``, as the specification now states.
 * The reassembly cases that need one-word frames on ``rx_frag_`` cannot be
-  driven from the pins and are not in this bench.
+  driven from the pins and are not in this bench (the model's
+  counterexamples 1, 4 and 6 in :doc:`reassembly`); an RTL assertion checks
+  every commit.
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by the unit runs and are not shown by any
+bench run:
+
+* The RTL's assertions fire before reset when a simulation starts from all
+  ones or a random state. Every bench run starts from zero, and gate-level
+  simulation has no assertions.
+* While one side of a clock-crossing FIFO pair has entered reset and the
+  other has not yet, the live side sees the pointers jump, and the transmit
+  side can read up to about two stale words. ``mms_pcs_tx`` drops every word
+  that is not a start after its reset, which covers the transmit reset, but
+  the window itself is not simulated.
+* At ``CDC_DEPTH`` 6 a transmit gap can empty the FIFO before the merge's
+  threshold acts. The output's safety net then ends the frame with ``/E/``,
+  which counts once in ``TX_ABORTS``, and the frame also counts as sent.
