@@ -379,6 +379,14 @@ It failed on two changed netlists: with two flops of chain 0 exchanged
 chain 0 and one of chain 1 exchanged (``scan_out[1]`` known after 161 shifts,
 8,817 mismatches). The top's chains 16 to 18 are not simulated.
 
+Coverage
+--------
+
+The sign-off command's coverage check over the eight runs (commit
+9951871): lines 97.5% and branches 97.0% in the partition, lines 97.5% and
+branches 97.4% at the top, against a bar of 90%. It is not yet part of CI;
+it joins at RTL freeze.
+
 What is not covered
 -------------------
 

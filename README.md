@@ -35,6 +35,7 @@ mutant figures from commit 9951871; each row names its run.
 | cells, mms_port | about 26,000 | 36,845 synthesized, 41,332 placed with taps | r01, r04 |
 | cells, mms_top own logic | about 15,000 | 36,816 synthesized, 46,825 placed with taps | r05 |
 | cells placed, whole block | about 119,000 | 212,153 (4 x 41,332 + 46,825) | r04, r05 |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check, commit 9951871 |
 | mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 19/20 | bench |
 | top: clock tree, skew schedule, hold at FF, routing | see the specification | not run | - |
 | static IR drop | 1% partition, 2% top | not run | - |
@@ -52,7 +53,7 @@ and GDS with sign-off's timing and layout checks passing on it.
 
 Open: the top's clock tree with the skew schedule, its routing and GDS,
 the hand-off views, flat timing, power and IR drop, a whole sign-off run of
-both levels, coverage, RTL freeze, and the items listed in
+both levels, coverage in CI with RTL freeze, and the items listed in
 `signoff/pending`. Both levels are well over their cell estimates even with
 `CDC_DEPTH` at its smallest accepted value (see
 `runs/r01_first_synthesis.rst`); no function was cut and nothing padded.
