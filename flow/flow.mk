@@ -88,11 +88,14 @@ $(1)-picture: $(1)-def
 endef
 
 $(eval $(call level_rules,mms_port))
-$(eval $(call level_rules,mms_top,mms_port-abstract,$(call STAMPS,mms_port)/abstract))
+# The top takes the views of the routed partition, so that its tree and repair see the partition's
+# final clock latency and clock-to-output.
+$(eval $(call level_rules,mms_top,mms_port-views,$(call STAMPS,mms_port)/abstract))
 
 # CLOCK TREE, ROUTING AND GDS
-# The partition alone goes on from placement. Each stage takes the stamp of the one before it.
-CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl)
+# Each stage takes the stamp of the one before it. The skew schedule is applied right after the tree.
+CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl skew_schedule.tcl) \
+  $(FLOW_ROOT)/constraints/skew_schedule.csv
 ROUTE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl grt_report.tcl clock_report.tcl)
 FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tcl)
 
@@ -102,7 +105,8 @@ define route_rules
 
 $(1)-cts: $(1)-place
 	$$(call flow_stage,$(1),cts,\
-	  $(call STAMPS,$(1))/place $(FLOW_DIR)/$(1)/config.mk $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS),\
+	  $(call STAMPS,$(1))/place $(FLOW_DIR)/$(1)/config.mk $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) \
+	    $(wildcard $(FLOW_ROOT)/constraints/$(1)_layout.sdc),\
 	  $(call ORFS_RESULTS,$(1))/4_cts.odb,\
 	  $(call ORFS,$(1)) do-cts)
 
@@ -140,6 +144,70 @@ $(1)-routed-picture: $(1)-final
 endef
 
 $(eval $(call route_rules,mms_port))
+$(eval $(call route_rules,mms_top))
+
+# SKEW SCHEDULE READ BACK
+# Every scheduled sink of a routed level with its realized offset, setup slack at SS and hold slack
+# at FF, each corner in a session of its own, and the level's hold-buffer area. The check always
+# runs: it is quick, and a check that is skipped proves nothing.
+SCHEDULE_TABLE := $(FLOW_ROOT)/constraints/skew_schedule.csv
+
+# $(1) level
+define schedule_rules
+.PHONY: $(1)-schedule
+$(1)-schedule: $(1)-final
+	for corner in WC BC; do \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,skew_schedule_report.tcl) CORNERS= CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=schedule_$$$$corner SCHEDULE_REPORT=$(FLOW_BUILD)/$(1)/skew_schedule_$$$$corner.csv || exit 1; \
+	done
+	python3 $(FLOW_ROOT)/scripts/check_skew_schedule.py $(SCHEDULE_TABLE) $(1) \
+	  $(FLOW_BUILD)/$(1)/skew_schedule_WC.csv $(FLOW_BUILD)/$(1)/skew_schedule_BC.csv
+endef
+
+$(eval $(call schedule_rules,mms_port))
+$(eval $(call schedule_rules,mms_top))
+
+# LAYOUT FIGURES
+# Utilization, channels, skew and insertion per domain, hold-buffer and SLVT shares of a routed
+# level, measured at SS in one session and held to scripts/figure_targets.toml.
+
+# $(1) level
+define figure_rules
+.PHONY: $(1)-figures
+$(1)-figures: $(1)-final
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,layout_figures.tcl) RUN_LOG_NAME_STEM=layout_figures \
+	  CORNERS= CORNER=WC
+	python3 $(FLOW_ROOT)/scripts/check_figures.py $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/layout_figures.txt \
+	  $(FLOW_ROOT)/scripts/figure_targets.toml --level $(1)
+endef
+
+$(eval $(call figure_rules,mms_port))
+$(eval $(call figure_rules,mms_top))
+
+# FLAT TIMING
+# The routed top with the routed partition linked under each of its instances and its SPEF read for
+# each copy, one session per mode and corner, held to the timing, skew and insertion targets across
+# the hierarchy. It always runs.
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_OUT  := $(FLOW_BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing: mms_top-final
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
+	    WORK_HOME=$(FLAT_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=4 run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$run \
+	    FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(FLAT_OUT)/$$run \
+	    FLAT_TOP_NETLIST=$(call ORFS_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call ORFS_RESULTS,mms_top)/6_final.spef \
+	    FLAT_PORT_NETLIST=$(call ORFS_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call ORFS_RESULTS,mms_port)/6_final.spef \
+	    FLAT_SKEW_TABLE=$(SCHEDULE_TABLE) > /dev/null || exit 1; \
+	done
+	python3 $(FLOW_ROOT)/scripts/check_flat_timing.py $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/figures.txt)
+
+# The figure checks on bad inputs: each must fail.
+.PHONY: figures-test
+figures-test: mms_port-final
+	python3 $(FLOW_ROOT)/tests/figures/run_tests.py --layout
 
 # PARTITION VIEWS FOR THE TOP
 # mms_port-abstract takes the placed partition, so that the top can start before the partition is

@@ -105,11 +105,14 @@ export CLOCK_WIRE_LAYER       = M5
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# Layout holds the PCS receive inputs tighter than sign-off does, for the top's sake.
+export LAYOUT_SDC             = $(MMS_ROOT)/constraints/mms_port_layout.sdc
 export POST_CTS_TCL           = $(MMS_FLOW)/cts_repair.tcl
 # Hold is repaired at FF with 10 ps in hand, because flat timing across the hierarchy has not
 # been run yet and may read the partition's hold differently from its own run.
 export HOLD_SLACK_MARGIN      = 10
 export HOLD_BUFFER_NAMES      = hold*
+export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
 
 # ROUTING
 # Signals on M2 to M6, over the M1 rails and cell pins. The M6 straps are the partition's supply pins.

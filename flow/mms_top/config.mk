@@ -17,12 +17,22 @@ export BANK_MASTER       = fakeram_256x128
 export STORE_MASTER      = fakeram7_64x21
 export ADDITIONAL_LEFS  += $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef $(PLATFORM_DIR)/lef/$(STORE_MASTER).lef \
                            $(PARTITION_RESULTS)/mms_port.lef
+export ADDITIONAL_GDS    = $(PARTITION_RESULTS)/6_final.gds
 # The partition's Liberty is the one of the corner that the flow times.
 PARTITION_VIEW_WC        = slow
 PARTITION_VIEW_TC        = typical
 PARTITION_VIEW_BC        = fast
 export ADDITIONAL_LIBS  += $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib $(PLATFORM_DIR)/lib/NLDM/$(STORE_MASTER).lib \
                            $(PARTITION_RESULTS)/mms_port_$(PARTITION_VIEW_$(CORNER)).lib
+
+# CORNERS
+# Repair sees both corners, so that setup is closed at SS and hold at FF. Each corner takes the
+# partition's view of that corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib \
+  $(PLATFORM_DIR)/lib/NLDM/$(STORE_MASTER).lib $(PARTITION_RESULTS)/mms_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib \
+  $(PLATFORM_DIR)/lib/NLDM/$(STORE_MASTER).lib $(PARTITION_RESULTS)/mms_port_fast.lib
 
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(MMS_ROOT)/build/mms_top/synth/mms_top.v
@@ -31,6 +41,11 @@ export FLOW_SDC            = $(SDC_FILE)
 # scan_en stays free in layout, so that hold repair also sees the stitched shift paths. Sign-off
 # holds it by case analysis in each mode.
 export SCAN_EN_FREE        = 1
+
+# PORTS
+# Most top ports are wired straight to a partition pin directly above or below them. A buffer on
+# such a port would have to sit in the narrow rows under the partitions and turn the wire sideways.
+export DONT_BUFFER_PORTS = 1
 
 # FLOORPLAN
 # Four columns at the partition pitch: partition below, SRAM band above it, and the strip of
@@ -44,7 +59,7 @@ export TOP_COLUMN_PITCH      = 64.8
 export TOP_ALIGN_GRID        = 0.864
 export TOP_ROW_HEIGHT        = 0.27
 export TOP_PARTITION_Y       = 5.4
-export TOP_BAND_GAP          = 10.8
+export TOP_BAND_GAP          = 8.64
 export TOP_BANK_INSET        = 1.08
 export MACRO_Y_GRID          = 2.16
 export TOP_STRIP_CELLS       = u_regs* u_rx_exp_reg* u_rx_pre_reg* u_clk_div* cfg_* divider_*
@@ -57,7 +72,9 @@ export PLACED_UTILIZATION    = 40 55
 # SCAN SWAP
 export POST_FLOORPLAN_TCL = $(MMS_FLOW)/scan_swap.tcl
 export SCAN_SWAP          = {DFFHQN SDFH} {DFFLQN SDFL}
-export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2*
+# The divider flop is clocked from the root of the tree, far ahead of every other flop, and the
+# clock select bypasses it in test mode, so it stays out of the chains.
+export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2* u_clk_div.div_q*
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(MMS_FLOW)/macros.tcl
@@ -118,6 +135,31 @@ export POST_DETAIL_PLACE_TCL = $(MMS_FLOW)/place_checks.tcl
 # Reassembly, register files, stream registers.
 export PICTURE_GROUPS = {u_reasm*} {u_regs*} {u_rx_exp_reg* u_rx_pre_reg*}
 
+# REPAIR
+export SLEW_MARGIN = 10
+
+# CLOCK TREE
+# As in the partition: LVT buffers, clock wires estimated on M5, repair in our own hook after the
+# tree. The tree builder takes the partitions' core_clk pins early by the clock tree delay that
+# their views give. The SRAM clock pins are scheduled sinks: they leave the net before the tree and
+# go on earlier taps after it (constraints/skew_schedule.csv).
+export PRE_CTS_TCL            = $(MMS_FLOW)/cts_setup.tcl
+export CLOCK_WIRE_LAYER       = M5
+export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+# Layout also repairs hold from the scan inputs, which functional mode holds still.
+export LAYOUT_SDC             = $(MMS_ROOT)/constraints/mms_top_layout.sdc
+export POST_CTS_TCL           = $(MMS_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_BUFFER_NAMES      = hold*
+
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals on M2 to M7. The M7 straps cross the partitions and feed their M6 supply pins.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(MMS_FLOW)/grt_report.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(MMS_FLOW)/final_report.tcl

@@ -45,7 +45,7 @@ proc clock_report {stage} {
   }
 
   # CELL SHARES
-  # Taps, fill and decap count in neither share. Hold buffers are known by the names that repair
+  # Taps, fill, decap and macros count in neither share. Hold buffers are known by the names that repair
   # gives them.
   set cells 0
   set area 0.0
@@ -54,7 +54,7 @@ proc clock_report {stage} {
   set hold_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[matches_any $master {TAPCELL* FILLER* DECAP*}]} {
+    if {[is_macro $inst] || [matches_any $master {TAPCELL* FILLER* DECAP*}]} {
       continue
     }
     set cell_area [cell_area_um2 $inst]
