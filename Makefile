@@ -130,6 +130,15 @@ reset-sim:
 scan-sim: mms_port-def
 	tools/scan_sim.sh $(PORT_PLACED_DEF) $(BUILD)/mms_port/scan_chains.txt $(BUILD)/scan_sim
 
+# OWN CHECKS ON BAD INPUTS
+# The judges of the layout figures, flat timing and skew schedule, each on inputs that must fail.
+# They need no tools, so CI runs them.
+.PHONY: checks-test
+checks-test:
+	python3 tests/figures/run_tests.py
+	bash tests/flat_timing/run.sh
+	bash tests/skew_schedule/run.sh
+
 # PROTOCOL MODELS
 model:
 	scripts/run_models.sh $(BUILD)/model model/*.m
@@ -137,9 +146,20 @@ model:
 # SIGN-OFF
 # Every check at both levels, the partition first since the top takes its views. The partition is
 # judged routed, with its views written from the routed database.
-signoff: all mms_port-gds mms_port-views
+signoff: all mms_port-gds mms_port-views mms_top-gds
 	$(SIGNOFF_RUN) signoff/mms_port.toml
 	$(SIGNOFF_RUN) signoff/mms_top.toml
+	$(MAKE) own-checks
+
+# The project's own layout checks on both routed levels. Each goes on after a failure, so that
+# every figure is measured, and the target fails if any of them failed.
+.PHONY: own-checks
+own-checks: mms_port-final mms_top-final
+	@status=0; \
+	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule flat-timing scan-sim reset-sim; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-signoff:
 	rm -rf $(BENCH_OUT) $(EARLY_OUT)
