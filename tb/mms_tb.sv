@@ -578,8 +578,12 @@ module mms_tb;
 
   // START-UP
 
+  // Assertions hold from the first reset on. Flops start at any value, and the
+  // plain flops behind each reset synchronizer pass the reset on only after two edges.
   task automatic start_up();
+    $assertoff;
     repeat (12) @(posedge core_clk);
+    $asserton;
     watching = 1;
     #0.13 cfg_rst_n = 1;
     #0.29 core_rst_n = 1;
