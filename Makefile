@@ -120,15 +120,24 @@ $(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
 	@touch $@
 
 # OWN SIMULATIONS
-# No control output unknown after reset, at both levels, and a shift through every chain of the
-# placed partition.
-.PHONY: reset-sim scan-sim
+# No control output unknown after reset, at both levels, and a shift through every chain of both
+# routed levels, the top with the partition's netlist under each of its four instances.
+.PHONY: reset-sim scan-sim scan-sim-test
 
 reset-sim:
 	@status=0; for top in mms_port mms_top; do tools/reset_sim.sh $$top $(BUILD)/reset_sim/$$top || status=1; done; exit $$status
 
-scan-sim: mms_port-def
-	tools/scan_sim.sh $(PORT_PLACED_DEF) $(BUILD)/mms_port/scan_chains.txt $(BUILD)/scan_sim
+PORT_ROUTED_V := $(call ORFS_RESULTS,mms_port)/6_final.v
+TOP_ROUTED_V  := $(call ORFS_RESULTS,mms_top)/6_final.v
+
+scan-sim: mms_port-final mms_top-final
+	tools/scan_sim.sh $(PORT_ROUTED_V) $(BUILD)/mms_port/scan_chains.txt $(BUILD)/scan_sim/mms_port
+	tools/scan_sim.sh $(TOP_ROUTED_V) $(BUILD)/mms_top/scan_chains.txt $(BUILD)/scan_sim/mms_top \
+	  $(PORT_ROUTED_V) $(BUILD)/mms_port/scan_chains.txt
+
+# The scan shift simulation on edited netlists, each of which must fail on its own chains.
+scan-sim-test: mms_port-final mms_top-final
+	python3 tests/scan_sim/run.py --out $(BUILD)/scan_sim/tests
 
 # OWN CHECKS ON BAD INPUTS
 # The judges of the layout figures, flat timing and skew schedule, each on inputs that must fail.
@@ -156,7 +165,7 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 .PHONY: own-checks
 own-checks: mms_port-final mms_top-final
 	@status=0; \
-	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule flat-timing scan-sim reset-sim; do \
+	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule flat-timing scan-sim scan-sim-test reset-sim; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
