@@ -128,14 +128,18 @@ size               rule                                             value
 die width          4 columns x 64.8 um                              259.2 um
 channel            column pitch less partition width                4.8 um
 partition row      partitions 5.4 um above the south edge
-band               10.8 um above the partitions, on a 2.16 um grid
+band               8.64 um above the partitions, on a 2.16 um grid
                    (rows and M4 tracks)
 bank inset         1.08 um from the column edge, inward to the grid
 band middle        between the bank halos                           24.2 um
 strip              strip cells / 50% / die width, at least 10.8 um  14.58 um
-die height         partitions, band, SRAM, halo, strip, margin      356.67 um
+die height         partitions, band, SRAM, halo, strip, margin      352.35 um
 placed band        utilization of the top's rows after placement    40 to 55%
 ================== ================================================ ===========
+
+The channels between the partitions are 4.8 um wide and the gap between a
+partition and the banks above it is 9.18 um with the halo, both within the
+10 um that the plan allows.
 
 The heights are those of the first top netlist (37,593 cells, 5,094 um2 of
 the top's own cells), which fills 47.4% of the top's rows after placement.

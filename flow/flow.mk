@@ -94,8 +94,7 @@ $(eval $(call level_rules,mms_top,mms_port-views,$(call STAMPS,mms_port)/abstrac
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage takes the stamp of the one before it. The skew schedule is applied right after the tree.
-CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl skew_schedule.tcl) \
-  $(FLOW_ROOT)/constraints/skew_schedule.csv
+CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl skew_schedule.tcl)
 ROUTE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl grt_report.tcl clock_report.tcl)
 FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tcl)
 
@@ -103,9 +102,15 @@ FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tc
 define route_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-routed-picture
 
+# A level's tree depends on its own rows of the skew schedule only.
 $(1)-cts: $(1)-place
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@awk -F, 'NR == 1 || $$$$1 == "$(1)"' $(FLOW_ROOT)/constraints/skew_schedule.csv > $(FLOW_BUILD)/$(1)/schedule_rows.new
+	@cmp -s $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv || \
+	  mv $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv
 	$$(call flow_stage,$(1),cts,\
 	  $(call STAMPS,$(1))/place $(FLOW_DIR)/$(1)/config.mk $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) \
+	    $(FLOW_BUILD)/$(1)/schedule_rows.csv \
 	    $(wildcard $(FLOW_ROOT)/constraints/$(1)_layout.sdc),\
 	  $(call ORFS_RESULTS,$(1))/4_cts.odb,\
 	  $(call ORFS,$(1)) do-cts)

@@ -20,12 +20,13 @@ def read_report(path, corner):
             hold_line = line[2:]
             continue
         fields = next(csv.reader([line]))
-        if len(fields) != 8 or fields[2] != corner:
+        if len(fields) != 9 or fields[2] != corner:
             raise ValueError(f"{path}: unparsed line {line!r}")
         rows[(fields[0], fields[1])] = {
             "offset": float(fields[6]),
             "slack": float(fields[7]),
             "arrival": float(fields[3]),
+            "hold_buffers": int(fields[8]),
         }
     if hold_line is None:
         raise ValueError(f"{path}: no hold-buffer line")
@@ -40,7 +41,7 @@ def main():
     fast, _ = read_report(fast_path, "BC")
 
     failures = 0
-    print(f"{'sink':32s} {'table':>6s} {'SS':>7s} {'FF':>7s} {'setup SS':>9s} {'hold FF':>8s}")
+    print(f"{'sink':32s} {'table':>6s} {'SS':>7s} {'FF':>7s} {'setup SS':>9s} {'hold FF':>8s} {'hold buffers':>12s}")
     for row in table:
         key = (row["sink"], row["pin"])
         if key not in slow or key not in fast:
@@ -61,10 +62,14 @@ def main():
             problems.append("setup fails at SS")
         if fast[key]["slack"] < 0.0:
             problems.append("hold fails at FF")
+        # The offset of a data sink is there to give its inputs their hold without buffers.
+        if row["kind"] == "data" and slow[key]["hold_buffers"] > 0:
+            problems.append(f"{slow[key]['hold_buffers']} hold buffers before its inputs")
         verdict = "FAIL" if problems else "PASS"
         failures += bool(problems)
         print(f"{verdict} {row['sink'] + '/' + row['pin']:32s} {planned:6.0f} {slow[key]['offset']:7.1f} "
-              f"{fast[key]['offset']:7.1f} {slow[key]['slack']:9.1f} {fast[key]['slack']:8.1f} {'; '.join(problems)}")
+              f"{fast[key]['offset']:7.1f} {slow[key]['slack']:9.1f} {fast[key]['slack']:8.1f} "
+              f"{slow[key]['hold_buffers']:12d} {'; '.join(problems)}")
     print(f"{level}: {slow_hold}")
     print(f"{level} skew schedule: {len(table)} sinks, {failures} failed")
     return 1 if failures else 0

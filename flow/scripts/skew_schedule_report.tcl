@@ -17,7 +17,7 @@ set corner [required_setting CORNER]
 set delay [expr {$corner eq "BC" ? "min" : "max"}]
 set output [required_setting SCHEDULE_REPORT]
 set handle [open $output w]
-puts $handle "sink,pin,corner,sink_arrival_ps,reference_arrival_ps,reference_registers,offset_ps,slack_ps"
+puts $handle "sink,pin,corner,sink_arrival_ps,reference_arrival_ps,reference_registers,offset_ps,slack_ps,hold_buffers"
 
 # REGISTERS AROUND A SINK
 # The registers that launch into the sink's inputs or capture from its outputs, not counting other
@@ -112,8 +112,17 @@ foreach row [skew_schedule_rows] {
   if {$slack eq ""} {
     error "skew schedule report: no timed data pin on $sink"
   }
-  puts $handle [format "%s,%s,%s,%.1f,%.1f,%d,%.1f,%.1f" $sink $pin_name $corner $arrival $reference $count \
-    [expr {$reference - $arrival}] $slack]
+  # Hold buffers in the cones that end at the sink's inputs
+  set data_in [get_pins -of_objects [get_cells $sink] -filter "direction == input"]
+  set hold_buffers 0
+  foreach cell [get_fanin -to $data_in -only_cells -flat] {
+    if {[matches_any [get_full_name $cell] [setting HOLD_BUFFER_NAMES hold*]]} {
+      incr hold_buffers
+    }
+  }
+
+  puts $handle [format "%s,%s,%s,%.1f,%.1f,%d,%.1f,%.1f,%d" $sink $pin_name $corner $arrival $reference $count \
+    [expr {$reference - $arrival}] $slack $hold_buffers]
 }
 
 # HOLD BUFFERS
