@@ -189,6 +189,26 @@ endef
 $(eval $(call figure_rules,mms_port))
 $(eval $(call figure_rules,mms_top))
 
+# LEGAL PLACEMENT
+# The router's own check_placement on a routed level. It stands in at the top, where sign-off's
+# check stops on the rows that end under the partitions. legal-test moves one cell onto another
+# in the partition and must fail.
+
+# $(1) level
+define legal_rules
+.PHONY: $(1)-legal
+$(1)-legal: $(1)-final
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal
+endef
+
+$(eval $(call legal_rules,mms_port))
+$(eval $(call legal_rules,mms_top))
+
+.PHONY: legal-test
+legal-test: mms_port-final
+	! $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal_test \
+	  LEGAL_OVERLAP=1
+
 # FLAT TIMING
 # The routed top with the routed partition linked under each of its instances and its SPEF read for
 # each copy, one session per mode and corner, held to the timing, skew and insertion targets across

@@ -41,6 +41,17 @@ lef = "build/mms_port/results/asap7/mms_port/base/mms_port.lef"
 gds = "build/mms_port/results/asap7/mms_port/base/6_final.gds"
 lib = { slow = "build/mms_port/results/asap7/mms_port/base/mms_port_slow.lib", typical = "build/mms_port/results/asap7/mms_port/base/mms_port_typical.lib", fast = "build/mms_port/results/asap7/mms_port/base/mms_port_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["p*_axi_bresp[0]", "p*_axi_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only (Registers, Access rules), so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["p*_axi_awaddr[0]", "p*_axi_awaddr[1]", "p*_axi_araddr[0]", "p*_axi_araddr[1]", "p*_axi_wdata[16]", "p*_axi_wdata[17]", "p*_axi_wdata[18]", "p*_axi_wdata[19]", "p*_axi_wdata[20]", "p*_axi_wdata[21]", "p*_axi_wdata[22]", "p*_axi_wdata[23]", "p*_axi_wdata[24]", "p*_axi_wdata[25]", "p*_axi_wdata[26]", "p*_axi_wdata[27]", "p*_axi_wdata[28]", "p*_axi_wdata[29]", "p*_axi_wdata[30]", "p*_axi_wdata[31]", "p*_axi_wstrb[2]", "p*_axi_wstrb[3]"]
+reason = "registers are 32-bit words with at most 16 writable bits: address bits 1:0, data bits 31:16 and wstrb[3:2] select nothing (Registers, Access rules)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
