@@ -65,8 +65,32 @@ planning, count 6 mW for each of the eight ``fakeram_256x128`` and 1 mW for
 each of the four ``fakeram7_64x21`` (estimates), plus each partition's power
 under the sustained workload.
 
-What is not delivered yet
--------------------------
+Hand-off views
+--------------
 
-The clock tree, routing, GDS, timing views of the routed partition, SPEF and
-the skew schedule are the next stage of work; the README lists what is open.
+``make handoff`` collects the views of both levels in ``build/handoff/``:
+
+================================ =============================================
+file                             content
+================================ =============================================
+``<level>.gds``                  layout, the top with the partitions merged
+``<level>.lef``                  abstract, pins on M3 and M5, supply on M6
+                                 (partition) or M7 (top)
+``<level>_<corner>.lib``         timing model of each corner (slow, typical,
+                                 fast), written in a session of its own
+                                 without the ports' driving cell
+``<level>.v``                    routed netlist
+``<level>.spef``                 extracted parasitics
+``<level>_<mode>.sdc``           constraints of each mode (func, shift)
+``skew_schedule.csv``            every sink with an intended clock offset
+================================ =============================================
+
+The skew schedule is described in :doc:`clocking`. The SRAM clocks come
+about 55 ps before the registers around them at SS, and the divider of
+``cfg_clk`` takes its clock at the root of the tree. A chip-level tool that
+rebuilds or balances the block's tree must keep these offsets.
+
+The top's views model the partitions through their own timing views, and
+sign-off times the top on them. Flat timing of the whole hierarchy, with the
+partition's netlist and parasitics under each instance, is the project's own
+check (:doc:`clocking`).

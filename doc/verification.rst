@@ -345,54 +345,65 @@ further control output unknown.
 Scan shift simulation
 ---------------------
 
-``make scan-sim`` runs ``tools/scan_sim.sh`` on the placed partition. It
-writes a netlist from ``3_place.def`` with ``scripts/def_netlist.tcl`` and
-simulates it with the cell models of the PDK, without timing, so every flop
+``make scan-sim`` runs ``tools/scan_sim.sh`` on the routed netlists of both
+levels (``6_final.v``), the top with the partition's netlist under each of
+its four instances and empty SRAM models whose outputs are tied low. It
+simulates them with the cell models of the PDK, without timing, so every flop
 starts at x. The PDK models its RVT cells only, so the script gives a copy of
-them in ``build/scan_sim/`` the names of the LVT and SLVT cells, which have
+them in the build folder the names of the LVT and SLVT cells, which have
 the same function. Every clock port carries a 100 MHz scan clock, ``test_mode``
-and ``scan_en`` are 1 and the reset pins are inactive. Each chain of
-``build/mms_port/scan_chains.txt`` is shifted with a random pattern of its
-length plus 64 bits, and the run fails unless:
+and ``scan_en`` are 1 and the reset pins are inactive. All chains of a level
+are shifted at once, each with a random pattern of its length plus 64 bits,
+and the run fails unless:
 
 * ``scan_out`` of the chain is still x after one shift less than the chain's
   length, and then gives the pattern for 64 shifts from exactly the chain's
-  length on, complemented where the length is odd;
+  length on, complemented where the chain inverts;
 * in the last 16 shifts every flop in the chain list holds the bit expected
   at its position;
-* the chains match the width of ``scan_out`` and every scan flop of the
-  netlist is on a chain.
+* the chains match the width of ``scan_out``, every scan flop of the netlist
+  is on a chain, and at the top exactly one top chain runs through each chain
+  of each partition.
 
-The last run passed on the placed DEF of the current flow:
+The last run passed on the routed netlists of runs r08 (partition) and r12
+(top):
 
-===== ========== ===== ============
-chain clock      flops ``scan_out``
-===== ========== ===== ============
-0     rx_clk     1,039 complement
-1     tx_clk     162   true
-2     core_clk   4,111 complement
-3     core_clk   4,111 complement
-===== ========== ===== ============
+============= ========================== ===== ============
+chain         clock                      flops ``scan_out``
+============= ========================== ===== ============
+0, top 4N     ``rx_clk``                 1,039 complement
+1, top 4N+1   ``tx_clk``                 162   true
+2, 3, top     ``core_clk``               4,111 complement
+4N+2, 4N+3
+top 16        ``core_clk``               4,326 true
+top 17        ``core_clk``               4,327 complement
+top 18        ``cfg_clk``                524   true
+============= ========================== ===== ============
 
-It failed on two changed netlists: with two flops of chain 0 exchanged
-(positions 100 and 200, 20 mismatches) and with the scan inputs of a flop of
-chain 0 and one of chain 1 exchanged (``scan_out[1]`` known after 161 shifts,
-8,817 mismatches). The top's chains 16 to 18 are not simulated.
+The partition has 9,423 scan flops and the top 46,869, of which 9,177 are the
+top's own. ``make scan-sim-test`` edits the netlists and lists eleven ways
+(two flops' scan inputs swapped between chains, a chain cut inside a
+partition or at the top, two partition scan inputs crossed, an inverter
+added before a scan output, a chain pointed at the wrong partition chain, a
+flop left off the list) and each run fails on exactly the chains that it
+touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
+clock at the root of the tree and the clock select bypasses it in test mode.
 
 Coverage
 --------
 
 The sign-off command's coverage check over the eight runs (commit
 9951871): lines 97.5% and branches 97.0% in the partition, lines 97.5% and
-branches 97.4% at the top, against a bar of 90%. It is not yet part of CI;
-it joins at RTL freeze.
+branches 97.4% at the top, against a bar of 90%. It runs in CI at both
+levels.
 
 What is not covered
 -------------------
 
 * Counter wrap at 2^32 is not reached in any run.
 * Scan shift is not simulated by this bench, only by the scan shift
-  simulation of the partition above.
+  simulation above, which has no timing. Capture in test mode is not
+  simulated at all.
 * The exact core cycle of a cut is known to the bench only within the window
   above. The express cut bound of 9 core cycles is checked by the assertion
   in ``mms_port``, not by the bench.
@@ -410,9 +421,12 @@ Known weaknesses
 These were found by reasoning or by the unit runs and are not shown by any
 bench run:
 
-* The RTL's assertions fire before reset when a simulation starts from all
-  ones or a random state. Every bench run starts from zero, and gate-level
-  simulation has no assertions.
+* The RTL's assertions are switched off by the bench until the resets have
+  been held for 12 core cycles, because a flop starts at any value and the
+  plain flops behind each reset synchronizer pass the reset on only after two
+  edges. Sign-off's gate-level runs from all ones or a random state fired
+  them at the first edge before this. An assertion therefore sees nothing
+  that happens before the first reset.
 * While one side of a clock-crossing FIFO pair has entered reset and the
   other has not yet, the live side sees the pointers jump, and the transmit
   side can read up to about two stale words. ``mms_pcs_tx`` drops every word

@@ -252,6 +252,43 @@ define write_views
 	  done)
 endef
 
+# The top's own views for the chip, from its routed database. Its resets enter reset synchronizers
+# only, so the views give them no check.
+TOP_ASYNC_INPUTS := core_rst_n cfg_rst_n p*_rx_rst_n p*_tx_rst_n
+
+.PHONY: mms_top-views
+mms_top-views: mms_top-final
+	$(call flow_stage,mms_top,views,\
+	  $(call STAMPS,mms_top)/final $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_top_func.sdc,\
+	  $(call ORFS_RESULTS,mms_top)/mms_top_fast.lib,\
+	  for pair in $(VIEW_CORNERS); do \
+	    $(call ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=final \
+	      VIEW_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)" || exit 1; \
+	  done)
+
+# HAND-OFF
+# What the chip takes: GDS, LEF, Liberty per corner, netlist, SPEF, the constraints of both modes
+# and the skew schedule, for the top and for the partition inside it.
+HANDOFF := $(FLOW_BUILD)/handoff
+
+.PHONY: handoff
+handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(FLOW_LEVELS); do \
+	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
+	    $(HANDOFF)/$$level/ && \
+	  cp $(FLOW_ROOT)/constraints/$${level}_func.sdc $(FLOW_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ \
+	    || exit 1; \
+	done
+	cp $(FLOW_ROOT)/constraints/skew_schedule.csv $(HANDOFF)/
+	ls -l $(HANDOFF)/*
+
 .PHONY: mms_port-abstract mms_port-views
 mms_port-abstract: mms_port-place
 	$(call write_views,place)
