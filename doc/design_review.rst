@@ -77,15 +77,18 @@ First review
      - high
      - About 150 ps for the top trunk and 320 ps inside a partition, late
        offsets capped by the flat arrival, LVT clock buffers allowed.
-     - insertion and skew script on flat timing of the routed hierarchy
-       (not run yet)
+     - flat timing of the routed hierarchy (``make flat-timing``), run r12:
+       core insertion at most 378 ps and spread 94.2 ps at SS
    * - R8
      - Offsets on one-cycle loop registers cancel and only cost insertion
        and hold.
      - medium
      - No offsets on loop registers. Offsets only next to loops or SRAMs
        where a path report shows gain.
-     - skew schedule report (not run yet)
+     - skew schedule read-back (``make mms_top-schedule``), run r12: the
+       twelve SRAMs at 45 to 66 ps and no register offset. The divider
+       flop's root tap is part of ``cfg_clk``'s source, and its only
+       one-cycle loop is with itself, where the offset cancels at no cost.
    * - R9
      - With registered full and empty flags and five stages after the
        merge, the transmit credit loop needed about 10 words, starving the

@@ -35,16 +35,16 @@ size             rule                                          value
 die width        60 um, whole sites (0.054 um)                 59.994 um
 core margin      20 sites, 4 rows                              1.08 um
 core width       die width less both margins                   57.834 um
-core height      area with scan twins / (0.48 x core width),   236.52 um
+core height      area with scan twins / (0.48 x core width),   233.82 um
                  whole pairs of rows (0.54 um)
-die height       core height plus both margins                 238.68 um
+die height       core height plus both margins                 235.98 um
 placed band      utilization of the rows after placement       47 to 53%
 ================ ============================================= ===========
 
-The values are those of the netlist of 36,845 cells (5,864 um2, 9,494
-registers, ``CDC_DEPTH`` 6). Its synthesized area fills 42.9% of the core,
-47.9% with the scan twins, and 50.3% after placement with taps, port buffers,
-the scan enable tree and placement repair.
+The values are those of the current netlist of 35,849 cells (5,803 um2,
+9,486 registers, ``CDC_DEPTH`` 6). Its synthesized area fills 42.9% of the
+core and 48.0% with the scan twins. The routed partition (run r08) fills
+53.0% with taps, clock tree, hold buffers and repair.
 
 The transmit and receive PCS registers are fenced into a band of 16 rows
 (4.32 um) along the south edge, each under its own half of the pins, so that

@@ -53,15 +53,16 @@ names = ["p*_axi_awaddr[0]", "p*_axi_awaddr[1]", "p*_axi_araddr[0]", "p*_axi_ara
 reason = "registers are 32-bit words with at most 16 writable bits: address bits 1:0, data bits 31:16 and wstrb[3:2] select nothing (Registers, Access rules)"
 
 # CROSSINGS
+# The port resets go straight to the partitions, whose own runs judge their synchronizers.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "p*_rx_rst_n", "p*_tx_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in every domain that they reset"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "p*_rx_rst_n", "p*_tx_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode holds every reset synchronizer output inactive in shift, so the raw resets reach no other logic"
 

@@ -105,6 +105,8 @@ export CLOCK_WIRE_LAYER       = M5
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# test_mode is held at 0 by the functional constraints, which hides the slew of its nets.
+export REPAIR_CONSTANT_PORTS  = test_mode:0
 # Layout holds the PCS receive inputs tighter than sign-off does, for the top's sake.
 export LAYOUT_SDC             = $(MMS_ROOT)/constraints/mms_port_layout.sdc
 export POST_CTS_TCL           = $(MMS_FLOW)/cts_repair.tcl

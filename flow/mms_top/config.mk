@@ -42,11 +42,6 @@ export FLOW_SDC            = $(SDC_FILE)
 # holds it by case analysis in each mode.
 export SCAN_EN_FREE        = 1
 
-# PORTS
-# Most top ports are wired straight to a partition pin directly above or below them. A buffer on
-# such a port would have to sit in the narrow rows under the partitions and turn the wire sideways.
-export DONT_BUFFER_PORTS = 1
-
 # FLOORPLAN
 # Four columns at the partition pitch: partition below, SRAM band above it, and the strip of
 # stream registers and register files along the north edge. Partitions and macros keep to a
@@ -149,6 +144,8 @@ export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# test_mode is held at 0 by the functional constraints, which hides the slew of its nets.
+export REPAIR_CONSTANT_PORTS  = test_mode:0
 # Layout also repairs hold from the scan inputs, which functional mode holds still.
 export LAYOUT_SDC             = $(MMS_ROOT)/constraints/mms_top_layout.sdc
 export POST_CTS_TCL           = $(MMS_FLOW)/cts_repair.tcl

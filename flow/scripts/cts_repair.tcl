@@ -17,6 +17,22 @@ if {[setting LAYOUT_SDC] ne ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CONSTANT NETS
+# Case analysis gives a port held constant, and every net behind it, no transition, so repair
+# leaves their drivers as they are, while sign-off judges their slew. Slew and load are repaired
+# with the case analysis lifted, and it is set again for timing repair.
+foreach pair [setting REPAIR_CONSTANT_PORTS] {
+  lassign [split $pair :] port value
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design_helper
+foreach pair [setting REPAIR_CONSTANT_PORTS] {
+  lassign [split $pair :] port value
+  set_case_analysis $value [get_ports $port]
+}
+estimate_parasitics -placement
+
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with HOLD_SLACK_MARGIN in hand at FF.
 repair_timing_helper

@@ -22,9 +22,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
 # Their supply pins are M4 rails under the M5 straps of the core grid.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells [list [required_setting BANK_MASTER] [required_setting STORE_MASTER]]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [required_setting BANK_MASTER]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The descriptor store is 5.5 um wide, so one pair of core straps crosses it, and its drop was
+# 2.5% through that thin M5 alone. It gets M5 straps of its own every 1.08 um.
+define_pdn_grid -name store -voltage_domains CORE -macro -cells [required_setting STORE_MASTER]
+add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
 
 # PARTITIONS
 # Their supply pins are the M6 straps, joined from the M7 straps that cross them.
