@@ -61,10 +61,14 @@ The flow applies it in two steps (``flow/scripts/skew_schedule.tcl``):
    fifty flops, so each SRAM has its own buffer beside it and the tap sees
    only that buffer's input.
 
-The twelve SRAMs are hung two levels above their leaf. Their inputs need
-50 ps of hold at every corner, and the early clock gives it without hold
-buffers, while their read data gain the same time towards the registers
-that take it. No register has an offset: the partition closes without one,
+The twelve SRAMs are hung three levels above their leaf, which less their
+own buffer gives 47 to 79 ps at SS and 21 to 39 ps at FF (run r14). Their
+inputs need 50 ps of hold at every corner, and the early clock gives it
+without a single hold buffer in the cones that feed them, while their read
+data gain the same time towards the registers that take it. Two levels gave
+only 11 to 24 ps. The table holds each sink's offset as read back from the
+routed database, so that a rebuild that moves one by more than 20 ps fails
+the read-back. No register has an offset: the partition closes without one,
 and at the top no path report showed setup to be gained.
 
 Two rows are parts of the ``cfg_clk`` clock path rather than data sinks. The

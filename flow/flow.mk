@@ -102,10 +102,12 @@ FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tc
 define route_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-routed-picture
 
-# A level's tree depends on its own rows of the skew schedule only.
+# A level's tree depends on its own rows of the skew schedule only, and on the columns that say
+# where each sink goes, not on its offset, which the read-back judges.
 $(1)-cts: $(1)-place
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	@awk -F, 'NR == 1 || $$$$1 == "$(1)"' $(FLOW_ROOT)/constraints/skew_schedule.csv > $(FLOW_BUILD)/$(1)/schedule_rows.new
+	@awk -F, 'NR == 1 || $$$$1 == "$(1)" {print $$$$1, $$$$2, $$$$3, $$$$4, $$$$7, $$$$8}' \
+	  $(FLOW_ROOT)/constraints/skew_schedule.csv > $(FLOW_BUILD)/$(1)/schedule_rows.new
 	@cmp -s $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv || \
 	  mv $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv
 	$$(call flow_stage,$(1),cts,\

@@ -120,4 +120,45 @@ across a partition pin has 42.1 ps of setup slack. Flat hold inside
 the partitions equals their own run's (core 8.8, receive 10.3, transmit
 17.2 ps), so the 4 to 6 ps loss that the margin allows for did not appear.
 
-Not yet run on r12 at the time of this record: sign-off of the top.
+r13 and r14: what sign-off found on r12
+---------------------------------------
+
+The whole sign-off run of the r12 top failed on five items. The partition
+(r08) had passed every check but the record.
+
+.. code-block:: text
+
+   ERROR placement    3 of 4 items passed, 42 s
+           error legal: check_placement gave no verdict
+   FAIL  structure    4 of 6 items passed, 66 s
+   FAIL  crossings    2 of 4 items passed, 630 s
+   FAIL  electrical   6 of 13 items passed, 1564 s
+           fail slew/func/SS: 59 pins over; worst u_port2/scan_out[1] 0.4534 ns (at most 0.32)
+           fail port_buffers: 1176 ports meet logic with no buffer or pad between
+   FAIL  ir           0 of 2 items passed, 1978 s
+           fail drop/VDD: 2.4744 % (at most 2), 17.3 mV at u_reasm1.u_desc.u_macro (106.435, 327.264)
+
+- placement: sign-off's check_placement stops with a vector range error
+  (index 1292 of 409) because the top's rows leave a gap under the
+  partitions. The same check passed on a scratch copy with one-site rows in
+  the gap, and the router's check passes on the database as it is. It stays
+  under a ``tool:`` row, and ``make mms_top-legal`` stands in.
+- structure and crossings: the AXI bits that the register map leaves unused
+  are allowed with that reason, and the port resets, which go straight to the
+  partitions, left the top's crossing entries.
+- slew: the partition's ``scan_out`` and ``stat_tx_`` pins are driven from
+  the far end of the partition. The partition's layout now holds its outputs
+  to 100 ps at the pin (r13: 48 slew faults repaired, core setup +17.1 ps).
+  The top's own misses (up to 406 ps) were all behind ``test_mode``, which
+  the functional constraints hold constant, so that repair saw no transition
+  there. Both levels now repair slew with that case analysis lifted.
+- port buffers: sign-off asks for a buffer at every switching port, so the
+  top buffers its ports again (r14). Without the PCS hold buffers the rows
+  under the partitions took them, and detailed routing ended clean.
+- IR: one pair of thin M5 straps crossed each 5.5 um descriptor store, and
+  every store read 17.3 mV against 6.4 mV for the worst standard cell. The
+  stores get a grid of their own with M5 straps every 1.08 um.
+
+r14 reached GDS with core setup +65.9 ps at SS, hold +7.3 ps at FF and hold
+buffers 1.7% of the top's cell area. Its read-back gave SRAM offsets of 47 to
+79 ps, and the table now holds each sink's offset from that read-back.

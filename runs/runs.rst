@@ -5,8 +5,11 @@ One row per run that reached a stage. Slack figures are at the slow corner
 (SS, 0.63 V, 100 C) unless a column says otherwise; a dash is a figure the
 stage does not give. After placement, cells and area count the standard cells
 and taps, not the macros, and timing uses ideal clocks. From r06 on, slack is
-sign-off's on the routed layout and DRC is the router's count. Records of the
-runs that decided something are in this folder.
+sign-off's on the routed layout and DRC is the router's count. From r08 on,
+slack is the flow's own extracted figure (``clock_final.rpt``) unless the
+stage names sign-off, cells and area leave taps out, and a top's figures
+leave its partitions and SRAMs out. Records of the runs that decided
+something are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +102,80 @@ runs that decided something are in this folder.
      - 43,544
      - 7,068
      - :doc:`r06_port_route`
+   * - r08
+     - mms_port
+     - GDS, PCS receive hold inside the partition
+     - +28.7
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 41,960
+     - 7,097
+     - :doc:`r08_top_route`
+   * - r09
+     - mms_top
+     - global route, first tree
+     - -158.8
+     - -151,680
+     - +11.9 (FF)
+     - \-
+     - \-
+     - 57,614
+     - \-
+     - :doc:`r08_top_route`
+   * - r10
+     - mms_top
+     - detailed route, stopped at 20 to 56 violations
+     - +17.2 (global route)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 20 to 56
+     - 49,398
+     - 7,099
+     - :doc:`r08_top_route`
+   * - r11
+     - mms_top
+     - extracted, GDS merge failed
+     - +55.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 42,940
+     - 6,578
+     - :doc:`r08_top_route`
+   * - r12
+     - mms_top
+     - GDS, first sign-off
+     - +31.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 42,801
+     - 6,587
+     - :doc:`r08_top_route`
+   * - r13
+     - mms_port
+     - GDS, output slew and constant nets repaired
+     - +17.1
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 42,046
+     - 7,085
+     - :doc:`r08_top_route`
+   * - r14
+     - mms_top
+     - GDS, port buffers, store grid
+     - +65.9
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 44,952
+     - 6,734
+     - :doc:`r08_top_route`
