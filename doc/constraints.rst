@@ -136,3 +136,29 @@ timing views are written with those paths cut, so the pin has no check in
 them, and the top bounds the way to the pin with its own maximum delay and
 a false hold path. The partition's own constraints bound the way on from the
 pin.
+
+Layout-only constraints
+-----------------------
+
+Layout reads one more file per level after the mode's constraints, once the
+clock tree stands (``LAYOUT_SDC``). Sign-off does not read them: they only
+make repair do more than the sign-off constraints ask.
+
+- ``mms_port_layout.sdc`` holds the PCS receive inputs from the clock edge
+  at the partition's ``rx_clk`` pin with a minimum delay of -40 ps. The top
+  times these inputs from its own port, and the partition's receive tree
+  (about 160 ps) and the top's way to the pin come after that edge, so the
+  top saw hold misses of up to 46 ps and filled the rows under the
+  partitions with hold buffers (run r10). The delay is now built inside the
+  partition. The file also holds every partition output to 100 ps of slew at
+  the pin, since the top found up to 450 ps at pins driven from the far end
+  of the partition (run r12).
+- ``mms_top_layout.sdc`` gives the top's scan inputs the minimum delay that
+  ``shift`` gives them. Functional mode holds them at 0, so layout never
+  repaired hold at the first flop of each chain, and flat timing found them
+  43 ps short in ``shift`` at FF (run r11).
+
+Repair also lifts the case analysis on ``test_mode`` for one slew and load
+repair after the tree (``REPAIR_CONSTANT_PORTS``), because a constant net
+has no transition in timing and its drivers were left at up to 406 ps of
+slew (run r12).

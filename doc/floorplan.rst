@@ -178,13 +178,18 @@ The partition's grid is repeated over the top's own rows, and M7 straps
 M7 straps to the partitions' M6 pins, and the M5 straps to the M4 supply rails
 of the SRAMs. pdngen's default V6 arrays break the 45 nm cut spacing of the
 rule deck, so the M6 to M7 connections use a cut pitch of 0.34 by 0.08 um.
+The descriptor stores are only 5.5 um wide, so one pair of core straps
+crossed each, and their drop reached 2.47% through that thin M5 alone (run
+r12). Each store has a grid of its own with M5 straps every 1.08 um, joined
+to its M4 rails and to the M6 straps above.
 
 Scan
 ~~~~
 
 Chains 16 and 17 take the top's ``core_clk`` flops (west and east halves) and
 chain 18 the flops clocked through the ``cfg_clk`` select of the divider. The
-four chains of partition N run from ``scan_in[4N+i]`` to ``scan_out[4N+i]``.
+divider flop itself is on no chain, since it takes its clock at the root of
+the tree (:doc:`clocking`). The four chains of partition N run from ``scan_in[4N+i]`` to ``scan_out[4N+i]``.
 
 Partition views
 ~~~~~~~~~~~~~~~
