@@ -39,6 +39,7 @@ FLOW_SCRIPTS   = $(addprefix $(FLOW_DIR)/scripts/,$(1))
 FLOOR_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl outline_port.tcl outline_top.tcl scan_swap.tcl macros.tcl \
   tapcell.tcl pdn_port.tcl pdn_top.tcl pins.tcl)
 PLACE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl regions.tcl scan_stitch.tcl place_checks.tcl)
+PLACE_SCRIPTS_mms_top := $(call FLOW_SCRIPTS,scan_ports.tcl)
 
 # ONE LEVEL
 # $(1) level, $(2) targets that come first, $(3) further input files of the import
@@ -62,7 +63,7 @@ $(1)-floorplan: $(1)-import
 
 $(1)-place: $(1)-floorplan
 	$$(call flow_stage,$(1),place,\
-	  $(call STAMPS,$(1))/floorplan $(FLOW_DIR)/$(1)/config.mk $(PLACE_SCRIPTS),\
+	  $(call STAMPS,$(1))/floorplan $(FLOW_DIR)/$(1)/config.mk $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1)),\
 	  $(call ORFS_RESULTS,$(1))/3_place.odb,\
 	  $(call ORFS,$(1)) do-place)
 
