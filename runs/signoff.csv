@@ -1,0 +1,15 @@
+name,figure,value
+mms_port,bench_line_gbps,100
+mms_port,cell_area_um2,7084.83
+mms_port,core_area_um2,13522.7
+mms_port,die_area_um2,14157.4
+mms_port,excepted_endpoints,1484
+mms_port,exceptions,44
+mms_port,hold_slack_ns,0.008932
+mms_port,max_delays_ns,12.08
+mms_port,period_ns,0.8
+mms_port,power_mw,21.9971
+mms_port,setup_slack_ns,0.02445
+mms_port,synth_cells,35849
+mms_port,timed_endpoints,38755
+mms_port,wire_length_um,288881
