@@ -61,15 +61,22 @@ The flow applies it in two steps (``flow/scripts/skew_schedule.tcl``):
    fifty flops, so each SRAM has its own buffer beside it and the tap sees
    only that buffer's input.
 
-The twelve SRAMs are hung three levels above their leaf, which less their
-own buffer gives 47 to 79 ps at SS and 21 to 39 ps at FF (run r14). Their
-inputs need 50 ps of hold at every corner, and the early clock gives it
-without a single hold buffer in the cones that feed them, while their read
-data gain the same time towards the registers that take it. Two levels gave
-only 11 to 24 ps. The table holds each sink's offset as read back from the
-routed database, so that a rebuild that moves one by more than 20 ps fails
-the read-back. No register has an offset: the partition closes without one,
-and at the top no path report showed setup to be gained.
+The delay of one level of the tree differs from branch to branch (25 to
+45 ps at SS), so a fixed number of levels gave offsets anywhere from 47 to
+134 ps. With ``tap_levels`` set to ``nearest`` the flow tries each level from
+the leaf up, times it, and keeps the one whose offset comes nearest the row's
+without passing 120 ps. That search, aimed at 60 ps for the banks and 90 ps
+for the descriptor stores, chose two or three levels (run r18). The table now
+holds those levels and the offsets read back from the routed database, so a
+rebuild that moves an offset by more than 20 ps fails the read-back.
+
+In r18 the SRAMs come 44 to 81 ps early at SS and 16 to 39 ps at FF. Their
+inputs need 50 ps of hold at every corner, and for ten of the twelve the
+early clock gives it without a hold buffer, while their read data gain the
+same time towards the registers that take them. The descriptor stores of
+ports 0 and 1 (59 and 69 ps) still have 3 and 1 hold buffers in the cones
+that feed them: their launching registers stand right beside them, and the
+next level up would pass 120 ps. This is a listed miss.
 
 Two rows are parts of the ``cfg_clk`` clock path rather than data sinks. The
 divider flop takes its clock at the root of the tree, because its

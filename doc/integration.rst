@@ -86,7 +86,7 @@ file                             content
 ================================ =============================================
 
 The skew schedule is described in :doc:`clocking`. The SRAM clocks come
-47 to 79 ps before the registers around them at SS, and the divider of
+44 to 81 ps before the registers around them at SS, and the divider of
 ``cfg_clk`` takes its clock at the root of the tree. A chip-level tool that
 rebuilds or balances the block's tree must keep these offsets.
 

@@ -104,10 +104,10 @@ define route_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-routed-picture
 
 # A level's tree depends on its own rows of the skew schedule only, and on the columns that say
-# where each sink goes, not on its offset, which the read-back judges.
+# where each sink goes. The offset counts only where it chooses the tap.
 $(1)-cts: $(1)-place
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	@awk -F, 'NR == 1 || $$$$1 == "$(1)" {print $$$$1, $$$$2, $$$$3, $$$$4, $$$$7, $$$$8}' \
+	@awk -F, 'NR == 1 || $$$$1 == "$(1)" {print $$$$1, $$$$2, $$$$3, $$$$4, ($$$$7 == "nearest" ? $$$$6 : "-"), $$$$7, $$$$8}' \
 	  $(FLOW_ROOT)/constraints/skew_schedule.csv > $(FLOW_BUILD)/$(1)/schedule_rows.new
 	@cmp -s $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv || \
 	  mv $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv

@@ -1,10 +1,10 @@
-r08 to r12: top clock tree, skew schedule and routing
+r08 to r18: top clock tree, skew schedule and routing
 =====================================================
 
 The top was taken from placement through the clock tree, routing and GDS for
-the first time, on the views of the routed partition. Five runs decided the
-clock structure and the routing of the top; one of them (r08) also changed
-the partition. Figures are from the flow's clock reports (``clock_<stage>.rpt``)
+the first time, on the views of the routed partition. These runs decided the
+clock structure and the routing of the top; two of them (r08 and r13)
+changed the partition. Figures are from the flow's clock reports (``clock_<stage>.rpt``)
 unless a line names the read-back, flat timing or sign-off.
 
 r09: first tree
@@ -162,3 +162,45 @@ The whole sign-off run of the r12 top failed on five items. The partition
 r14 reached GDS with core setup +65.9 ps at SS, hold +7.3 ps at FF and hold
 buffers 1.7% of the top's cell area. Its read-back gave SRAM offsets of 47 to
 79 ps, and the table now holds each sink's offset from that read-back.
+
+r15 to r18: scan input buffers and the SRAM taps
+-----------------------------------------------
+
+Sign-off of r14 found three scan inputs without a port buffer, since the
+flow's port buffers leave out inputs held by case analysis. r15 gives every
+scan input a BUFx2 beside its pin after stitching. That moved the placement
+a little and the tree with it, and the read-back failed against r14's
+offsets:
+
+.. code-block:: text
+
+   FAIL u_reasm0.u_desc.u_macro/clk         57    58.6    22.9     294.7     21.8            3 3 hold buffers before its inputs
+   FAIL u_reasm2.u_bank1.u_macro/clk         54    76.5    32.4     105.1     46.1            0 offset 76.5 ps is not within 20 ps of 54
+   FAIL u_clk_div.div_q$_DFF_P_/CLK         364   399.9   186.2      51.9     14.2            0 offset 399.9 ps is not within 20 ps of 364
+
+- The stores' launching registers stand beside them, so at about 22 ps at FF
+  they needed hold buffers where the banks did not.
+- r16 hung the stores four levels up: 109 to 134 ps at SS, three of them
+  over the 120 ps bound, though with no hold buffer before any SRAM.
+- r17 chose each SRAM's level by timing (``nearest``): every level from the
+  leaf up is tried and the one nearest the row's offset below 120 ps is
+  kept. Aimed at 60 ps for every SRAM, the store of port 2 came out at
+  33.6 ps and took 34 hold buffers.
+- r18 aims at 90 ps for the stores. It chose two or three levels for each
+  SRAM.
+
+================================== ============ ============ ============ ============
+figure                             r15          r16          r17          r18
+================================== ============ ============ ============ ============
+core setup, extracted, SS          +51.9 ps     +28.6 ps     +34.4 ps     +57.7 ps
+worst hold, extracted, FF          +9.0 ps      +9.6 ps      +8.4 ps      +8.8 ps
+cells (no taps)                    45,286       45,816       45,099       45,100
+hold buffers, share of cell area   2.1%         2.7%         1.8%         1.9%
+SRAM offsets at SS                 58 to 81 ps  42 to 134 ps 34 to 75 ps  44 to 81 ps
+SRAMs with hold buffers before     1 (3)        0            3 (3, 1, 34) 2 (3, 1)
+router violations                  0            0            0            0
+================================== ============ ============ ============ ============
+
+The stores of ports 0 and 1 still need 3 and 1 hold buffers in r18, and the
+level above would pass 120 ps; this stands in ``signoff/pending``. The table
+holds r18's levels and read-back offsets, and the whole sign-off ran on r18.

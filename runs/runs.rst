@@ -179,3 +179,47 @@ something are in this folder.
      - 44,952
      - 6,734
      - :doc:`r08_top_route`
+   * - r15
+     - mms_top
+     - GDS, scan input buffers
+     - +51.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 45,286
+     - 6,736
+     - :doc:`r08_top_route`
+   * - r16
+     - mms_top
+     - GDS, stores four levels up
+     - +28.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 45,816
+     - 6,780
+     - :doc:`r08_top_route`
+   * - r17
+     - mms_top
+     - GDS, SRAM taps chosen by timing at 60 ps
+     - +34.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 45,099
+     - 6,734
+     - :doc:`r08_top_route`
+   * - r18
+     - mms_top
+     - GDS, stores aimed at 90 ps, whole sign-off
+     - +57.7
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 45,100
+     - 6,733
+     - :doc:`r08_top_route`

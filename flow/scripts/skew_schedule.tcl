@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 # TABLE
 # One row a sink: level, sink instance, clock pin, clock, kind (data, or clock path for a cell of a
 # generated clock's source), offset at SS in ps (earlier than the registers around it), tap levels
-# above the nearest leaf of the tree or root, the buffer that drives the sink from its tap or none,
-# reason.
+# above the nearest leaf of the tree, root, or nearest for the level whose offset comes nearest the
+# row's, the buffer that drives the sink from its tap or none, reason.
 proc skew_schedule_rows {} {
   set file [setting SKEW_SCHEDULE]
   if {$file eq ""} {
@@ -27,7 +27,7 @@ proc skew_schedule_rows {} {
     if {$level ne [required_setting DESIGN_NAME]} {
       continue
     }
-    if {!(($levels eq "root") || ([string is integer -strict $levels] && $levels >= 1))
+    if {!(($levels in {root nearest}) || ([string is integer -strict $levels] && $levels >= 1))
         || ![string is double -strict $offset] || $kind ni {data {clock path}}} {
       error "skew schedule $file: bad offset or tap levels in $line"
     }
@@ -48,6 +48,43 @@ proc schedule_iterm {row} {
     error "skew schedule: [dict get $row sink] has no pin [dict get $row pin]"
   }
   return $iterm
+}
+
+# REGISTERS AROUND A SINK
+# The registers that launch into the sink's inputs or capture from its outputs, not counting other
+# macros and partitions.
+proc neighbour_clock_pins {inst_name pin_name} {
+  set data_in {}
+  set data_out {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend data_in $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend data_out $pin
+    }
+  }
+  set cells {}
+  if {$data_in ne {}} {
+    lappend cells {*}[get_fanin -to $data_in -startpoints_only -only_cells -flat]
+  }
+  if {$data_out ne {}} {
+    lappend cells {*}[get_fanout -from $data_out -endpoints_only -only_cells -flat]
+  }
+  set clock_pins {}
+  foreach cell $cells {
+    if {[is_macro [[ord::get_db_block] findInst [get_full_name $cell]]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  return [lsort -unique $clock_pins]
 }
 
 # DETACH
@@ -137,9 +174,9 @@ proc attach_scheduled_sinks {} {
   if {![info exists ::scheduled_sinks]} {
     return
   }
+  set block [ord::get_db_block]
   foreach row $::scheduled_sinks {
     set iterm [schedule_iterm $row]
-    set block [ord::get_db_block]
     set former [$block findNet [dict get $row net]]
     set leaf [nearest_leaf $iterm [dict get $row net]]
     if {$leaf eq "NULL"} {
@@ -147,6 +184,8 @@ proc attach_scheduled_sinks {} {
     }
     if {[dict get $row levels] eq "root"} {
       set tap $former
+    } elseif {[dict get $row levels] eq "nearest"} {
+      set tap $leaf
     } else {
       set tap $leaf
       for {set level 0} {$level < [dict get $row levels]} {incr level} {
@@ -161,13 +200,67 @@ proc attach_scheduled_sinks {} {
 
     # An SRAM clock pin loads a net like some fifty registers, so it gets a buffer of its own
     # beside it, and the tap sees only that buffer's input.
+    set driver_input $iterm
     if {[dict get $row buffer] ne "none"} {
       set box [$iterm getBBox]
       set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
       set name [string map {. _} [dict get $row sink]]_clock
-      insert_buffer -buffer_cell [dict get $row buffer] -load_pins [get_pins [dict get $row sink]/[dict get $row pin]] \
-        -location $location -buffer_name $name -net_name $name
+      set buffer [insert_buffer -buffer_cell [dict get $row buffer] \
+        -load_pins [get_pins [dict get $row sink]/[dict get $row pin]] -location $location -buffer_name $name -net_name $name]
+      set driver_input [pin_on [$block findInst [get_full_name $buffer]] INPUT]
     }
-    puts "Skew schedule: [dict get $row sink]/[dict get $row pin] from [$tap getName], [dict get $row levels] levels above [$leaf getName]"
+
+    # NEAREST LEVEL
+    # The delay of a level differs from branch to branch, so the tap is chosen by timing: each net
+    # from the leaf up is tried, and the one whose offset comes nearest the row's is kept.
+    set chosen [dict get $row levels]
+    if {$chosen eq "nearest"} {
+      set reference [neighbour_clock_pins [dict get $row sink] [dict get $row pin]]
+      set clock_pin [get_pins [dict get $row sink]/[dict get $row pin]]
+      set best ""
+      set net $leaf
+      for {set level 1} {1} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+          break
+        }
+        set net [buffer_input_net [$driver getInst]]
+        $driver_input disconnect
+        $driver_input connect $net
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival $reference] - [get_property $clock_pin arrival_max]}]
+        set error [expr {abs($offset - [dict get $row offset])}]
+        if {$offset <= 120 && ($best eq "" || $error < [lindex $best 0])} {
+          set best [list $error $level $net $offset]
+        }
+      }
+      if {$best eq ""} {
+        error "skew schedule: no tap of [dict get $row sink] gives an offset of 120 ps or less"
+      }
+      lassign $best error chosen tap offset
+      $driver_input disconnect
+      $driver_input connect $tap
+      puts [format "Skew schedule: %s/%s offset %.1f ps at %d levels" [dict get $row sink] [dict get $row pin] \
+        $offset $chosen]
+    }
+    puts "Skew schedule: [dict get $row sink]/[dict get $row pin] from [$tap getName], $chosen levels above [$leaf getName]"
   }
+  estimate_parasitics -placement
+}
+
+proc pin_on {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }

@@ -19,43 +19,6 @@ set output [required_setting SCHEDULE_REPORT]
 set handle [open $output w]
 puts $handle "sink,pin,corner,sink_arrival_ps,reference_arrival_ps,reference_registers,offset_ps,slack_ps,hold_buffers"
 
-# REGISTERS AROUND A SINK
-# The registers that launch into the sink's inputs or capture from its outputs, not counting other
-# macros and partitions.
-proc neighbour_clock_pins {inst_name pin_name} {
-  set data_in {}
-  set data_out {}
-  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
-    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend data_in $pin
-    } elseif {[get_property $pin direction] eq "output"} {
-      lappend data_out $pin
-    }
-  }
-  set cells {}
-  if {$data_in ne {}} {
-    lappend cells {*}[get_fanin -to $data_in -startpoints_only -only_cells -flat]
-  }
-  if {$data_out ne {}} {
-    lappend cells {*}[get_fanout -from $data_out -endpoints_only -only_cells -flat]
-  }
-  set clock_pins {}
-  foreach cell $cells {
-    if {[is_macro [[ord::get_db_block] findInst [get_full_name $cell]]]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_register_clock]} {
-        lappend clock_pins $pin
-      }
-    }
-  }
-  return [lsort -unique $clock_pins]
-}
-
 # The register clock pins of one clock, other than scheduled sinks and macros.
 proc domain_clock_pins {clock} {
   set scheduled [lmap row [skew_schedule_rows] {dict get $row sink}]
