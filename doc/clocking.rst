@@ -62,21 +62,17 @@ The flow applies it in two steps (``flow/scripts/skew_schedule.tcl``):
    only that buffer's input.
 
 The delay of one level of the tree differs from branch to branch (25 to
-45 ps at SS), so a fixed number of levels gave offsets anywhere from 47 to
-134 ps. With ``tap_levels`` set to ``nearest`` the flow tries each level from
-the leaf up, times it, and keeps the one whose offset comes nearest the row's
-without passing 120 ps. That search, aimed at 60 ps for the banks and 90 ps
-for the descriptor stores, chose two or three levels (run r18). The table now
-holds those levels and the offsets read back from the routed database, so a
-rebuild that moves an offset by more than 20 ps fails the read-back.
-
-In r18 the SRAMs come 44 to 81 ps early at SS and 16 to 39 ps at FF. Their
-inputs need 50 ps of hold at every corner, and for ten of the twelve the
-early clock gives it without a hold buffer, while their read data gain the
-same time towards the registers that take them. The descriptor stores of
-ports 0 and 1 (59 and 69 ps) still have 3 and 1 hold buffers in the cones
-that feed them: their launching registers stand right beside them, and the
-next level up would pass 120 ps. This is a listed miss.
+45 ps at SS), so a fixed number of levels gave offsets anywhere from 25 to
+134 ps from one run to the next, and the SRAMs that came out below about
+20 ps at FF took hold buffers. With ``tap_levels`` set to ``nearest`` the flow
+tries each level from the leaf up, times it, and keeps the one whose offset
+comes nearest the row's without passing 120 ps. The rows aim at 75 ps for the
+banks and 90 ps for the descriptor stores, whose launching registers stand
+right beside them. In run r21 this chose three levels for every SRAM, which
+came 63 to 84 ps early at SS and 28 to 41 ps at FF. Their inputs need 50 ps of
+hold at every corner, and the early clock gives it without a single hold
+buffer in the cones that feed them, while their read data gain the same time
+towards the registers that take them.
 
 Two rows are parts of the ``cfg_clk`` clock path rather than data sinks. The
 divider flop takes its clock at the root of the tree, because its
@@ -85,7 +81,7 @@ clock-to-output, the inverter and the clock select come ahead of the
 300 ps after the ``core_clk`` registers and every crossing between the two
 missed by up to 180 ps. The clock select's ``core_clk`` input, which only
 scan shift uses, is hung four levels above its leaf so that ``cfg_clk`` in
-shift lands near the ``core_clk`` registers. The divider's offset is the
+shift lands near the ``core_clk`` registers. The divider's offset (402 ps at SS in run r21) is the
 delay of the generated clock's own source and is far above the 120 ps that
 bounds a scheduled offset. It is listed with the others so that the
 read-back shows it, and the 120 ps bound is not applied to these two rows.
@@ -103,8 +99,9 @@ and ``scripts/check_skew_schedule.py`` holds every row to the table:
   launch into the sink or capture from it, less the sink's own arrival. For
   the two rows of the clock path the reference is every register of
   ``core_clk`` at the level.
-- It must lie within 20 ps of the table, since a tap gives whole buffer
-  delays, and between 0 and 120 ps for a data sink.
+- It must lie within 35 ps of the table, since a tap gives whole levels of
+  the tree, and between 0 and 120 ps for a data sink.
+- No hold buffer may stand in the cones that feed a data sink.
 - Setup slack at SS and hold slack at FF on the sink's data pins must not be
   negative.
 

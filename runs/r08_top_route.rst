@@ -1,4 +1,4 @@
-r08 to r18: top clock tree, skew schedule and routing
+r08 to r21: top clock tree, skew schedule and routing
 =====================================================
 
 The top was taken from placement through the clock tree, routing and GDS for
@@ -201,6 +201,48 @@ SRAMs with hold buffers before     1 (3)        0            3 (3, 1, 34) 2 (3, 
 router violations                  0            0            0            0
 ================================== ============ ============ ============ ============
 
-The stores of ports 0 and 1 still need 3 and 1 hold buffers in r18, and the
-level above would pass 120 ps; this stands in ``signoff/pending``. The table
-holds r18's levels and read-back offsets, and the whole sign-off ran on r18.
+The stores of ports 0 and 1 still needed 3 and 1 hold buffers in r18.
+
+r19 to r21: stronger scan input buffers and the final taps
+----------------------------------------------------------
+
+The whole sign-off run of r18 failed on two items:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1122 s
+           fail slew/func/SS: 1 pins over; worst u_port1/scan_in[0] 0.282 ns (at most 0.2768)
+   FAIL  gatesim      8 of 16 items passed, 2588 s
+           fail final/test=registers: fails from seed2: BENCH FAIL (4 errors), after: ERROR 14.250 ns: port 3 AXI: bvalid with no write accepted
+
+- The BUFx2 at each scan input drives a wire through the SRAM band to the
+  partition pin. r19 uses BUFx4f there. With the placement moved again, the
+  fixed levels of r18 gave offsets of 25 to 90 ps, and three banks took 3 to
+  48 hold buffers.
+- r20 went back to ``nearest`` at 60 ps for the banks: two of them came out
+  near 30 ps and took 40 and 18 hold buffers.
+- r21 aims at 75 ps for the banks and 90 ps for the stores. Every SRAM got
+  three levels, and no SRAM has a hold buffer before its inputs.
+- The gate-level failure is not mended. Only start state seed2 of the routed
+  netlist fails; the synthesized netlist and the other start states pass,
+  and so do all runs of the routed partition. AXI ports 1 and 3 show a
+  response with no request right after the resets, so their register files
+  had not been reset. ``cfg_clk`` stops while the configuration reset is
+  held, and from some power-up states it stops before the plain flops behind
+  the ``cfg_clk`` reset synchronizer have taken the reset. This needs an RTL
+  change and stands in ``signoff/pending``.
+
+================================== ============ ============ ============
+figure                             r19          r20          r21
+================================== ============ ============ ============
+core setup, extracted, SS          +13.9 ps     +26.5 ps     +18.0 ps
+worst hold, extracted, FF          +8.8 ps      +10.0 ps     +7.2 ps
+cells (no taps)                    45,497       45,283       45,413
+hold buffers, share of cell area   2.4%         2.2%         2.3%
+SRAM offsets at SS                 25 to 90 ps  29 to 84 ps  63 to 84 ps
+SRAMs with hold buffers before     4            2 (40, 18)   0
+router violations                  0            0            0
+================================== ============ ============ ============
+
+The table holds ``nearest`` with 75 and 90 ps, and the read-back allows
+35 ps around them, one level of the tree.

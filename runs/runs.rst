@@ -214,7 +214,7 @@ something are in this folder.
      - :doc:`r08_top_route`
    * - r18
      - mms_top
-     - GDS, stores aimed at 90 ps, whole sign-off
+     - GDS, stores aimed at 90 ps, sign-off
      - +57.7
      - 0
      - +8.8 (FF)
@@ -222,4 +222,37 @@ something are in this folder.
      - 0
      - 45,100
      - 6,733
+     - :doc:`r08_top_route`
+   * - r19
+     - mms_top
+     - GDS, BUFx4f at the scan inputs
+     - +13.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 45,497
+     - 6,757
+     - :doc:`r08_top_route`
+   * - r20
+     - mms_top
+     - GDS, SRAM taps at 60 and 90 ps
+     - +26.5
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 45,283
+     - 6,748
+     - :doc:`r08_top_route`
+   * - r21
+     - mms_top
+     - GDS, SRAM taps at 75 and 90 ps, whole sign-off
+     - +18.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 45,413
+     - 6,750
      - :doc:`r08_top_route`

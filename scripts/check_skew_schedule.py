@@ -3,8 +3,9 @@
 import csv
 import sys
 
-# Realized offsets at SS may differ from the table's by this much, since a tap gives whole buffer delays.
-TOLERANCE_PS = 20.0
+# A tap gives whole levels of the tree, and one level costs 25 to 45 ps at SS depending on the
+# branch, so a realized offset may lie this far from the table's.
+TOLERANCE_PS = 35.0
 LARGEST_OFFSET_PS = 120.0
 
 

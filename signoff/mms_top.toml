@@ -52,6 +52,13 @@ what = "unread_input"
 names = ["p*_axi_awaddr[0]", "p*_axi_awaddr[1]", "p*_axi_araddr[0]", "p*_axi_araddr[1]", "p*_axi_wdata[16]", "p*_axi_wdata[17]", "p*_axi_wdata[18]", "p*_axi_wdata[19]", "p*_axi_wdata[20]", "p*_axi_wdata[21]", "p*_axi_wdata[22]", "p*_axi_wdata[23]", "p*_axi_wdata[24]", "p*_axi_wdata[25]", "p*_axi_wdata[26]", "p*_axi_wdata[27]", "p*_axi_wdata[28]", "p*_axi_wdata[29]", "p*_axi_wdata[30]", "p*_axi_wdata[31]", "p*_axi_wstrb[2]", "p*_axi_wstrb[3]"]
 reason = "registers are 32-bit words with at most 16 writable bits: address bits 1:0, data bits 31:16 and wstrb[3:2] select nothing (Registers, Access rules)"
 
+# POWER
+# Each partition is a load at its M6 supply pins at the power of its own sign-off run under the
+# sustained workload (run r13: 22.0 mW), beside the SRAM estimates of the limits. The partition's
+# timing views carry no power, so the figure is given here.
+[power.macro_mw]
+mms_port = 22.0
+
 # CROSSINGS
 # The port resets go straight to the partitions, whose own runs judge their synchronizers.
 [[crossing]]

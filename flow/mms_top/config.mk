@@ -116,7 +116,7 @@ export PLACE_REGIONS = \
 # Chains 16 and 17 take the top's core_clk flops, chain 18 those behind the cfg_clk select. Each
 # partition runs its four chains between scan bits 4N to 4N+3.
 export POST_GLOBAL_PLACE_TCL = $(MMS_FLOW)/scan_ports.tcl
-export SCAN_IN_BUFFER        = BUFx2_ASAP7_75t_R
+export SCAN_IN_BUFFER        = BUFx4f_ASAP7_75t_R
 export SCAN_CHAINS           = {16 core_clk} {17 core_clk} {18 *u_clk_div*}
 export SCAN_PARTITION_CHAINS = 4
 export SCAN_BAND_HEIGHT      = 5.4
