@@ -427,6 +427,13 @@ bench run:
   edges. Sign-off's gate-level runs from all ones or a random state fired
   them at the first edge before this. An assertion therefore sees nothing
   that happens before the first reset.
+* From some power-up states the AXI register files leave the resets
+  unreset. Sign-off's gate-level runs of the routed top fail from one random
+  start state each (bvalid and rvalid with no request right after the
+  resets), while the synthesized netlist and every other start state pass.
+  ``cfg_clk`` stops while the configuration reset is held, and it can stop
+  before the plain flops behind the ``cfg_clk`` reset synchronizer have
+  taken the reset. Every bench run starts from zero and so never shows it.
 * While one side of a clock-crossing FIFO pair has entered reset and the
   other has not yet, the live side sees the pointers jump, and the transmit
   side can read up to about two stale words. ``mms_pcs_tx`` drops every word

@@ -230,7 +230,8 @@ The whole sign-off run of r18 failed on two items:
   had not been reset. ``cfg_clk`` stops while the configuration reset is
   held, and from some power-up states it stops before the plain flops behind
   the ``cfg_clk`` reset synchronizer have taken the reset. This needs an RTL
-  change and stands in ``signoff/pending``.
+  change and stands in ``signoff/pending``. The run of r21 fails the same
+  way from start state seed1 (AXI ports 0 and 1), and passes from the others.
 
 ================================== ============ ============ ============
 figure                             r19          r20          r21

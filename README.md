@@ -9,12 +9,13 @@ The top, `mms_top`, holds four partitions, a reassembly buffer per port
 (two 256x128 SRAM banks and a 64x21 descriptor store), the AXI4-Lite
 register and counter files and the register slices at the core-side pins.
 
-![mms_top after placement (run r05)](doc/images/mms_top_placed.png)
+![mms_top routed (run r21): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
 
-**State: both levels placed at 1.25 GHz, the partition also routed to GDS.
-Not signed off.** Placement figures come from commit c54b147 (runs r04 and
-r05), the routed partition's from commit 6024429 (run r07), and bench and
-mutant figures from commit 9951871; each row names its run.
+**State: both levels routed to GDS at 1.25 GHz, with the skew schedule, flat
+timing and the own layout checks passing. Not signed off: see the last
+sign-off runs below and `signoff/pending`.** Layout figures come from commit
+f0b42b8 (partition run r13, top run r21); bench and mutant figures from
+commit 9951871. Each row names its run.
 
 ## Targets and results
 
@@ -22,43 +23,73 @@ mutant figures from commit 9951871; each row names its run.
 |---|---|---|---|
 | line rate, each port both ways | 100 Gb/s | 100.00 Gb/s at CDC_DEPTH 6 and 12 | bench workload, r01 |
 | express cut, stream input register to FIFO write | 9 core cycles | assertion holds in all 8 bench runs | bench |
-| mms_port setup at placement, SS, core / rx / tx | about -40 / -64 / -64 ps or better | +38.1 / +476 / +266 ps | r04 |
-| mms_top setup at placement, SS, core / cfg | about -40 / -80 ps or better | +16.8 / +224.9 ps | r05 |
-| mms_port routed, sign-off timing: setup at SS / hold at FF, func and shift | no negative slack | +34.5 / +9.5 ps | r07 |
-| mms_port insertion at SS with derates, core / rx / tx | 320 (partition share of 600) / 350 / 350 ps | 265 / 159 / 73 ps | r07 |
-| mms_port arrival spread at SS with derates, core / rx / tx | 80 ps | 53 / 33 / 15 ps | r07 |
-| mms_port hold buffers | under 8% of cell area | 1.9% (1,729 cells) | r07 |
-| mms_port routing: overflow, router violations | none | none, none | r07 |
-| partition utilization | 54% routed | 52.3% routed | r07 |
-| top channels between partitions | at most 10 um | 4.8 um | r05 |
-| SLVT share | at most 32% of cells | 3.6% (port, routed), 2.2% (top, placed) | r07, r05 |
-| cells, mms_port | about 26,000 | 36,845 synthesized, 41,332 placed with taps | r01, r04 |
-| cells, mms_top own logic | about 15,000 | 36,816 synthesized, 46,825 placed with taps | r05 |
-| cells placed, whole block | about 119,000 | 212,153 (4 x 41,332 + 46,825) | r04, r05 |
-| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check, commit 9951871 |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 19/20 | bench |
-| top: clock tree, skew schedule, hold at FF, routing | see the specification | not run | - |
-| static IR drop | 1% partition, 2% top | not run | - |
-| DRC, LVS, antennas of the partition | a stock block's classes only | passed in sign-off's checks on r07 (DRC judged 36 of 144 windows) | r07 |
-| DRC, LVS of the top | a stock block's classes only | not run | - |
+| mms_port setup at SS / hold at FF, func and shift, extracted | no negative slack | +17.1 / +9.1 ps (flow); sign-off below | r13 |
+| mms_top setup at SS / hold at FF, extracted | no negative slack | +18.0 / +7.2 ps (flow); sign-off below | r21 |
+| flat timing of the hierarchy, func and shift, SS setup / FF hold | no negative slack | +17.1 / +2.5 ps | r21 on r13, `make flat-timing` |
+| core skew across the hierarchy, SS with derates | 100 ps | 93.9 ps (top registers 315 to 408 ps, partitions 314 to 387 ps) | r21, flat |
+| core insertion at any sink | 600 ps | 408 ps | r21, flat |
+| mms_port skew per domain, core / rx / tx | 80 ps | 53.1 / 33.3 / 15.0 ps | r13 |
+| mms_port insertion, core / rx / tx | 320 (partition share) / 350 / 350 ps | 265 / 160 / 73 ps | r13 |
+| scheduled offsets | none over 120 ps, table matches the database | SRAMs 63 to 84 ps at SS, each within 35 ps of its row; all 14 rows pass the read-back | r21, `make mms_top-schedule` |
+| SRAM input hold without hold buffers | every SRAM | all 12, with hold at FF of 31 to 51 ps | r21 |
+| hold buffers | under 8% partition, 10% top | 3.35% / 2.33% of cell area | r13, r21 |
+| SLVT share | at most 32% of cells | 3.35% / 4.79% | r13, r21 |
+| partition utilization | 54% routed | 52.95% | r13 |
+| top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r21 |
+| routing: overflow, router violations | none | none at both levels | r13, r21 |
+| static IR drop | 1% partition, 2% top | 0.36% / 1.88% (the top with each partition at its own 22.0 mW) | r13, r21 |
+| DRC, LVS | a stock block's classes only | partition: both pass; top: LVS passes, DRC not finished at landing | r13, r21 |
+| cells, mms_port | about 26,000 | 35,849 synthesized, 42,046 routed without taps | r01, r13 |
+| cells, mms_top own logic | about 15,000 | 36,816 synthesized, 45,413 routed without taps | r05, r21 |
+| cells placed, whole block | about 119,000 | 213,597 without taps (4 x 42,046 + 45,413) | r13, r21 |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check, in CI |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 19/20 | sign-off mutant check, in CI |
+
+Routed areas: `mms_port` die 59.994 x 235.98 um (14,157 um2), 7,085 um2 of
+cells; `mms_top` die 259.2 x 352.35 um (91,329 um2), 6,750 um2 of its own
+cells beside the four partitions and twelve SRAMs. SRAM timing and power
+rest on typical-only views and abstracts, so every figure that depends on
+them is an estimate.
+
+### Sign-off runs
+
+| level | run | verdict | what failed or stays open |
+|---|---|---|---|
+| mms_port | r13 | SIGNOFF PASS, 27 checks | nothing |
+| mms_top | r21 | not final: DRC and mutants were still running when this landed | gate-level run from one random start state (listed, `mms_top:gatesim`); placement check stopped by a fault of the check (listed, `tool:`); every other check that finished passed |
+
+`runs/signoff.rst` holds short excerpts of each whole run. The partition
+passes timing in both modes at SS, TT and FF (setup +24.5 ps, hold +8.9 ps),
+IR drop 0.36%, DRC and LVS in the kit's checks, coverage and every mutant.
+A clean clone of commit f0b42b8 rebuilt both levels to GDS with `make
+signoff`, and its partition run gave SIGNOFF PASS as well; its top run had
+not ended when this landed.
 
 ## What is closed and what is open
 
 Closed: the specification and review table, both Murphi models, the full
-RTL, the self-checking testbench (8 runs pass under the sign-off command's
-design and bench checks, and its mutant checks pass at both levels),
-constraints for both modes, synthesis of both levels, placement of both
-levels on the designed floorplan, and the partition's clock tree, routing
-and GDS with sign-off's timing and layout checks passing on it.
+RTL, the self-checking testbench, constraints for both modes, synthesis,
+placement, clock trees, routing and GDS of both levels, the skew schedule
+and its read-back, the hand-off views (`make handoff`), flat timing of the
+hierarchy, and the own checks: layout figures, channel widths, skew and
+insertion per domain, hold-buffer and SLVT shares, scan shift through every
+chain of both routed levels, and the four-state reset simulation. Coverage
+and mutants run in CI.
 
-Open: the top's clock tree with the skew schedule, its routing and GDS,
-the hand-off views, flat timing, power and IR drop, a whole sign-off run of
-both levels, coverage in CI with RTL freeze, and the items listed in
-`signoff/pending`. Both levels are well over their cell estimates even with
-`CDC_DEPTH` at its smallest accepted value (see
+RTL freeze is not declared. The RTL has not changed since commit 67036a6,
+but sign-off's gate-level run of the routed top fails from one start state,
+and the likely cause needs an RTL change (`mms_top:gatesim` in
+`signoff/pending`, and `runs/r08_top_route.rst`).
+
+Open: the items listed in `signoff/pending`. Both levels are well over their
+cell estimates even with `CDC_DEPTH` at its smallest accepted value (see
 `runs/r01_first_synthesis.rst`); no function was cut and nothing padded.
-Timing at the top rests on partition views from placement, so it is an
-estimate until the routed views and flat timing exist.
+The locked limits plan 52,000 cells for the partition and 30,000 for the
+top, twice the requirements' 26,000 and 15,000, so sign-off's size check
+passes while the estimates are missed; the rows `port_cells_estimate`,
+`top_cells_estimate` and `placed_cells_total` list them. Sign-off's
+placement check stops on the top (a fault of the check, listed under a
+`tool:` row); the router's `check_placement` stands in (`make mms_top-legal`).
 
 ## Building
 
@@ -68,11 +99,14 @@ ASAP7 platform, Verilator and rumur.
 
 | command | what it does |
 |---|---|
-| `make` | synthesis and placement of both levels, with the floorplan check |
+| `make` | synthesis of both levels, the partition to GDS and its views, the top's placement with the floorplan check |
+| `make mms_top-gds`, `make handoff` | the top to GDS; the hand-off views of both levels in `build/handoff` |
 | `make bench` | the sign-off command's design and bench checks at both levels |
 | `make early` | early constraint checks of both levels |
+| `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, scan shift and reset simulations on both routed levels |
+| `make checks-test` | the own checks' judges on bad inputs (in CI) |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | every level from a clean checkout, then the sign-off command |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the own checks |
 | `bash .ci/run` | what CI runs; its last line counts the passed and failed steps |
 
 `build/` holds every result and is never committed; make it a link to a
@@ -84,7 +118,8 @@ changes.
 `doc/specification.rst` (behaviour, formats, clocks, resets, power),
 `doc/interface.rst` (ports and streams), `doc/registers.rst`,
 `doc/transmit.rst`, `doc/reassembly.rst`, `doc/floorplan.rst`,
-`doc/constraints.rst`, `doc/verification.rst`, `doc/integration.rst`,
+`doc/constraints.rst`, `doc/clocking.rst` (trees and the skew schedule),
+`doc/verification.rst`, `doc/integration.rst`,
 `doc/design_review.rst`, `doc/protocol_model.rst`. Run records are in
 `runs/`. SRAM timing and power rest on typical-only Liberty views and
 abstracts, so every figure that depends on them is an estimate.
