@@ -45,8 +45,10 @@ level       ``mms_port`` or ``mms_top``
 sink        instance
 pin         its clock pin
 clock       the clock it belongs to
+kind        ``data``, or ``clock path`` for a cell of a generated clock's source
 offset_ps   intended offset at SS, early, in ps
-tap_levels  buffer levels above the nearest leaf of the tree, or ``root``
+tap_levels  buffer levels above the nearest leaf of the tree, ``root``, or
+            ``nearest`` for the level whose offset comes nearest the row's
 buffer      the cell that drives the sink from its tap, or ``none``
 reason      why the sink has an offset
 =========== ==============================================================
