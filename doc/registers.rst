@@ -183,16 +183,16 @@ Configuration reset (``cfg_rst_n``) alone
    dropped without one. The AXI outputs are 0 by the sixth ``core_clk``
    edge after the pin falls.
 
-   The divider stops ``cfg_clk`` low during this reset. Because a stopped
-   clock cannot apply a synchronous reset, the stop is delayed by six core
-   cycles after the core-side synchronizer asserts, so that the cfg flops
-   take the reset while their clock still runs. ``cfg_phase`` is 0 after the
-   last ``cfg_clk`` edge. After the pin rises, ``cfg_clk`` restarts on the
-   sixth ``core_clk`` edge that sees the pin high, and the AXI4-Lite port
-   leaves reset on the fourteenth (the fifth ``cfg_clk`` edge after the
-   restart). A valid that is already waiting gets its ready from that edge.
-   A pulse too short to stop the divider still resets the cfg logic, and
-   then ``cfg_clk`` does not stop.
+   ``cfg_clk`` and ``cfg_phase`` keep running during this reset, so the cfg
+   flops take the reset on every ``cfg_clk`` edge while it lasts. When the
+   reset ends, the divider holds ``cfg_clk`` low for one more core cycle and
+   restarts in a fixed phase: ``cfg_clk`` rises again on the eighth
+   ``core_clk`` edge that sees the pin high, and ``cfg_phase`` is 0 in the
+   two core cycles without an edge. The AXI4-Lite port leaves reset on the
+   sixteenth core edge that sees the pin high (the fifth ``cfg_clk`` edge
+   after the restart); until then the core side holds the cfg flops in
+   reset, after the last edge at which the ``cfg_clk`` synchronizer can
+   release. A valid that is already waiting gets its ready from that edge.
 
 Core reset (``core_rst_n``) alone
    Counters and their event registers are 0 while the reset lasts, and
@@ -203,12 +203,14 @@ Core reset (``core_rst_n``) alone
    keeps working. Counters read 0 and clears are answered OKAY.
 
 Power-up
-   Until ``cfg_clk`` has run with the configuration reset applied, the AXI
-   outputs have no defined value. ``cfg_phase`` is 0 during that time, so
-   the master has no enabled edge and no transfer can take place. If the
-   divider stopped before any ``cfg_clk`` edge, the cfg flops are also held
-   in reset for four core cycles after the restart, so they never run from
-   a state that the reset did not set.
+   The divider runs from the third core edge of a configuration reset at
+   the latest, whatever state the flops start in, and the core side holds
+   the cfg flops in reset from the fourth. The AXI outputs are therefore 0
+   by the sixth core edge of the reset, as after any other fall of the pin.
+   An earlier divider stopped ``cfg_clk`` during the reset; from some
+   power-up states it stopped before any edge, and the AXI outputs kept
+   their power-up values until the first enabled edge after the reset (see
+   :doc:`verification`, Power-up of the configuration clock).
 
 Simulation
 ----------

@@ -494,12 +494,12 @@ Core reset
 
 Configuration reset
    ``CONTROL`` and ``VERIFY_TIME`` return to their reset values, and the
-   AXI4-Lite port accepts nothing while it lasts. The divider stops with
-   ``cfg_clk`` low, 6 core cycles after the reset reaches the core side, so
-   that the configuration flops take their reset on the last ``cfg_clk``
-   edges, and restarts after the reset ends. The AXI port leaves reset 14
-   core edges after the pin rises (:doc:`registers`). Counters and traffic
-   continue, with the configuration that the core side then copies.
+   AXI4-Lite port accepts nothing while it lasts. ``cfg_clk`` keeps running,
+   so the configuration flops take the reset on every edge from any
+   power-up state. When the reset ends the divider holds ``cfg_clk`` low for
+   one more core cycle and restarts in a fixed phase. The AXI port leaves
+   reset 16 core edges after the pin rises (:doc:`registers`). Counters and
+   traffic continue, with the configuration that the core side then copies.
 
 Receive reset (one port)
    The receive FIFO pair of that port is cleared. An express frame in

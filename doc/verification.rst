@@ -54,10 +54,12 @@ delta after ``core_clk`` in simulation.
 While a domain is in reset the bench checks that the ports behind it offer
 and accept nothing: from the fifth core edge after a pin falls to the fourth
 after it rises, every core-side ``valid`` and ``ready`` is 0 in a core reset,
-both transmit ``ready`` are 0 in a transmit reset, and the AXI4-Lite handshake
-outputs and ``cfg_phase`` are 0 in a configuration reset. The PCS output must
-be all control idles from the fifth transmit edge of a transmit reset. Outside
-a configuration reset ``cfg_phase`` must alternate on every core cycle.
+and both transmit ``ready`` are 0 in a transmit reset. The AXI4-Lite
+handshake outputs are 0 from the sixth core edge after ``cfg_rst_n`` falls to
+the sixteenth after it rises (:doc:`registers`). The PCS output must be all
+control idles from the fifth transmit edge of a transmit reset.
+``cfg_phase`` must alternate on every core cycle, in a configuration reset
+too, except in the 16 core cycles after it, where the divider restarts.
 
 Cut reference
 -------------
@@ -415,6 +417,34 @@ What is not covered
   counterexamples 1, 4 and 6 in :doc:`reassembly`); an RTL assertion checks
   every commit.
 
+Power-up of the configuration clock
+-----------------------------------
+
+Sign-off's gate-level runs of the routed top (runs r18 and r21) failed from
+one random start state each: AXI ports 0 and 1 showed ``bvalid`` and
+``rvalid`` with no request at the first enabled edge after the resets. The
+divider then stopped ``cfg_clk`` during a configuration reset, six core
+cycles after the core-side synchronizer asserted. From a power-up state in
+which that delay chain already held zeros, ``cfg_clk`` stopped before any
+edge, so the cfg flops kept their power-up values through the reset and
+took the reset only at the first edge after it, after the master had
+sampled them.
+
+The same failure shows at RTL. The bench as sign-off compiles it (commit
+c7fccd9), run with random initial values (``+verilator+rand+reset+2``,
+seeds 1 to 100) on runs ``resets`` and ``registers``, failed 20 of 200 runs,
+all with these AXI messages (run r22). No bench run had shown it, since
+every run starts from zero.
+
+The divider now runs through a configuration reset and pauses for one core
+cycle after it (:doc:`registers`). The bench checks the AXI handshake
+outputs from the sixth core edge after ``cfg_rst_n`` falls to the sixteenth
+after it rises, and ``cfg_phase``'s rhythm inside the reset. With the
+change, the same 200 runs from random initial values, 20 random starts of
+each of the other six runs and one start from all ones of all eight runs
+pass (run r22). Sign-off's gate-level runs of the routed top decide it at
+the netlist (run r23).
+
 Known weaknesses
 ----------------
 
@@ -427,13 +457,6 @@ bench run:
   edges. Sign-off's gate-level runs from all ones or a random state fired
   them at the first edge before this. An assertion therefore sees nothing
   that happens before the first reset.
-* From some power-up states the AXI register files leave the resets
-  unreset. Sign-off's gate-level runs of the routed top fail from one random
-  start state each (bvalid and rvalid with no request right after the
-  resets), while the synthesized netlist and every other start state pass.
-  ``cfg_clk`` stops while the configuration reset is held, and it can stop
-  before the plain flops behind the ``cfg_clk`` reset synchronizer have
-  taken the reset. Every bench run starts from zero and so never shows it.
 * While one side of a clock-crossing FIFO pair has entered reset and the
   other has not yet, the live side sees the pointers jump, and the transmit
   side can read up to about two stale words. ``mms_pcs_tx`` drops every word

@@ -249,8 +249,7 @@ module mms_top (
   logic       cfg_logic_rst_n;
   logic       divider_rst_n;
   logic       divider_phase;
-  logic [5:0] divider_stop_q;
-  logic [2:0] cfg_restart_q;
+  logic [9:0] cfg_release_q;
   logic       cfg_hold_n_q;
   logic       cfg_phase_q;
 
@@ -277,25 +276,27 @@ module mms_top (
   );
 
   // CONFIGURATION CLOCK
-  // The divider stops cfg_clk during a configuration reset, and a stopped clock applies no
-  // synchronous reset. The stop is therefore delayed by six core cycles, so that the cfg flops
-  // take the reset from the core-side synchronizer while their clock still runs. They also stay
-  // in reset for four core cycles after the divider restarts, which covers a power-up where the
-  // clock stopped before any cfg_clk edge had reached the cfg_clk synchronizer.
+  // The divider runs through a configuration reset, so the cfg flops take the reset on every
+  // cfg_clk edge while it lasts, from any power-up state. A divider stopped in the reset could stop
+  // before the first edge after power-up and leave the AXI outputs undefined at the first enabled
+  // edge after the reset. When the reset ends, the divider stops for one core cycle and restarts in
+  // a fixed phase, so the AXI port leaves reset a fixed number of core edges after the pin rises.
+  // cfg_release_q holds the core-side reset delayed by 1 to 10 core edges.
   always_ff @(posedge core_clk) begin
-    divider_stop_q <= {divider_stop_q[4:0], cfg_reset_core_n};
-    cfg_restart_q <= {cfg_restart_q[1:0], divider_rst_n};
+    cfg_release_q <= {cfg_release_q[8:0], cfg_reset_core_n};
   end
 
+  // The cfg flops stay in reset for eight core cycles after the restart, past the last edge at
+  // which the cfg_clk synchronizer can release, so the release edge depends on the core side alone.
   // cfg_hold_n_q changes only on core edges without a cfg_clk edge, so cfg flops never sample it
   // in the edge at which it changes (cfg_clk rises a delta after core_clk in simulation)
   always_ff @(posedge core_clk) begin
     if (!divider_phase) begin
-      cfg_hold_n_q <= cfg_reset_core_n && cfg_restart_q[2];
+      cfg_hold_n_q <= cfg_reset_core_n && cfg_release_q[9];
     end
   end
 
-  assign divider_rst_n = cfg_reset_core_n || divider_stop_q[5];
+  assign divider_rst_n = !cfg_release_q[0] || cfg_release_q[1];
   assign cfg_logic_rst_n = cfg_reset_n && cfg_hold_n_q;
 
   mms_clk_div2 u_clk_div (
@@ -307,11 +308,11 @@ module mms_top (
   );
 
   // Phase output register
-  // The divider's phase alternates and is 0 in reset, so its next value is its inverse. The stop
-  // chain shows one cycle ahead when the divider will stop, which removes the last phase pulse that
-  // the divider gives without a following cfg_clk edge.
+  // The divider's phase alternates while it runs, so its next value is its inverse. The release
+  // chain shows one cycle ahead the core cycle in which the divider stops, which removes the phase
+  // pulse that the divider would give without a following cfg_clk edge.
   always_ff @(posedge core_clk) begin
-    cfg_phase_q <= (cfg_reset_core_n || (divider_stop_q[5] && divider_stop_q[4])) && !divider_phase;
+    cfg_phase_q <= (!cfg_reset_core_n || cfg_release_q[0]) && !divider_phase;
   end
 
   assign cfg_phase = cfg_phase_q;

@@ -256,3 +256,14 @@ something are in this folder.
      - 45,413
      - 6,750
      - :doc:`r08_top_route`
+   * - r22
+     - mms_top
+     - RTL bench from random initial values, before and after the divider change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r22_cfg_power_up`

@@ -291,11 +291,10 @@ module mms_tb;
       end
     end
 
-    // cfg_phase keeps its rhythm except in a configuration reset
+    // cfg_phase keeps its rhythm, through a configuration reset too, except in the restart after it
     last_cfg_phase <= cfg_phase;
-    if (watching && cfg_high > 16 && cfg_phase === last_cfg_phase)
+    if (watching && (cfg_high > 16 || !cfg_rst_n) && cfg_phase === last_cfg_phase)
       fail($sformatf("cfg_phase stayed %b for two core cycles", cfg_phase));
-    if (watching && cfg_low >= 14 && cfg_phase !== 1'b0) fail("cfg_phase is not 0 during the configuration reset");
   end
 
   function automatic bit core_in_reset();
@@ -383,7 +382,8 @@ module mms_tb;
         if (rx_exp_valid[p] !== 1'b0) fail($sformatf("port %0d: rx_exp_valid is not 0 in the core reset", p));
         if (rx_pre_valid[p] !== 1'b0) fail($sformatf("port %0d: rx_pre_valid is not 0 in the core reset", p));
       end
-      if (watching && cfg_low >= 14) begin
+      // From the sixth core edge after the pin falls to the sixteenth after it rises
+      if (watching && (cfg_low >= 6 || (cfg_rst_n && cfg_high < 16))) begin
         if ({axi_awready[p], axi_wready[p], axi_arready[p], axi_bvalid[p], axi_rvalid[p]} !== 5'b0)
           fail($sformatf("port %0d: AXI handshake outputs not 0 in the configuration reset", p));
       end
