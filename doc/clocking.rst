@@ -70,8 +70,8 @@ The delay of one level of the tree differs from branch to branch (25 to
 tries each level from the leaf up, times it, and keeps the one whose offset
 comes nearest the row's without passing 120 ps. The rows aim at 75 ps for the
 banks and 90 ps for the descriptor stores, whose launching registers stand
-right beside them. In run r21 this chose three levels for every SRAM, which
-came 63 to 84 ps early at SS and 28 to 41 ps at FF. Their inputs need 50 ps of
+right beside them. In run r23 this chose three levels for every SRAM, which
+came 51 to 69 ps early at SS and 24 to 35 ps at FF. Their inputs need 50 ps of
 hold at every corner, and the early clock gives it without a single hold
 buffer in the cones that feed them, while their read data gain the same time
 towards the registers that take them.
@@ -83,7 +83,7 @@ clock-to-output, the inverter and the clock select come ahead of the
 300 ps after the ``core_clk`` registers and every crossing between the two
 missed by up to 180 ps. The clock select's ``core_clk`` input, which only
 scan shift uses, is hung four levels above its leaf so that ``cfg_clk`` in
-shift lands near the ``core_clk`` registers. The divider's offset (402 ps at SS in run r21) is the
+shift lands near the ``core_clk`` registers. The divider's offset (394 ps at SS in run r23) is the
 delay of the generated clock's own source and is far above the 120 ps that
 bounds a scheduled offset. It is listed with the others so that the
 read-back shows it, and the 120 ps bound is not applied to these two rows.

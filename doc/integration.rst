@@ -86,7 +86,7 @@ file                             content
 ================================ =============================================
 
 The skew schedule is described in :doc:`clocking`. The SRAM clocks come
-63 to 84 ps before the registers around them at SS (run r21), and the divider of
+51 to 69 ps before the registers around them at SS (run r23), and the divider of
 ``cfg_clk`` takes its clock at the root of the tree. A chip-level tool that
 rebuilds or balances the block's tree must keep these offsets.
 

@@ -237,8 +237,10 @@ all       22 of 30     29 of 30    26
 control   14 of 20     19 of 20    14
 ========= ============ =========== ===
 
-The bench with the partition's cases below gives the same last result. The
-two mutants that survive change nothing that the pins show:
+The bench with the partition's cases below gives the same last result.
+After the divider change (commit 4dc349e) the top's draw gave 29 of 30 and
+20 of 20 (sign-off's mutant check, run r23); the one survivor is the first
+below. The two mutants that survived change nothing that the pins show:
 
 * Bit 0 of the synchronized read pointer in the receive FIFO of port 0,
   inverted. The write side then sees the read pointer one step off, so its

@@ -267,3 +267,14 @@ something are in this folder.
      - \-
      - \-
      - :doc:`r22_cfg_power_up`
+   * - r23
+     - mms_top
+     - GDS on the frozen RTL (commit 4dc349e), whole sign-off
+     - +13.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 45,411
+     - 6,744
+     - :doc:`r23_top_route`

@@ -8,7 +8,7 @@ mms_port,exceptions,44
 mms_port,hold_slack_ns,0.008932
 mms_port,max_delays_ns,12.08
 mms_port,period_ns,0.8
-mms_port,power_mw,21.9971
+mms_port,power_mw,21.997
 mms_port,setup_slack_ns,0.02445
 mms_port,synth_cells,35849
 mms_port,timed_endpoints,38755

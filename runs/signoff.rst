@@ -30,6 +30,28 @@ FF). IR drop is 0.36% (2.5 mV) against the partition's 1%, utilization
 stock block's classes (15,673 such markers, not judged). Coverage is 97.5%
 of lines and 97.0% of branches, and every mutant was caught.
 
+mms_port, run r13 on commit 4dc349e
+-----------------------------------
+
+The whole run again, since the partition's bench, coverage and mutants run
+in the top's bench, which changed with the divider. The layout files were
+the same as in the first r13 run (the report's input sums match for every
+file but ``rtl/mms_top.sv`` and ``tb/mms_tb.sv``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 758 s
+   PASS  coverage     3 of 3 items passed, 2019 s
+   PASS  ir           2 of 2 items passed, 2102 s
+   PASS  gatesim      16 of 16 items passed, 2450 s
+   PASS  drc          3 of 3 items passed, 2530 s
+   PASS  mutants      2 of 2 items passed, 2640 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mms_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Coverage 97.54% of lines and 97.04% of branches, 30 of 30 and 20 of 20
+mutants caught, IR drop 0.36%; timing figures as in the first r13 run.
+
 mms_top, run r12
 ----------------
 
