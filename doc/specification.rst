@@ -557,3 +557,16 @@ partition as a load at its M6 supply pins, at the partition's power under
 the sustained workload, beside the SRAM estimates of 6 mW for each
 ``fakeram_256x128`` and 1 mW for each ``fakeram7_64x21``. SRAM figures rest
 on typical-only Liberty views and abstracts and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4dc349e (the files under ``rtl/``). The last
+change before it, the configuration clock that runs through its reset, was
+called for by sign-off's gate-level check of the routed top (see
+:doc:`verification`, Power-up of the configuration clock). With that RTL,
+sign-off's bench, coverage, mutant and gate-level checks pass at both
+levels, the latter on the routed netlists from three random starts and all
+ones (partition run r13 and top run r23). From this commit on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.

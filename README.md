@@ -9,13 +9,15 @@ The top, `mms_top`, holds four partitions, a reassembly buffer per port
 (two 256x128 SRAM banks and a 64x21 descriptor store), the AXI4-Lite
 register and counter files and the register slices at the core-side pins.
 
-![mms_top routed (run r21): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
+![mms_top routed (run r23): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
 
-**State: both levels routed to GDS at 1.25 GHz, with the skew schedule, flat
-timing and the own layout checks passing. Not signed off: see the last
-sign-off runs below and `signoff/pending`.** Layout figures come from commit
-f0b42b8 (partition run r13, top run r21); bench and mutant figures from
-commit 9951871. Each row names its run.
+**State: RTL frozen at commit 4dc349e. Both levels routed to GDS at
+1.25 GHz on that RTL, with the skew schedule, flat timing and the own layout
+checks passing. The partition is signed off (SIGNOFF PASS); the top is not:
+see the sign-off runs below and `signoff/pending`.** Every figure comes from
+commit 4dc349e and its layout runs (partition run r13, whose layout files a
+rebuild on this commit reproduced byte for byte; top run r23), unless a row
+names another run.
 
 ## Targets and results
 
@@ -24,29 +26,29 @@ commit 9951871. Each row names its run.
 | line rate, each port both ways | 100 Gb/s | 100.00 Gb/s at CDC_DEPTH 6 and 12 | bench workload, r01 |
 | express cut, stream input register to FIFO write | 9 core cycles | assertion holds in all 8 bench runs | bench |
 | mms_port setup at SS / hold at FF, func and shift, extracted | no negative slack | +17.1 / +9.1 ps (flow); sign-off below | r13 |
-| mms_top setup at SS / hold at FF, extracted | no negative slack | +18.0 / +7.2 ps (flow); sign-off below | r21 |
-| flat timing of the hierarchy, func and shift, SS setup / FF hold | no negative slack | +17.1 / +2.5 ps | r21 on r13, `make flat-timing` |
-| core skew across the hierarchy, SS with derates | 100 ps | 93.9 ps (top registers 315 to 408 ps, partitions 314 to 387 ps) | r21, flat |
-| core insertion at any sink | 600 ps | 408 ps | r21, flat |
+| mms_top setup at SS / hold at FF, extracted | no negative slack | +13.9 / +9.2 ps (flow); sign-off below | r23 |
+| flat timing of the hierarchy, func and shift, SS setup / FF hold | no negative slack | +13.9 / +7.2 ps | r23 on r13, `make flat-timing` |
+| core skew across the hierarchy, SS with derates | 100 ps | 83.9 ps (top registers 308 to 386 ps, partitions 302 to 373 ps) | r23, flat |
+| core insertion at any sink | 600 ps | 386 ps | r23, flat |
 | mms_port skew per domain, core / rx / tx | 80 ps | 53.1 / 33.3 / 15.0 ps | r13 |
 | mms_port insertion, core / rx / tx | 320 (partition share) / 350 / 350 ps | 265 / 160 / 73 ps | r13 |
-| scheduled offsets | none over 120 ps, table matches the database | SRAMs 63 to 84 ps at SS, each within 35 ps of its row; all 14 rows pass the read-back | r21, `make mms_top-schedule` |
-| SRAM input hold without hold buffers | every SRAM | all 12, with hold at FF of 31 to 51 ps | r21 |
-| hold buffers | under 8% partition, 10% top | 3.35% / 2.33% of cell area | r13, r21 |
-| SLVT share | at most 32% of cells | 3.35% / 4.79% | r13, r21 |
+| scheduled offsets | none over 120 ps, table matches the database | SRAMs 51 to 69 ps at SS, each within 35 ps of its row; all 14 rows pass the read-back | r23, `make mms_top-schedule` |
+| SRAM input hold without hold buffers | every SRAM | all 12, with hold at FF of 24 to 49 ps | r23 |
+| hold buffers | under 8% partition, 10% top | 3.35% / 2.49% of cell area | r13, r23 |
+| SLVT share | at most 32% of cells | 3.35% / 4.78% | r13, r23 |
 | partition utilization | 54% routed | 52.95% | r13 |
-| top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r21 |
-| routing: overflow, router violations | none | none at both levels | r13, r21 |
-| static IR drop | 1% partition, 2% top | 0.36% / 1.88% (the top with each partition at its own 22.0 mW) | r13, r21 |
-| DRC, LVS | a stock block's classes only | partition: both pass; top: LVS passes, DRC not finished at landing | r13, r21 |
+| top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r23 |
+| routing: overflow, router violations | none | none at both levels | r13, r23 |
+| static IR drop | 1% partition, 2% top | 0.36% / 1.88% (the top with each partition at its own 22.0 mW) | r13, r23 |
+| DRC, LVS | a stock block's classes only | partition: both pass; top: LVS passes, DRC still running (188 windows) | r13, r23 |
 | cells, mms_port | about 26,000 | 35,849 synthesized, 42,046 routed without taps | r01, r13 |
-| cells, mms_top own logic | about 15,000 | 36,816 synthesized, 45,413 routed without taps | r05, r21 |
-| cells placed, whole block | about 119,000 | 213,597 without taps (4 x 42,046 + 45,413) | r13, r21 |
-| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check, in CI |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 19/20 | sign-off mutant check, in CI |
+| cells, mms_top own logic | about 15,000 | 36,614 synthesized, 45,411 routed without taps | r23 |
+| cells placed, whole block | about 119,000 | 213,595 without taps (4 x 42,046 + 45,411) | r13, r23 |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check (r13 and r23 runs), in CI |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 | sign-off mutant check (r13 and r23 runs), in CI |
 
 Routed areas: `mms_port` die 59.994 x 235.98 um (14,157 um2), 7,085 um2 of
-cells; `mms_top` die 259.2 x 352.35 um (91,329 um2), 6,750 um2 of its own
+cells; `mms_top` die 259.2 x 352.35 um (91,329 um2), 6,744 um2 of its own
 cells beside the four partitions and twelve SRAMs. SRAM timing and power
 rest on typical-only views and abstracts, so every figure that depends on
 them is an estimate.
@@ -55,15 +57,16 @@ them is an estimate.
 
 | level | run | verdict | what failed or stays open |
 |---|---|---|---|
-| mms_port | r13 | SIGNOFF PASS, 27 checks | nothing |
-| mms_top | r21 | not final: DRC and mutants were still running when this landed | gate-level run from one random start state (listed, `mms_top:gatesim`); placement check stopped by a fault of the check (listed, `tool:`); every other check that finished passed |
+| mms_port | r13, on commit 4dc349e | SIGNOFF PASS, 26 checks | nothing |
+| mms_top | r23, first run | still running (DRC) | gate-level check: all 16 items pass, and the check fails only because the row `mms_top:gatesim` was still pending (removed since); placement check stopped by a fault of the check (listed, `tool:`); every other check that has finished passed |
+| mms_top | r23, gate-level check alone without the row | still running | |
 
 `runs/signoff.rst` holds short excerpts of each whole run. The partition
 passes timing in both modes at SS, TT and FF (setup +24.5 ps, hold +8.9 ps),
 IR drop 0.36%, DRC and LVS in the kit's checks, coverage and every mutant.
-A clean clone of commit f0b42b8 rebuilt both levels to GDS with `make
-signoff`, and its partition run gave SIGNOFF PASS as well; its top run had
-not ended when this landed.
+The top passes timing in every mode and corner (42 of 42 items), LVS, IR
+drop (1.88% against 2%), crossings, power, coverage, the bench, equivalence
+and the gate-level runs.
 
 ## What is closed and what is open
 
@@ -76,10 +79,13 @@ insertion per domain, hold-buffer and SLVT shares, scan shift through every
 chain of both routed levels, and the four-state reset simulation. Coverage
 and mutants run in CI.
 
-RTL freeze is not declared. The RTL has not changed since commit 67036a6,
-but sign-off's gate-level run of the routed top fails from one start state,
-and the likely cause needs an RTL change (`mms_top:gatesim` in
-`signoff/pending`, and `runs/r08_top_route.rst`).
+RTL freeze is declared at commit 4dc349e (`doc/specification.rst`, RTL
+freeze). Its one change, a configuration clock that runs through its reset,
+answers sign-off's gate-level failure of the routed top from a random start
+state (`runs/r22_cfg_power_up.rst`); with it the top's gate-level check
+passes on both netlists from every start (run r23). From that commit on, an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 Open: the items listed in `signoff/pending`. Both levels are well over their
 cell estimates even with `CDC_DEPTH` at its smallest accepted value (see
