@@ -49,5 +49,16 @@ sixteenth after it rises, and ``cfg_phase``'s rhythm inside the reset.
 - The four-state reset simulation of the top (``tools/reset_sim.sh``): pass,
   86 control outputs (712 bits), none unknown after reset.
 
+The two new bench checks were each seen to fail on a bad design, with
+sign-off's bench check (lock, design, bench) in a scratch copy:
+
+- The bench of commit 4dc349e on the RTL of commit c7fccd9, whose divider
+  stops in the reset: 0 of 8 runs pass, each with
+  ``ERROR 9.450 ns: cfg_phase stayed 0 for two core cycles``.
+- The RTL of commit 4dc349e with the cfg flops released two core cycles early
+  (``cfg_release_q[7]`` in place of ``cfg_release_q[9]``): run ``resets``
+  fails with ``port 0: AXI handshake outputs not 0 in the configuration
+  reset`` at 2379.85 ns, and the other 18 items pass.
+
 These runs are not a check of the project: the netlist-level decision is
 sign-off's gate-level check on the routed top (run r23).
