@@ -13,3 +13,13 @@ mms_port,setup_slack_ns,0.02445
 mms_port,synth_cells,35849
 mms_port,timed_endpoints,38755
 mms_port,wire_length_um,288881
+mms_top,bench_line_gbps,100
+mms_top,cell_area_um2,6744.34
+mms_top,core_area_um2,90012.8
+mms_top,die_area_um2,91329.1
+mms_top,hold_slack_ns,0.011872
+mms_top,period_ns,0.8
+mms_top,power_mw,208.922
+mms_top,setup_slack_ns,0.020043
+mms_top,synth_cells,36598
+mms_top,wire_length_um,522710

@@ -103,3 +103,47 @@ that stand in ``signoff/pending``. DRC and mutants were still running.
 
 IR drop is 1.86% on VDD and 1.88% on VSS (13.1 mV) against the top's 2%,
 with each partition a 22.0 mW load.
+
+mms_top, run r23, first whole run
+---------------------------------
+
+The top on the frozen RTL. Started while the partition's own run was still
+going, and with the row ``mms_top:gatesim`` still pending:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 49 s
+           error legal: check_placement gave no verdict [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 685 s
+   PASS  lvs          7 of 7 items passed, 1199 s
+   PASS  bench        19 of 19 items passed, 1475 s
+   PASS  slack        42 of 42 items passed, 1682 s
+   PASS  ir           2 of 2 items passed, 2144 s
+   FAIL  gatesim      16 of 17 items passed, 3883 s
+           fail pending/*: nothing fails under the pending row mms_top:gatesim: remove the row
+   ERROR sdc          0 of 1 items passed, 5493 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   (the same error for exceptions, clocks and constrained)
+   PASS  mutants      2 of 2 items passed, 7706 s
+   PASS  drc          3 of 3 items passed, 8221 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mms_port: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mms_top (not signed off): 22 passed; failed: gatesim, clocks, sdc, constrained,
+     exceptions, levels; open: placement
+
+- Gate-level simulation passed every item, on the synthesized and the
+  routed netlist from three random starts and all ones; the check failed
+  only on the stale row, which was then removed. The gate-level check alone
+  without the row: ``PASS gatesim 16 of 16 items passed, 534 s``.
+- The constraint audit behind sdc, exceptions, clocks and constrained
+  walks every top port in one session and was stopped at 60 minutes, on the
+  last ports of partition 3. ``signoff/mms_top.toml`` now sets
+  ``patience = 5``.
+- levels: the partition's own run (SIGNOFF PASS on the same GDS) was
+  emptied and rerun while this run started, so this run found no verdict
+  for it.
+- Setup slack +20.0 ps (func, SS, in the divider: ``run_q`` to ``phase``),
+  hold +11.9 ps, IR drop 1.86% on VDD and 1.88% on VSS (13.1 mV) against
+  2%, DRC 0 violations outside the stock block's classes (69,823 such
+  markers, not judged; 188 windows), LVS clean, 29 of 30 and 20 of 20
+  mutants caught.

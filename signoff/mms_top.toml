@@ -1,5 +1,8 @@
 include = "signoff/mms_top.limits.toml"
 design = "designs/mms_top.json"
+# The top's constraint audit (sdc, exceptions, clocks, constrained) walks every port in one session
+# and ran past 60 minutes at patience 3 in run r23; 5 gives it 100.
+patience = 5
 
 # The layout under judgement; -D def=FILE judges another, such as a trial placement
 [vars]
