@@ -147,3 +147,24 @@ going, and with the row ``mms_top:gatesim`` still pending:
   2%, DRC 0 violations outside the stock block's classes (69,823 such
   markers, not judged; 188 windows), LVS clean, 29 of 30 and 20 of 20
   mutants caught.
+
+mms_top, run r23, second whole run (stopped)
+--------------------------------------------
+
+Started without the gatesim row, before ``patience = 5`` was set. Every
+check that ended passed (gate-level simulation 16 of 16 items, timing 42 of
+42, LVS, IR, bench, coverage) except the constraint audit, which was again
+stopped at 60 minutes: the shift audit ended after 59 minutes, the func one
+did not.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1578 s
+   PASS  gatesim      16 of 16 items passed, 3923 s
+   ERROR sdc          0 of 1 items passed, 5749 s
+   ERROR exceptions   0 of 1 items passed, 5749 s
+   ERROR clocks       0 of 1 items passed, 5749 s
+   ERROR constrained  0 of 1 items passed, 5749 s
+
+The run was then stopped, since the third run, with ``patience = 5``, was
+already going and gives every check.
