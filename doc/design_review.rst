@@ -169,5 +169,5 @@ These cases were found by reading the plan, before the RTL existed.
      - medium
      - The top's drop analysis takes each partition as a load at its M6
        supply pins, at the power measured under the sustained workload.
-     - top IR in sign-off, run r21: each partition a 22.0 mW load (its own
+     - top IR in sign-off, runs r21 and r23: each partition a 22.0 mW load (its own
        run's figure under the workload), 1.88% against the top's 2%

@@ -74,9 +74,21 @@ fails on its bad inputs.
 Sign-off
 --------
 
-Two whole runs of ``signoff run signoff/mms_top.toml --record``. The first
-kept the pending row ``mms_top:gatesim``: gate-level simulation passed all
-16 items, on the synthesized and the routed netlist from three random starts
-and from all ones, and the check failed only because nothing failed under
-that row any more. The row was removed and the second run started. Their
-results are in :doc:`signoff`.
+Three whole runs of ``signoff run signoff/mms_top.toml --record``
+(excerpts in :doc:`signoff`):
+
+1. FAIL. It kept the pending row ``mms_top:gatesim``: gate-level
+   simulation passed all 16 items, on the synthesized and the routed
+   netlist from three random starts and from all ones, and the check failed
+   only because nothing failed under that row any more; the row was
+   removed. It also failed levels, since the partition's own run was being
+   redone when it started, and the constraint audit (sdc, exceptions,
+   clocks, constrained), stopped at 60 minutes. DRC, LVS, timing, IR,
+   bench, coverage and mutants passed.
+2. Stopped. Without the row, still at patience 3: the audit was stopped at
+   60 minutes again; every other check that ended passed.
+3. SIGNOFF OPEN with ``patience = 5``: 28 checks pass, and placement stays
+   open under its ``tool:`` row (the same vector range error, index 1287 of
+   409 rows). Setup +20.0 ps, hold +11.9 ps, IR 1.88%, DRC 0 violations,
+   levels on the partition's passing run. Its figures are in
+   ``runs/signoff.csv``.

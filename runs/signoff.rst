@@ -168,3 +168,38 @@ did not.
 
 The run was then stopped, since the third run, with ``patience = 5``, was
 already going and gives every check.
+
+mms_top, run r23, third whole run
+---------------------------------
+
+With ``patience = 5`` and no gatesim row, after the partition's own run had
+said PASS. The verdict is OPEN, with the one listed ``tool:`` row:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 43 s
+           error legal: check_placement gave no verdict [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 424 s
+   PASS  lvs          7 of 7 items passed, 1187 s
+   PASS  bench        19 of 19 items passed, 1743 s
+   PASS  ir           2 of 2 items passed, 1905 s
+   PASS  slack        42 of 42 items passed, 1940 s
+   PASS  coverage     3 of 3 items passed, 2107 s
+   PASS  gatesim      16 of 16 items passed, 3103 s
+   PASS  sdc          28 of 28 items passed, 5861 s
+   PASS  mutants      2 of 2 items passed, 7477 s
+   PASS  drc          3 of 3 items passed, 8248 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_gbps=100 synth_cells=36598 die_area_um2=91329 core_area_um2=90013 cell_area_um2=6744.3
+     wire_length_um=5.2271e+05 power_mw=208.92 period_ns=0.8 setup_slack_ns=0.020043 hold_slack_ns=0.011872
+     timed_endpoints=46417 exceptions=18 excepted_endpoints=91 max_delays_ns=14.8
+   SIGNOFF OPEN mms_top (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +20.0 ps and hold +11.9 ps over both modes and three corners, IR drop
+1.88% against 2% with each partition a 22.0 mW load, DRC with no violation
+outside the stock block's classes (69,823 such markers, not judged, on 188
+of 936 windows), coverage 97.5% of lines and 97.4% of branches, 29 of 30
+and 20 of 20 mutants caught (the survivor is the synchronized pointer bit
+described in the verification document). The constraint audit ran about
+75 minutes, from about 23 minutes into the run to 5,861 s.

@@ -13,8 +13,9 @@ register and counter files and the register slices at the core-side pins.
 
 **State: RTL frozen at commit 4dc349e. Both levels routed to GDS at
 1.25 GHz on that RTL, with the skew schedule, flat timing and the own layout
-checks passing. The partition is signed off (SIGNOFF PASS); the top is not:
-see the sign-off runs below and `signoff/pending`.** Every figure comes from
+checks passing. The partition is signed off (SIGNOFF PASS); the top's
+whole run gives SIGNOFF OPEN, with one listed fault of sign-off's placement
+check: see the sign-off runs below and `signoff/pending`.** Every figure comes from
 commit 4dc349e and its layout runs (partition run r13, whose layout files a
 rebuild on this commit reproduced byte for byte; top run r23), unless a row
 names another run.
@@ -26,7 +27,7 @@ names another run.
 | line rate, each port both ways | 100 Gb/s | 100.00 Gb/s at CDC_DEPTH 6 and 12 | bench workload, r01 |
 | express cut, stream input register to FIFO write | 9 core cycles | assertion holds in all 8 bench runs | bench |
 | mms_port setup at SS / hold at FF, func and shift, extracted | no negative slack | +17.1 / +9.1 ps (flow); sign-off below | r13 |
-| mms_top setup at SS / hold at FF, extracted | no negative slack | +13.9 / +9.2 ps (flow); sign-off below | r23 |
+| mms_top setup at SS / hold at FF, extracted | no negative slack | +13.9 / +9.2 ps (flow); sign-off +20.0 / +11.9 ps over both modes and three corners | r23 |
 | flat timing of the hierarchy, func and shift, SS setup / FF hold | no negative slack | +13.9 / +7.2 ps | r23 on r13, `make flat-timing` |
 | core skew across the hierarchy, SS with derates | 100 ps | 83.9 ps (top registers 308 to 386 ps, partitions 302 to 373 ps) | r23, flat |
 | core insertion at any sink | 600 ps | 386 ps | r23, flat |
@@ -40,7 +41,7 @@ names another run.
 | top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r23 |
 | routing: overflow, router violations | none | none at both levels | r13, r23 |
 | static IR drop | 1% partition, 2% top | 0.36% / 1.88% (the top with each partition at its own 22.0 mW) | r13, r23 |
-| DRC, LVS | a stock block's classes only | partition: both pass; top: LVS passes, DRC still running (188 windows) | r13, r23 |
+| DRC, LVS | a stock block's classes only | both pass at both levels (top: 0 violations on 188 windows) | r13, r23 |
 | cells, mms_port | about 26,000 | 35,849 synthesized, 42,046 routed without taps | r01, r13 |
 | cells, mms_top own logic | about 15,000 | 36,614 synthesized, 45,411 routed without taps | r23 |
 | cells placed, whole block | about 119,000 | 213,595 without taps (4 x 42,046 + 45,411) | r13, r23 |
@@ -58,15 +59,20 @@ them is an estimate.
 | level | run | verdict | what failed or stays open |
 |---|---|---|---|
 | mms_port | r13, on commit 4dc349e | SIGNOFF PASS, 26 checks | nothing |
-| mms_top | r23, first run | still running (DRC) | gate-level check: all 16 items pass, and the check fails only because the row `mms_top:gatesim` was still pending (removed since); placement check stopped by a fault of the check (listed, `tool:`); every other check that has finished passed |
-| mms_top | r23, gate-level check alone without the row | still running | |
+| mms_top | r23, third whole run | SIGNOFF OPEN, 28 checks pass | placement: sign-off's check_placement stops with a vector range error on this top (listed, `tool:`; the router's check stands in, `make mms_top-legal`) |
 
-`runs/signoff.rst` holds short excerpts of each whole run. The partition
-passes timing in both modes at SS, TT and FF (setup +24.5 ps, hold +8.9 ps),
-IR drop 0.36%, DRC and LVS in the kit's checks, coverage and every mutant.
-The top passes timing in every mode and corner (42 of 42 items), LVS, IR
-drop (1.88% against 2%), crossings, power, coverage, the bench, equivalence
-and the gate-level runs.
+`runs/signoff.rst` holds short excerpts of each whole run, the failed ones
+too: r23's first run failed on the stale gatesim row, on a partition verdict
+that was being redone as it started and on the constraint audit stopped at
+60 minutes; the second was stopped after the same time-out, and the third
+ran with `patience = 5`. The partition passes timing in both modes at SS,
+TT and FF (setup +24.5 ps, hold +8.9 ps), IR drop 0.36%, DRC and LVS in the
+kit's checks, coverage and every mutant. The top passes timing in every mode
+and corner (42 of 42 items), the constraint audit, LVS, DRC, IR drop (1.88%
+against 2%), crossings, power, coverage, the bench, equivalence, mutants,
+levels and the gate-level runs from three random starts and all ones. A clean clone of commit
+e319461 rebuilt both levels with `make handoff`; its netlists, DEF and SPEF
+match the signed-off ones byte for byte.
 
 ## What is closed and what is open
 
@@ -83,7 +89,7 @@ RTL freeze is declared at commit 4dc349e (`doc/specification.rst`, RTL
 freeze). Its one change, a configuration clock that runs through its reset,
 answers sign-off's gate-level failure of the routed top from a random start
 state (`runs/r22_cfg_power_up.rst`); with it the top's gate-level check
-passes on both netlists from every start (run r23). From that commit on, an
+passes on both netlists from three random starts and all ones (run r23). From that commit on, an
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
@@ -95,7 +101,8 @@ top, twice the requirements' 26,000 and 15,000, so sign-off's size check
 passes while the estimates are missed; the rows `port_cells_estimate`,
 `top_cells_estimate` and `placed_cells_total` list them. Sign-off's
 placement check stops on the top (a fault of the check, listed under a
-`tool:` row); the router's `check_placement` stands in (`make mms_top-legal`).
+`tool:` row, tried again in run r23 with the same error); the router's
+`check_placement` stands in (`make mms_top-legal`).
 
 ## Building
 
