@@ -67,3 +67,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_gbps"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 90250.0
