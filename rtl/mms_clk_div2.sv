@@ -12,11 +12,21 @@ module mms_clk_div2 (
   // falls on the second core edge after reset release.
   logic run_q;
   logic div_q;
+  logic div_next_n;
 
   always_ff @(posedge clk) begin
     run_q <= rst_n;
-    div_q <= rst_n && run_q && !div_q;
   end
+
+  // The divider flop is a library cell, so that the skew schedule can name the same instance in
+  // every build. Its QN output is the divided clock.
+  assign div_next_n = !(rst_n && run_q && !div_q);
+
+  DFFHQNx1_ASAP7_75t_R u_div_flop (
+    .CLK (clk),
+    .D   (div_next_n),
+    .QN  (div_q)
+  );
 
   // Phase marks the core cycle that ends on a rising edge of clk_out
   always_ff @(posedge clk) begin

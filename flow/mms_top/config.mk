@@ -69,7 +69,7 @@ export POST_FLOORPLAN_TCL = $(MMS_FLOW)/scan_swap.tcl
 export SCAN_SWAP          = {DFFHQN SDFH} {DFFLQN SDFL}
 # The divider flop is clocked from the root of the tree, far ahead of every other flop, and the
 # clock select bypasses it in test mode, so it stays out of the chains.
-export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2* u_clk_div.div_q*
+export SCAN_EXCLUDE       = *meta_q* *sync_q* *hold_q1* *hold_q2* u_clk_div.u_div_flop
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(MMS_FLOW)/macros.tcl
