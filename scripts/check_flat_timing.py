@@ -4,6 +4,7 @@ import math
 import sys
 
 CHECK_OF_CORNER = {"SS": "setup", "FF": "hold"}
+DOMAIN_CLOCKS = [f"p{port}_{side}_clk" for port in range(4) for side in ("rx", "tx")]
 REQUIRED = ["mode", "corner", "check", "worst_slack", "failing_endpoints", "boundary_paths",
             "boundary_worst_slack", "sinks", "arrival_min", "arrival_max", "spread", "insertion"]
 
@@ -40,7 +41,27 @@ def number(figures, key, problems, whole=False):
     return value
 
 
-def judge(figures, max_skew, max_insertion):
+def judge_domain(figures, clock, max_skew, max_insertion, problems):
+    keys = [f"{name}_{clock}" for name in ("sinks", "arrival_min", "arrival_max", "spread", "insertion")]
+    missing = [key for key in keys if key not in figures]
+    if missing:
+        problems.append(f"{clock}: {', '.join(missing)} missing")
+        return
+    sinks, low, high, spread, insertion = (number(figures, key, problems, whole=key.startswith("sinks"))
+                                           for key in keys)
+    if sinks == 0:
+        problems.append(f"{clock} reaches no sink")
+    if low is not None and high is not None and spread is not None and abs(high - low - spread) > 0.2:
+        problems.append(f"{clock} spread {spread:g} ps is not its arrival_max - arrival_min ({high - low:g} ps)")
+    if high is not None and insertion is not None and insertion < high - 0.05:
+        problems.append(f"{clock} insertion {insertion:g} ps is below its latest arrival {high:g} ps")
+    if spread is not None and spread > max_skew:
+        problems.append(f"{clock} spread {spread:g} ps is over {max_skew:g} ps")
+    if insertion is not None and insertion > max_insertion:
+        problems.append(f"{clock} insertion {insertion:g} ps is over {max_insertion:g} ps")
+
+
+def judge(figures, max_skew, max_insertion, domain_clocks, max_domain_skew, max_domain_insertion):
     problems = [f"{key} is missing" for key in REQUIRED if key not in figures]
 
     corner = figures.get("corner")
@@ -80,6 +101,17 @@ def judge(figures, max_skew, max_insertion):
         problems.append(f"spread {spread:g} ps is over {max_skew:g} ps")
     if insertion is not None and insertion > max_insertion:
         problems.append(f"insertion {insertion:g} ps is over {max_insertion:g} ps")
+
+    # RECEIVE AND TRANSMIT CLOCKS
+    listed = figures.get("domain_clocks")
+    if listed is None:
+        problems.append("domain_clocks is missing")
+    else:
+        unlisted = [clock for clock in domain_clocks if clock not in listed.split(",")]
+        if unlisted:
+            problems.append(f"domain_clocks lacks {', '.join(unlisted)}")
+    for clock in domain_clocks:
+        judge_domain(figures, clock, max_domain_skew, max_domain_insertion, problems)
     return problems
 
 
@@ -88,6 +120,12 @@ def main():
     parser.add_argument("figures", nargs="+", help="figures.txt of one mode and corner")
     parser.add_argument("--max-skew", type=float, default=100.0, help="largest arrival spread, ps")
     parser.add_argument("--max-insertion", type=float, default=600.0, help="latest arrival at any sink, ps")
+    parser.add_argument("--domain-clocks", default=",".join(DOMAIN_CLOCKS),
+                        help="receive and transmit clocks, comma separated")
+    parser.add_argument("--max-domain-skew", type=float, default=80.0,
+                        help="largest arrival spread of a receive or transmit clock, ps")
+    parser.add_argument("--max-domain-insertion", type=float, default=350.0,
+                        help="latest arrival at a receive or transmit sink, ps")
     arguments = parser.parse_args()
 
     passed = 0
@@ -98,7 +136,9 @@ def main():
         except OSError as error:
             figures, problems = {}, [f"cannot be read: {error.strerror}"]
         if figures or not problems:
-            problems += judge(figures, arguments.max_skew, arguments.max_insertion)
+            problems += judge(figures, arguments.max_skew, arguments.max_insertion,
+                              [clock for clock in arguments.domain_clocks.split(",") if clock],
+                              arguments.max_domain_skew, arguments.max_domain_insertion)
         label = f"{figures.get('mode', '?')} {figures.get('corner', '?')}"
         if problems:
             failed += 1
@@ -109,6 +149,10 @@ def main():
             passed += 1
             print(f"PASS {path} ({label}): worst {figures['check']} slack {figures['worst_slack']} ps, "
                   f"spread {figures['spread']} ps, insertion {figures['insertion']} ps")
+            for clock in arguments.domain_clocks.split(","):
+                if clock:
+                    print(f"  {clock}: spread {figures[f'spread_{clock}']} ps, "
+                          f"insertion {figures[f'insertion_{clock}']} ps")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

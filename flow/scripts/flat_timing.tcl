@@ -396,8 +396,6 @@ set crossing [lmap entry [lrange [lsort -real -index 0 $ranked] 0 19] {lindex $e
 # no sinks. all_registers also gives the registers of clocks generated from this one, such
 # as cfg_clk, which are counted apart.
 set skew_clock [setting FLAT_SKEW_CLOCK core_clk]
-set clock_object [get_clocks $skew_clock]
-set half_period [expr {[get_property $clock_object period] / 2.0}]
 
 proc sink_arrival {pin clock source_edge shift} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -424,41 +422,68 @@ proc sink_arrival {pin clock source_edge shift} {
   return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
-set sinks {}
-set tree_cells 0
-set generated_sinks 0
-foreach {source_edge shift} [list rise 0.0 fall $half_period] {
-  foreach pin [all_registers -${source_edge}_clock $clock_object -clock_pins] {
-    set instance [get_cells -of_objects $pin]
-    if {[get_property $instance is_clock_gate]} {
-      incr tree_cells
-      continue
+# Sinks of one clock by pin, each with its level and arrival, and the counts of clock gates and
+# of sinks of generated clocks that were passed by.
+proc clock_sinks {clock_name partition_names} {
+  set clock_object [get_clocks $clock_name]
+  set half_period [expr {[get_property $clock_object period] / 2.0}]
+  set sinks {}
+  set tree_cells 0
+  set generated_sinks 0
+  foreach {source_edge shift} [list rise 0.0 fall $half_period] {
+    foreach pin [all_registers -${source_edge}_clock $clock_object -clock_pins] {
+      set instance [get_cells -of_objects $pin]
+      if {[get_property $instance is_clock_gate]} {
+        incr tree_cells
+        continue
+      }
+      if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        incr generated_sinks
+        continue
+      }
+      set arrival [sink_arrival $pin $clock_name $source_edge $shift]
+      if {![llength $arrival]} {
+        error "report_arrival gives no $clock_name arrival at [get_full_name $pin]"
+      }
+      set group [level_of $pin $partition_names]
+      if {$group eq "top" && ([get_property $instance is_memory] || [get_property $instance is_macro])} {
+        set group sram
+      }
+      dict set sinks [get_full_name $pin] [list $group {*}$arrival]
     }
-    if {$skew_clock ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      incr generated_sinks
-      continue
-    }
-    set arrival [sink_arrival $pin $skew_clock $source_edge $shift]
-    if {![llength $arrival]} {
-      error "report_arrival gives no $skew_clock arrival at [get_full_name $pin]"
-    }
-    set group [level_of $pin $partition_names]
-    if {$group eq "top" && ([get_property $instance is_memory] || [get_property $instance is_macro])} {
-      set group sram
-    }
-    dict set sinks [get_full_name $pin] [list $group {*}$arrival]
+  }
+  if {![dict size $sinks]} {
+    error "$clock_name reaches no register"
+  }
+  return [list $sinks $tree_cells $generated_sinks]
+}
+
+lassign [clock_sinks $skew_clock $partition_names] sinks tree_cells generated_sinks
+
+# The receive and transmit clocks of the partitions, each held to its own spread and insertion.
+set domain_clocks {}
+foreach pattern [setting FLAT_DOMAIN_CLOCKS {p*_rx_clk p*_tx_clk}] {
+  foreach clock [get_clocks -quiet $pattern] {
+    lappend domain_clocks [get_name $clock]
   }
 }
-if {![dict size $sinks]} {
-  error "$skew_clock reaches no register"
+set domain_clocks [lsort -unique $domain_clocks]
+if {![llength $domain_clocks]} {
+  error "no clock matches FLAT_DOMAIN_CLOCKS"
+}
+set domain_sinks {}
+foreach clock $domain_clocks {
+  dict set domain_sinks $clock [lindex [clock_sinks $clock $partition_names] 0]
 }
 
 # Sinks of the skew schedule keep their offset, so they are left out of the spread. A row names
 # its sink by instance and pin, or by the pin alone. Rows of the partition's level stand for the
-# same sink in every instance, and rows of other clocks are passed by. A scheduled pin that is no
-# sink, such as a clock select input, is listed apart.
+# same sink in every instance. Rows of a receive or transmit clock are kept apart for that clock,
+# and rows of other clocks are passed by. A scheduled pin that is no sink, such as a clock select
+# input, is listed apart.
 set schedule [setting FLAT_SKEW_TABLE]
 set offset_sinks {}
+set domain_offsets {}
 set scheduled_points {}
 if {$schedule ne ""} {
   set schedule [absolute $schedule]
@@ -475,7 +500,14 @@ if {$schedule ne ""} {
     foreach key $header value [split $line ,] {
       dict set row $key [string trim $value]
     }
-    if {[dict exists $row clock] && [dict get $row clock] ne $skew_clock} continue
+    set row_clock [expr {[dict exists $row clock] ? [dict get $row clock] : $skew_clock}]
+    if {$row_clock eq $skew_clock} {
+      set row_sinks $sinks
+    } elseif {$row_clock in $domain_clocks} {
+      set row_sinks [dict get $domain_sinks $row_clock]
+    } else {
+      continue
+    }
     set name [dict get $row sink]
     if {[dict exists $row pin] && [dict get $row pin] ne ""} {
       set name $name/[dict get $row pin]
@@ -489,8 +521,10 @@ if {$schedule ne ""} {
       error "$schedule names level $level, which is neither $top nor $partition_master"
     }
     foreach name $names {
-      if {[dict exists $sinks $name]} {
+      if {[dict exists $row_sinks $name] && $row_clock eq $skew_clock} {
         lappend offset_sinks $name
+      } elseif {[dict exists $row_sinks $name]} {
+        dict lappend domain_offsets $row_clock $name
       } elseif {[llength [get_pins -quiet $name]]} {
         lappend scheduled_points $name
       } else {
@@ -515,6 +549,32 @@ dict for {pin entry} $sinks {
     }
     dict set groups $key $value
   }
+}
+
+# Insertion is the latest late arrival over every sink of the clock, the spread runs from the
+# earliest early to the latest late arrival over the sinks without an offset.
+set domains {}
+foreach clock $domain_clocks {
+  set offsets [expr {[dict exists $domain_offsets $clock] ? [dict get $domain_offsets $clock] : {}}]
+  set counted 0
+  set sink_levels {}
+  set early {}
+  set late {}
+  set insertion_late {}
+  dict for {pin entry} [dict get $domain_sinks $clock] {
+    lassign $entry group sink_early sink_late
+    set insertion_late [expr {$insertion_late eq "" ? $sink_late : max($insertion_late, $sink_late)}]
+    if {$pin in $offsets} continue
+    incr counted
+    dict incr sink_levels $group
+    set early [expr {$early eq "" ? $sink_early : min($early, $sink_early)}]
+    set late [expr {$late eq "" ? $sink_late : max($late, $sink_late)}]
+  }
+  if {!$counted} {
+    error "every sink of $clock has a scheduled offset"
+  }
+  dict set domains $clock [dict create sinks $counted offsets [llength $offsets] levels $sink_levels \
+    early $early late $late spread [expr {$late - $early}] insertion $insertion_late]
 }
 
 # REPORTS
@@ -583,6 +643,15 @@ foreach pin $offset_sinks {
 if {[llength $scheduled_points]} {
   puts $handle "Scheduled pins that are no $skew_clock sinks: [join $scheduled_points {, }]"
 }
+
+puts $handle "\nReceive and transmit clocks at their sinks, earliest early and latest late (ps)"
+puts $handle [format "%-10s %7s %7s %9s %9s %9s %9s  %s" clock sinks offset earliest latest spread insertion levels]
+dict for {clock domain} $domains {
+  puts $handle [format "%-10s %7d %7d %9.1f %9.1f %9.1f %9.1f  %s" $clock [dict get $domain sinks] \
+    [dict get $domain offsets] [dict get $domain early] [dict get $domain late] [dict get $domain spread] \
+    [dict get $domain insertion] [join [lmap {level count} [dict get $domain levels] {string cat $level " " $count}] {, }]]
+}
+puts $handle ""
 close $handle
 
 # The worst path through partition pins and the worst failing path, in full.
@@ -632,6 +701,14 @@ lappend figures arrival_max [format %.1f [dict get $groups all,late]]
 lappend figures spread [format %.1f [expr {[dict get $groups all,late] - [dict get $groups all,early]}]]
 lappend figures middle_spread [format %.1f [expr {[dict get $groups all,high] - [dict get $groups all,low]}]]
 lappend figures insertion [format %.1f $insertion]
+lappend figures domain_clocks [join $domain_clocks ,]
+dict for {clock domain} $domains {
+  lappend figures sinks_$clock [dict get $domain sinks] \
+    arrival_min_$clock [format %.1f [dict get $domain early]] \
+    arrival_max_$clock [format %.1f [dict get $domain late]] \
+    spread_$clock [format %.1f [dict get $domain spread]] \
+    insertion_$clock [format %.1f [dict get $domain insertion]]
+}
 lappend figures elapsed_s [expr {[clock seconds] - $started}]
 
 set figures_file [file join $out figures.txt]
