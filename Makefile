@@ -140,13 +140,15 @@ scan-sim-test: mms_port-final mms_top-final
 	python3 tests/scan_sim/run.py --out $(BUILD)/scan_sim/tests
 
 # OWN CHECKS ON BAD INPUTS
-# The judges of the layout figures, flat timing and skew schedule, each on inputs that must fail.
+# The judges of the layout figures, flat timing, skew schedule and loop paths, each on inputs that
+# must fail.
 # They need no tools, so CI runs them.
 .PHONY: checks-test
 checks-test:
 	python3 tests/figures/run_tests.py
 	bash tests/flat_timing/run.sh
 	bash tests/skew_schedule/run.sh
+	bash tests/loop_paths/run.sh
 
 # PROTOCOL MODELS
 model:
@@ -166,7 +168,7 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 own-checks: mms_port-final mms_top-final
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test \
-	    flat-timing scan-sim scan-sim-test reset-sim; do \
+	    flat-timing loop-paths scan-sim scan-sim-test reset-sim; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -175,6 +175,33 @@ endef
 $(eval $(call schedule_rules,mms_port))
 $(eval $(call schedule_rules,mms_top))
 
+# LOOP PATHS
+# The worst path from each register that feeds back on itself to its own bits: setup at SS and hold
+# at FF, each corner in a session of its own on the routed netlist and SPEF of the partition, which
+# holds every loop. The groups are the state of each running CRC and the registers of the transmit
+# cut decision. The top holds no running CRC.
+LOOP_OUT := $(FLOW_BUILD)/mms_port/loop_paths
+LOOP_CRC := u_rx_align.u_crc_pre u_rx_align.u_crc_exp u_tx_merge.u_exp_crc u_tx_merge.u_pre_crc
+LOOP_CUT := cut_q sent_q pre_pos_valid_q pre_pos_end_q pre_pos_bytes_q exp_pos_valid_q exp_pos_start_q active_q
+LOOP_REGISTERS := $(addsuffix .state_q,$(LOOP_CRC)) $(addprefix u_tx_merge.,$(LOOP_CUT))
+
+# Both levels also list the registers off the loops whose setup would gain from an early clock,
+# with the hold slack at FF of the paths they launch.
+.PHONY: loop-paths
+loop-paths: mms_port-final mms_top-final
+	for corner in WC BC; do \
+	  $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=loop_paths_$$corner LOOP_OUT=$(LOOP_OUT) LOOP_REGISTERS="$(LOOP_REGISTERS)" \
+	    LOOP_SKEW_TABLE=$(SCHEDULE_TABLE) || exit 1; \
+	done
+	for corner in WC BC; do \
+	  $(call ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=loop_paths_$$corner LOOP_OUT=$(FLOW_BUILD)/mms_top/loop_paths \
+	    LOOP_SKEW_TABLE=$(SCHEDULE_TABLE) || exit 1; \
+	done
+	python3 $(FLOW_ROOT)/scripts/check_loop_paths.py $(LOOP_OUT)/loop_paths_WC.csv $(LOOP_OUT)/loop_paths_BC.csv \
+	  --groups "$(LOOP_REGISTERS)" --table $(LOOP_OUT)/loop_paths.rst
+
 # LAYOUT FIGURES
 # Utilization, channels, skew and insertion per domain, hold-buffer and SLVT shares of a routed
 # level, measured at SS in one session and held to scripts/figure_targets.toml.
