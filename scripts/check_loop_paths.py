@@ -62,8 +62,8 @@ def bit_name(pin, group):
 
 
 def table(groups, corners):
-    header = ["register", "setup path", "setup slack SS", "launch / capture / CRPR SS",
-              "hold path", "hold slack FF", "launch / capture / CRPR FF"]
+    header = ["register", "setup path", "setup slack SS (ps)", "launch / capture / credit SS (ps)",
+              "hold path", "hold slack FF (ps)", "launch / capture / credit FF (ps)"]
     rows = [header]
     for group in groups:
         setup = corners["WC"].get(group)
