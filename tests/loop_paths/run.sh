@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The loop path check on a good report pair and on bad ones, each of which must fail.
+# The loop path check on the reports of partition run r13 (make loop-paths) and on edited copies,
+# each of which must fail.
 cd "$(dirname "$0")"
 judge=../../scripts/check_loop_paths.py
 groups=$(cat groups.txt)
