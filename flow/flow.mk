@@ -232,6 +232,38 @@ flat-timing: mms_top-final
 	done
 	python3 $(FLOW_ROOT)/scripts/check_flat_timing.py $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/figures.txt)
 
+# PARTITION MODEL AGAINST FLAT TIMING
+# The routed top timed as the chip will time it, with the partition's Liberty view of each corner in
+# place of its netlist, and flat timing of the same crossing paths, one session each per mode and
+# corner. The comparison fails when a figure of any session is missing. It reads the routed results
+# that the build holds and never starts a layout stage, so run it after mms_top-final.
+MODEL_OUT := $(FLOW_BUILD)/model_timing
+MODEL_CORES ?= 4
+MODEL_INPUTS := $(addprefix $(call ORFS_RESULTS,mms_top)/,6_final.v 6_final.spef) \
+  $(addprefix $(call ORFS_RESULTS,mms_port)/,6_final.v 6_final.spef mms_port_slow.lib mms_port_fast.lib)
+
+.PHONY: model-timing
+model-timing:
+	@for file in $(MODEL_INPUTS); do [ -f $$file ] || { echo "model-timing: $$file is missing"; exit 1; }; done
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  rm -rf $(MODEL_OUT)/$$run && mkdir -p $(MODEL_OUT)/$$run; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
+	    WORK_HOME=$(MODEL_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(MODEL_CORES) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/model_timing.tcl RUN_LOG_NAME_STEM=model_$$run \
+	    MODEL_MODE=$${run%_*} MODEL_CORNER=$${run#*_} MODEL_OUT=$(MODEL_OUT)/$$run/model > /dev/null || status=1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
+	    WORK_HOME=$(MODEL_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(MODEL_CORES) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$run \
+	    FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(MODEL_OUT)/$$run/flat \
+	    FLAT_TOP_NETLIST=$(call ORFS_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call ORFS_RESULTS,mms_top)/6_final.spef \
+	    FLAT_PORT_NETLIST=$(call ORFS_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call ORFS_RESULTS,mms_port)/6_final.spef \
+	    FLAT_SKEW_TABLE=$(SCHEDULE_TABLE) FLAT_BOUNDARY_TABLE=$(MODEL_OUT)/$$run/flat/boundary.tsv > /dev/null || status=1; \
+	done; \
+	python3 $(FLOW_ROOT)/scripts/compare_model_timing.py $(addprefix $(MODEL_OUT)/,$(FLAT_RUNS)) \
+	  --table $(MODEL_OUT)/comparison.txt || status=1; \
+	exit $$status
+
 # The figure checks on bad inputs: each must fail.
 .PHONY: figures-test
 figures-test: mms_port-final

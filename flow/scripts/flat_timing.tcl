@@ -390,6 +390,14 @@ foreach end [find_timing_paths -through $boundary_pins -path_delay $delay -group
 }
 set crossing [lmap entry [lrange [lsort -real -index 0 $ranked] 0 19] {lindex $entry 1}]
 
+# Every crossing path, the worst one a partition pin or top endpoint, is written on request for the
+# comparison with the top timed on the partition's Liberty views.
+set boundary_table [setting FLAT_BOUNDARY_TABLE]
+if {$boundary_table ne ""} {
+  source [file join $root flow scripts boundary_slack.tcl]
+  write_boundary_slack [absolute $boundary_table] $partition_names $delay $boundary_skip_pins
+}
+
 # CLOCK ARRIVAL
 # Each sink's arrival at its active edge, earliest early and latest late, read from
 # report_arrival as the sign-off helper reads it in the router. Clock gates are tree cells and
