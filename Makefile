@@ -140,12 +140,14 @@ scan-sim-test: mms_port-final mms_top-final
 	python3 tests/scan_sim/run.py --out $(BUILD)/scan_sim/tests
 
 # OWN CHECKS ON BAD INPUTS
-# The judges of the layout figures, flat timing and skew schedule, each on inputs that must fail.
+# The judges of the layout figures, flat timing, model timing and skew schedule, each on inputs that
+# must fail.
 # They need no tools, so CI runs them.
 .PHONY: checks-test
 checks-test:
 	python3 tests/figures/run_tests.py
 	bash tests/flat_timing/run.sh
+	bash tests/model_timing/run.sh
 	bash tests/skew_schedule/run.sh
 
 # PROTOCOL MODELS
