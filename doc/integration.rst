@@ -1,96 +1,343 @@
 Integration notes
 =================
 
-The block is one hard macro, ``mms_top``, with four port partitions inside.
-These notes cover what the chip has to provide around it. Pins, streams and
-budgets are in :doc:`interface`, registers in :doc:`registers`.
+``mms_top`` is one hard macro that carries four 100GbE ports of the MAC merge
+sublayer. Its four ``mms_port`` partitions stand side by side along the south
+edge, facing the PCS, and the switch core connects on the north edge. These
+notes are for placing and connecting four of these blocks on the die. The
+views that go with them are listed in :doc:`handoff`.
+
+Figures marked r13 come from the partition's layout run r13 and figures marked
+r23 from the top's run r23, both on the frozen RTL. The sizes are derived from
+the rules of the layout scripts, so a new run changes the values and not the
+rules.
+
+Outline
+-------
+
+The block is four columns of 64.8 um, one per port. Each column holds its
+partition at the bottom, the reassembly SRAMs above it and a strip of
+register slices and register files along the north edge.
+
+====================== ================================================= ===================
+size                   rule                                              value
+====================== ================================================= ===================
+top die width          4 columns x 64.8 um                               259.2 um
+top die height         partition row (5.4 um), partition, 8.64 um gap    352.35 um (r23)
+                       to the SRAM band on a 2.16 um grid, bank
+                       (84 um) and 2 um halo, strip, 1.08 um margin
+top die area                                                             91,329 um2 (r23)
+partition die width    60 um in whole sites (0.054 um)                   59.994 um
+partition die height   cell area with scan flops at 48%, whole pairs     235.98 um (r13)
+                       of rows, 1.08 um margin each side
+partition origin       column x 64.8 um + 1.728 um, y = 5.4 um           u_port0 at (1.728, 5.4)
+channel between        column pitch less partition width                 4.8 um
+partitions
+====================== ================================================= ===================
+
+The partition is being laid out again on a shorter outline, about 60 x
+231.7 um. Its width and pin order stay. The SRAM band moves down with it, on
+its 2.16 um grid, so the top's height shrinks by the same amount, to about
+348 um if the partition comes out at 231.66 um. Both heights and the area are
+to be taken again from the new runs.
+
+The top routes on M2 to M7. Its LEF obstructs M1 to M7 over the whole die,
+so the chip may route over the block on M8 and M9 only.
+
+Pins
+----
+
+Every signal pin is on M3 or M5 (vertical layers), on every second track and
+four widths long, and a bus lies in bit order. Ports that are wired straight
+to a partition pin lie on the same track directly over or under that pin.
+Spans below are in um from the west edge of the top, for port 0; port N lies
+N x 64.8 um further east. Counts are from the top's LEF of run r23.
+
+====== ================ ===================================================== ======= ======= =====
+edge   span (port 0)    ports                                                 M3      M5      pins
+====== ================ ===================================================== ======= ======= =====
+south  2.9 to 60.6      ``p<N>_pcs_rx_*``, ``p<N>_rx_rst_n``, ``p<N>_rx_clk``  174     118     292
+                        (west half), ``p<N>_tx_clk``, ``p<N>_tx_rst_n``,
+                        ``p<N>_pcs_tx_*`` (east half), under partition N
+north  1.1 to 23.3      ``p<N>_rx_exp_*``, ``p<N>_rx_pre_*``                  151-162 114-125 276
+north  23.3 to 34.1     ``p<N>_axi_*``                                        58      48      106
+north  30.9 to 60.6     ``p<N>_hold_req``, ``p<N>_tx_pre_*``,                 160     117     277
+                        ``p<N>_tx_exp_*``, over the partition pins they
+                        drive
+north  124.5 to 134.7   ``core_clk``, ``core_rst_n``, ``cfg_rst_n``,          26      18      44
+                        ``cfg_phase``, ``test_mode``, ``scan_en``,
+                        ``scan_in``, ``scan_out``
+====== ================ ===================================================== ======= ======= =====
+
+In all, 2,680 pins lie on the north edge and 1,168 on the south edge. The
+spans come from ``PIN_GROUPS`` in the top's layout settings, which place
+each group over a share of its partition's width.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are M7 straps, 0.544 um wide, running north to south
+over the whole die, one pair every 10.8 um (25 straps of each net, r23). The
+chip's grid is to join them from M8. Inside, M7 feeds the partitions' M6 supply
+pins, the top's own M5 and M6 grid, and the SRAM supply rails through M5.
 
 Clocks
 ------
 
-* ``core_clk`` (1.25 GHz) comes from the switch PLL and enters at the middle
-  of the north edge. The block's own tree takes at most about 150 ps to each
-  partition pin and about 320 ps inside a partition, and the top balances
-  its own sinks to the partitions' insertion, so the chip sees one core
-  insertion of at most 600 ps at every sink.
-* ``p<N>_rx_clk`` is the recovered clock of port N's PCS and
-  ``p<N>_tx_clk`` the SerDes PLL's transmit clock, both 781.25 MHz, entering
-  on the south edge below their partition. They are asynchronous to
-  ``core_clk`` and to each other, and every crossing inside the block has its
-  synchronizer.
-* ``cfg_clk`` is made inside the block. The AXI4-Lite masters run on
-  ``core_clk`` and use ``cfg_phase`` as their clock enable: a master changes
-  its outputs and samples the slave's only in core cycles where
-  ``cfg_phase`` was 1.
-* In scan shift every clock pin carries the 100 MHz scan clock and
-  ``test_mode`` and ``scan_en`` are 1.
+=================== ========== ============== =============================== ===========
+clock               pin        frequency      source                          domain of
+=================== ========== ============== =============================== ===========
+``core_clk``        north      1.25 GHz       switch PLL                      core side,
+                                                                              streams
+``cfg_clk``         none       625 MHz        ``core_clk`` divided by 2       AXI4-Lite
+                                              inside the top
+``p<N>_rx_clk``     south      781.25 MHz     recovered by the PCS of port N, receive PCS
+                                              +-100 ppm                       side
+``p<N>_tx_clk``     south      781.25 MHz     SerDes PLL                      transmit PCS
+                                                                              side
+scan                every      100 MHz        tester, in scan shift           all chains
+                    clock pin
+=================== ========== ============== =============================== ===========
+
+The receive and transmit clocks are asynchronous to ``core_clk`` and to each
+other, and every crossing inside the block has its synchronizer. The AXI4-Lite
+masters run on ``core_clk`` and use ``cfg_phase`` as their clock enable. In
+scan shift ``test_mode`` and ``scan_en`` are 1, every clock pin carries the
+scan clock and ``cfg_clk`` follows ``core_clk``.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The block brings its own clock trees, and the chip delivers each clock to its
+pin only. The timing views give the insertion from the pin, so the chip
+balances the block's pin against its own registers with that figure.
+
+==================================== ============ ======================= =====
+figure                               limit        measured                run
+==================================== ============ ======================= =====
+``core_clk`` insertion, any sink, SS 600 ps       386 ps                  r23
+``core_clk`` skew across the block,  100 ps       83.9 ps (top 308 to     r23
+SS with derates                                   386 ps, partitions 302
+                                                  to 373 ps)
+partition insertion, core / rx / tx  320 / 350 /  265 / 160 / 73 ps       r13
+                                     350 ps
+partition skew, core / rx / tx       80 ps        53.1 / 33.3 / 15.0 ps   r13
+==================================== ============ ======================= =====
+
+The ``rx`` and ``tx`` pins of the top lie under the partition pins they
+drive, so the top adds only that short wire to the partition's insertion.
+
+Some sinks are clocked early on purpose, and the schedule is delivered as
+``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). The
+twelve SRAMs take their clock from a tap three levels above their leaf, 51 to
+69 ps before the registers around them at SS (r23), which gives their inputs
+their hold time without hold buffers. The divider flop of ``cfg_clk`` is
+clocked at the root of the tree, 394 ps ahead at SS (r23), and the clock
+select's scan input four levels above its leaf. A chip tool that rebuilds or
+rebalances the block's trees must keep these offsets, so the block's clock
+nets are to be left as they are.
 
 Resets
 ------
 
-Each domain has its own active-low reset pin, which may be asserted at any
-time and released at any time; the block synchronizes both edges. Hold a
-reset for at least four cycles of the slowest clock that takes it. A core
-reset alone leaves ``cfg_clk`` and ``cfg_phase`` running. A switch core that
-shares ``core_rst_n`` with the block must discard a frame left open on any
-stream when the reset came.
+Each domain has its own active-low reset pin, which may fall and rise at any
+time, and the block synchronizes both edges in every domain that the reset
+reaches. A reset takes effect two to three cycles of the domain's clock after
+the pin falls and ends four cycles after it rises. Hold each reset low for at
+least four cycles of the slowest clock that it reaches, with that clock
+running. ``core_clk`` must run during a configuration reset, since
+``cfg_clk`` is made from it and the configuration flops take the reset on
+its edges.
 
-Streams
--------
+========================== ===============================================================
+reset alone                effect
+========================== ===============================================================
+``core_rst_n``             every core-side ``valid`` and ``ready`` drops at once. The FIFO
+                           pairs of every port, the reassembly buffers, the counters and
+                           the core-side copies of the configuration are cleared. An open
+                           transmit packet is ended on the line with ``/E/`` and ``/T/``.
+                           ``cfg_clk``, ``cfg_phase`` and the AXI4-Lite port keep running.
+``cfg_rst_n``              ``CONTROL`` and ``VERIFY_TIME`` return to their reset values and
+                           the AXI4-Lite port accepts nothing. A transaction without its
+                           response is dropped. ``cfg_clk`` restarts in a fixed phase, and
+                           the port leaves reset on the 16th core edge that sees the pin
+                           high. Counters and traffic go on.
+``p<N>_rx_rst_n``          the receive FIFO pair of port N is cleared. An express frame in
+                           flight is ended with ``error``, an open preemptable frame is
+                           abandoned and rolled back, and verification restarts.
+``p<N>_tx_rst_n``          the transmit FIFO pair of port N is cleared, the PCS output
+                           sends idles, and ``p<N>_tx_exp_ready`` and ``p<N>_tx_pre_ready``
+                           are 0. Afterwards the rest of each open input frame is discarded
+                           and counted in ``TX_DISCARDS``.
+========================== ===============================================================
 
-``tx_exp_*``, ``tx_pre_*`` and ``hold_req`` enter the partitions without a
-register at the top, so their input budget of 320 ps is met at the partition
-edge after the top's wire. A source must send each transmit frame's words
-back to back once it has started it; a gap of ``2 x CDC_DEPTH`` core cycles
-(12 at the delivered depth of 6) ends the frame on the line with ``/E/``.
-``rx_exp_ready`` may stay 0 for 8 core cycles at a time inside a frame
-without loss. ``rx_pre_ready`` may stay 0 as long as needed; the reassembly
-buffer (8 KB a port) then drops whole frames when full.
+A switch core that shares ``core_rst_n`` with the block must discard a frame
+that the reset left open on any stream. The full rules are in
+:doc:`specification`, Resets, and for the register side in :doc:`registers`,
+Resets.
 
-Timing views and SRAM figures
------------------------------
+The block needs no release order, because a FIFO pair stays in reset until
+both of its sides have left it. We release them in the order that the
+testbench uses, with every clock running:
+
+#. ``cfg_rst_n``, so that the AXI4-Lite port and the configuration come up
+   first.
+#. ``core_rst_n``. The core-side copies take the register values at the first
+   core edge after it.
+#. For each port, ``p<N>_rx_rst_n`` and then ``p<N>_tx_rst_n``, once the PCS
+   gives a stable recovered clock and the SerDes PLL is locked.
+
+Streams and AXI4-Lite
+---------------------
+
+The core-side streams are valid/ready streams of 16-byte words, described in
+:doc:`interface`, Streams. A word that is offered stays offered and
+unchanged until it is taken, and every word but a frame's end word carries
+16 bytes. Frames carry 60 to 2,000 bytes without FCS. ``p<N>_tx_exp_*``,
+``p<N>_tx_pre_*`` and ``p<N>_hold_req`` enter the partitions without a
+register at the top, so their input budget is met at the partition's edge
+register after the top's wire. A source must send each transmit frame's
+words back to back once it has started it, because a gap of ``2 x
+CDC_DEPTH`` core cycles (12 at the delivered depth of 6) ends the frame on
+the line with ``/E/`` (:doc:`specification`, Gaps and errors in a transmit
+stream). ``p<N>_rx_exp_ready`` may stay 0 for up to 8 core cycles inside a
+frame without loss. ``p<N>_rx_pre_ready`` may stay 0 as long as needed, and
+the reassembly buffer then drops whole frames when it is full.
+
+Each port has an AXI4-Lite slave with a 12-bit address and 32-bit data,
+without ``prot``, timed on ``cfg_clk`` (:doc:`registers`, AXI4-Lite
+handshake). It takes one write and one read at a time, and with the master's
+ready held high a read takes four ``cfg_clk`` cycles and a write five.
+
+The budgets are external delays, counted from the mean clock arrival at the
+top's own registers (:doc:`interface`, Top-level ports):
+
+======================================== ========== ============ =============
+ports                                    clock      input        output
+======================================== ========== ============ =============
+``p<N>_rx_exp_*``, ``p<N>_rx_pre_*``,    core       320 ps       360 ps
+``p<N>_tx_exp_*``, ``p<N>_tx_pre_*``,
+``p<N>_hold_req``, ``cfg_phase``
+``p<N>_axi_*``                           cfg        880 ps       880 ps
+``p<N>_pcs_rx_*``                        rx         576 ps
+``p<N>_pcs_tx_*``                        tx                      640 ps
+scan ports, streams in shift             scan       3,000 ps     3,000 ps
+======================================== ========== ============ =============
+
+Inputs are driven by a BUFx4 and outputs load 5 fF in the constraints.
+
+Timing the block with its views
+-------------------------------
+
+The chip will time the top through its own views, or time the top's netlist
+with the partition's Liberty views in place of the partitions. ``make
+model-timing`` checks the second against flat timing. It times the routed
+top with its SPEF and the partition's Liberty view of the same corner, in
+each mode and corner in a session of its own, and times the same crossing
+paths flat, with the routed partition netlist and SPEF under every instance.
+A path into a partition is matched by the partition's input pin, and a path
+out of it by the top register or port that it reaches. The partition's
+clock pins are left out, and so are its reset pins, which are bounded by a
+maximum delay into synchronizers rather than by a check against a clock. The
+partition inputs that a mode holds constant have no timed path (24 in func,
+8 in shift).
+
+============ ====== ====== ============ ============ ================ ==========
+mode, corner check  points worst slack, worst slack, error, most      error,
+                           model (ps)   flat (ps)    optimistic (ps)  median
+                                                                      (ps)
+============ ====== ====== ============ ============ ================ ==========
+func, SS     setup  6,108  54.9         55.8         +2.8             -0.5
+func, FF     hold   6,108  41.1         40.6         +7.4             0.0
+shift, SS    setup  6,140  6,060.2      6,060.5      +2.8             -0.5
+shift, FF    hold   6,140  27.0         28.6         +7.4             0.0
+============ ====== ====== ============ ============ ================ ==========
+
+The error is the model's slack less the flat slack of the same point, over
+every point that both methods time. Both methods found the same points in
+every run. The most optimistic error is the largest one where the model gives
+more slack than flat timing. The figures are from the routed netlists and
+parasitics of runs r13 and r23, and the flat sessions gave the same worst
+slack as the flat timing of those runs.
+
+The worst boundary slack of the two methods agrees within 1.6 ps. Paths out
+of a partition are read closely, with a median error of 0.0 to -0.5 ps and
+at most +2.8 ps optimistic. Paths into a partition are read less well: setup
+is pessimistic by 3.6 ps at the median (down to -11.9 ps), and hold is
+optimistic by 3.7 ps at the median and by up to 7.4 ps, worst at
+``u_port0/tx_pre_data[78]``. The cause of this offset has not been traced.
+When the block is timed on the partition's views, hold at the partition
+inputs should therefore be read with 8 ps in hand. The lowest flat hold
+slack at the boundary is 28.6 ps (shift, FF, r23), so no boundary path that
+the model passes fails in flat timing.
+
+SRAM figures
+------------
 
 The SRAMs (``fakeram_256x128`` and ``fakeram7_64x21``) have typical-only
-Liberty views and abstract layouts, so every timing, power and IR figure that
-depends on them is an estimate. The partition enters the top as a hard macro
-with a LEF abstract and one Liberty view per corner, each written from a
-constraint set without the ports' driving cell and in a session of its own.
+Liberty views and abstract layouts. The constraints derate their cells by
+10% either way at every corner, and every timing, power and IR figure that
+depends on them is an estimate.
 
-Power
------
+Power and IR drop
+-----------------
 
-The block takes its supplies on M7 straps at the top. The static drop limit
-of 3% per rail is split 1% inside a partition and 2% at the top. For IR
-planning, count 6 mW for each of the eight ``fakeram_256x128`` and 1 mW for
-each of the four ``fakeram7_64x21`` (estimates), plus each partition's power
-under the sustained workload.
+The static drop limit is 3% of the supply on each rail, shared between the
+levels because their drops add: 1% inside a partition and 2% at the top,
+each measured by sign-off from the level's own supply pins. The chip's grid
+is to deliver the supply at the block's M7 straps.
 
-Hand-off views
---------------
+=================== ======= ============================ =====
+level               limit   measured                     run
+=================== ======= ============================ =====
+``mms_port``        1%      0.36% (2.5 mV)               r13
+``mms_top``         2%      1.86% on VDD, 1.88% on VSS   r23
+                            (13.1 mV)
+=================== ======= ============================ =====
 
-``make handoff`` collects the views of both levels in ``build/handoff/``:
+The top's analysis takes each partition and SRAM as a load at its supply
+pins:
 
-================================ =============================================
-file                             content
-================================ =============================================
-``<level>.gds``                  layout, the top with the partitions merged
-``<level>.lef``                  abstract, pins on M3 and M5, supply on M6
-                                 (partition) or M7 (top)
-``<level>_<corner>.lib``         timing model of each corner (slow, typical,
-                                 fast), written in a session of its own
-                                 without the ports' driving cell
-``<level>.v``                    routed netlist
-``<level>.spef``                 extracted parasitics
-``<level>_<mode>.sdc``           constraints of each mode (func, shift)
-``skew_schedule.csv``            every sink with an intended clock offset
-================================ =============================================
+=================== ===== =========== ============================================
+load                count power       source
+=================== ===== =========== ============================================
+``mms_port``        4     22.0 mW     partition sign-off, sustained workload (r13)
+``fakeram_256x128`` 8     6 mW        estimate
+``fakeram7_64x21``  4     1 mW        estimate
+=================== ===== =========== ============================================
 
-The skew schedule is described in :doc:`clocking`. The SRAM clocks come
-51 to 69 ps before the registers around them at SS (run r23), and the divider of
-``cfg_clk`` takes its clock at the root of the tree. A chip-level tool that
-rebuilds or balances the block's tree must keep these offsets.
+Sign-off gives 208.9 mW for the routed top under the sustained workload
+(r23). The excerpt of that run does not split the figure into the top's own
+cells and the loads above.
 
-The top's views model the partitions through their own timing views, and
-sign-off times the top on them. Flat timing of the whole hierarchy, with the
-partition's netlist and parasitics under each instance, is the project's own
-check (:doc:`clocking`).
+Rerunning sign-off
+------------------
+
+The configuration of the project's sign-off is in ``signoff/``: one file a
+level with its locked limits beside it, and ``signoff/pending`` with the
+listed open items. The partition is judged first, because the top takes its
+views and checks that the partition's own run judged the same GDS.
+
+========================================= =================================================
+command                                   what it does
+========================================= =================================================
+``make signoff``                          both levels from a clean checkout to GDS, the
+                                          whole sign-off of the partition and then of the
+                                          top, then the own checks
+``make handoff``                          the views of both levels in ``build/handoff``
+``make own-checks``                       layout figures, skew schedule read-back, legal
+                                          placement, flat timing, scan shift and reset
+                                          simulations
+``make flat-timing``                      the hierarchy timed flat, func and shift at SS
+                                          and FF
+``make model-timing``                     the table above, on the routed results that the
+                                          build holds
+``signoff run signoff/<level>.toml``      the whole sign-off of one level
+``signoff run ... --only GROUPS --out D`` some checks of one level, each such run in a
+                                          folder of its own
+========================================= =================================================
+
+A whole run of the partition took about 45 minutes (r13) and of the top
+about 2 hours 20 minutes (r23, with ``patience = 5`` for the constraint
+audit). Short excerpts of every whole run are kept in the run record Sign-off
+runs.
