@@ -30,7 +30,8 @@ top die area                                                             91,329 
 partition die width    60 um in whole sites (0.054 um)                   59.994 um
 partition die height   cell area with scan flops at 48%, whole pairs     235.98 um (r13)
                        of rows, 1.08 um margin each side
-partition origin       column x 64.8 um + 1.728 um, y = 5.4 um           u_port0 at (1.728, 5.4)
+partition origin       centred in its column, rounded down to the        u_port0 at (1.728, 5.4)
+                       0.864 um grid, y = 5.4 um
 channel between        column pitch less partition width                 4.8 um
 partitions
 ====================== ================================================= ===================
@@ -201,7 +202,7 @@ words back to back once it has started it, because a gap of ``2 x
 CDC_DEPTH`` core cycles (12 at the delivered depth of 6) ends the frame on
 the line with ``/E/`` (:doc:`specification`, Gaps and errors in a transmit
 stream). ``p<N>_rx_exp_ready`` may stay 0 for up to 8 core cycles inside a
-frame without loss. ``p<N>_rx_pre_ready`` may stay 0 as long as needed, and
+frame without loss, if the stall before it ended at least 16 cycles earlier. ``p<N>_rx_pre_ready`` may stay 0 as long as needed, and
 the reassembly buffer then drops whole frames when it is full.
 
 Each port has an AXI4-Lite slave with a 12-bit address and 32-bit data,
