@@ -20,14 +20,13 @@ Partition
 Outline
 ~~~~~~~
 
-The width is set by the column pitch of the top, and the height by the cell
-area at 48% utilization, with every flop that the scan swap will replace
-counted at the size of its scan twin. The swap is the one growth that is known
-exactly: an SDFH flop is 25% larger than its DFFHQN, and with a quarter of the
-cells being flops it adds 12% to the synthesized area, twice what the first
-estimate allowed. Placement repair adds about 2%, and the clock tree, hold
-buffers and timing repair are left about 4 points to reach the routed target
-of 54%.
+The width is set by the column pitch of the top, and the height by the
+routed utilization of 54%. The outline script cannot see the routed cell
+area, so it takes the synthesized area with every flop that the scan swap
+will replace counted at the size of its scan twin, and grows it by the ratio
+that the last routed partition gave. In run r13 the routed cells and taps
+took 7,160.6 um2 against 6,490.2 um2 synthesized with scan twins, a growth
+of 1.103 for the clock tree, hold buffers, timing repair and taps.
 
 ================ ============================================= ===========
 size             rule                                          value
@@ -35,16 +34,19 @@ size             rule                                          value
 die width        60 um, whole sites (0.054 um)                 59.994 um
 core margin      20 sites, 4 rows                              1.08 um
 core width       die width less both margins                   57.834 um
-core height      area with scan twins / (0.48 x core width),   233.82 um
-                 whole pairs of rows (0.54 um)
-die height       core height plus both margins                 235.98 um
-placed band      utilization of the rows after placement       47 to 53%
+core height      area with scan twins x 1.103 /                229.50 um
+                 (0.54 x core width), whole pairs of rows
+                 (0.54 um)
+die height       core height plus both margins                 231.66 um
+die area                                                       13,898 um2
+placed band      utilization of the rows after placement       48 to 54%
 ================ ============================================= ===========
 
-The values are those of the current netlist of 35,849 cells (5,803 um2,
-9,486 registers, ``CDC_DEPTH`` 6). Its synthesized area fills 42.9% of the
-core and 48.0% with the scan twins. The routed partition (run r08) fills
-53.0% with taps, clock tree, hold buffers and repair.
+The values are those of the netlist of 35,849 cells (5,803 um2, 9,486
+registers, ``CDC_DEPTH`` 6). With scan twins it needs 229.22 um of core
+height, which rounds up to 229.50 um, so the routed partition is expected at
+53.9%. One more pair of rows would take the die to 13,930 um2, over the
+specification's goal of 13,900 um2 for the partition.
 
 The transmit and receive PCS registers are fenced into a band of 16 rows
 (4.32 um) along the south edge, each under its own half of the pins, so that

@@ -25,14 +25,15 @@ export FLOW_SDC            = $(SDC_FILE)
 export SCAN_EN_FREE        = 1
 
 # FLOORPLAN
-# 60 um wide to fit the 64.8 um column pitch of the top. The height follows from the cell
-# area with the scan twins counted, at 48%; with a quarter of the cells being flops this is
-# about 43% of the synthesized area.
+# 60 um wide to fit the 64.8 um column pitch of the top. The height follows from the cell area
+# with the scan twins counted, grown by the ratio of routed cells and taps to that area in run r13,
+# at the routed utilization of 54%.
 export PRE_FLOORPLAN_TCL   = $(MMS_FLOW)/outline_port.tcl
 export OUTLINE_WIDTH       = 60
-export OUTLINE_UTILIZATION = 48
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_GROWTH      = 1.103
 export OUTLINE_MARGIN      = 1.08
-export PLACED_UTILIZATION  = 47 53
+export PLACED_UTILIZATION  = 48 54
 
 # SCAN SWAP
 export POST_FLOORPLAN_TCL = $(MMS_FLOW)/scan_swap.tcl

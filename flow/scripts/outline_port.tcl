@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # CELL AREA
 # The scan swap is known exactly, so the outline is set from the area with the scan twins counted.
-# The tree, hold buffers and repair then add about 8% on the way to the routed figure.
+# The tree, hold buffers, repair and taps then grow it by OUTLINE_GROWTH on the way to the routed figure.
 set cell_area 0.0
 set scan_area 0.0
 set cell_count 0
@@ -21,10 +21,11 @@ set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 set margin [required_setting OUTLINE_MARGIN]
 set utilization [expr {[required_setting OUTLINE_UTILIZATION] / 100.0}]
+set growth [required_setting OUTLINE_GROWTH]
 
 set die_width [snap_down [required_setting OUTLINE_WIDTH] $site_width]
 set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {$scan_area / $utilization / $core_width}]
+set core_height [expr {$scan_area * $growth / $utilization / $core_width}]
 set core_height [snap_up $core_height [expr {2 * $row_height}]]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -34,5 +35,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 set core_area [expr {$core_width * $core_height}]
 puts [format "Outline: %d cells, %.1f um2 synthesized (%.1f%% of the core), %.1f um2 with scan (%.1f%%),\
- core %.3f x %.3f um, die %s" $cell_count $cell_area [expr {100 * $cell_area / $core_area}] \
-  $scan_area [expr {100 * $scan_area / $core_area}] $core_width $core_height $::env(DIE_AREA)]
+ %.1f%% expected routed, core %.3f x %.3f um, die %s" $cell_count $cell_area [expr {100 * $cell_area / $core_area}] \
+  $scan_area [expr {100 * $scan_area / $core_area}] [expr {100 * $scan_area * $growth / $core_area}] \
+  $core_width $core_height $::env(DIE_AREA)]
