@@ -6,8 +6,9 @@ set blackboxes {}
 set resets {}
 set rtl_files {}
 set record ""
+set units 0
 foreach word $argv {
-  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record)=(.+)$} $word -> key value]} {
+  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units)=(.+)$} $word -> key value]} {
     switch $key {
       top       { set top $value }
       out       { set out_dir $value }
@@ -16,13 +17,14 @@ foreach word $argv {
       blackbox  { lappend blackboxes $value }
       reset     { lappend resets $value }
       record    { set record $value }
+      units     { set units $value }
     }
   } else {
     lappend rtl_files $word
   }
 }
 if {$top eq "" || $out_dir eq "" || $sdc eq "" || ![llength $rtl_files]} {
-  error "usage: synth.tcl top=T out=DIR sdc=FILE \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] FILES.."
+  error "usage: synth.tcl top=T out=DIR sdc=FILE \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] FILES.."
 }
 file mkdir $out_dir
 
@@ -58,6 +60,11 @@ foreach parameter $parameters {
 foreach module $blackboxes {
   lappend read_options -blackbox $module
 }
+# The size report's run keeps every module apart but optimises over the borders, so that each cell
+# carries the path of its unit. Its netlist is never laid out.
+if {$units} {
+  set_keep_hierarchy -all -across
+}
 read_rtl {*}$read_options $rtl_files
 if {[llength $resets]} {
   set_reset_inputs $resets
@@ -85,6 +92,9 @@ report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt
 write_register_record -flat $out_dir/registers.tsv
+if {$units} {
+  write_netlist -flat -paths $out_dir/$top.units.v
+}
 
 # CELL COUNT RECORD
 if {$record ne ""} {
