@@ -54,6 +54,36 @@ $(TOP_SYNTH)/mms_top.v: $(TOP_SYNTH)/inputs.sha
 
 synth-top: $(TOP_SYNTH)/mms_top.v
 
+# SIZE REPORT
+# Per-unit cells, registers and area at both levels, from a second synthesis run that keeps every
+# module apart, beside the register counts of the flat netlists that are laid out. The tables go
+# into the size section of the specification.
+PORT_UNITS      := $(BUILD)/mms_port/units
+PORT_UNITS_ARGS := $(filter-out out=% record=%,$(PORT_SYNTH_ARGS)) out=$(PORT_UNITS) units=1
+TOP_UNITS       := $(BUILD)/mms_top/units
+TOP_UNITS_ARGS  := $(filter-out out=% record=%,$(TOP_SYNTH_ARGS)) out=$(TOP_UNITS) units=1
+
+.PHONY: size-report
+$(PORT_UNITS)/inputs.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_port_func.sdc $(PORT_RTL) -- $(PORT_UNITS_ARGS) "$(SYNTH_VERSION)"
+
+$(PORT_UNITS)/mms_port.units.v: $(PORT_UNITS)/inputs.sha
+	@rm -f $@
+	$(SYNTH) $(PORT_UNITS_ARGS) $(PORT_RTL) > $(PORT_UNITS)/synth.log 2>&1 || { tail -40 $(PORT_UNITS)/synth.log; exit 1; }
+
+$(TOP_UNITS)/inputs.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_top_func.sdc $(TOP_RTL) -- $(TOP_UNITS_ARGS) "$(SYNTH_VERSION)"
+
+$(TOP_UNITS)/mms_top.units.v: $(TOP_UNITS)/inputs.sha
+	@rm -f $@
+	$(SYNTH) $(TOP_UNITS_ARGS) $(TOP_RTL) > $(TOP_UNITS)/synth.log 2>&1 || { tail -40 $(TOP_UNITS)/synth.log; exit 1; }
+
+size-report: $(PORT_SYNTH)/mms_port.v $(TOP_SYNTH)/mms_top.v $(PORT_UNITS)/mms_port.units.v $(TOP_UNITS)/mms_top.units.v
+	scripts/size_report.py \
+	  --level mms_port $(PORT_UNITS)/mms_port.units.v $(PORT_UNITS)/cell_usage.txt $(PORT_SYNTH)/mms_port.v $(PORT_SYNTH)/results.txt \
+	  --level mms_top $(TOP_UNITS)/mms_top.units.v $(TOP_UNITS)/cell_usage.txt $(TOP_SYNTH)/mms_top.v $(TOP_SYNTH)/results.txt \
+	  --cdc-depth $(CDC_DEPTH) --out $(BUILD)/size_report.rst --doc doc/specification.rst
+
 # LAYOUT
 include flow/flow.mk
 
