@@ -278,3 +278,14 @@ something are in this folder.
      - 45,411
      - 6,744
      - :doc:`r23_top_route`
+   * - r24
+     - both
+     - synthesis on the frozen RTL, flat and by unit, and without the register keep policy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35,849 / 36,614
+     - 5,803 / 16,537
+     - :doc:`r24_size_report`
