@@ -95,6 +95,12 @@ $(eval $(call level_rules,mms_top,mms_port-views,$(call STAMPS,mms_port)/abstrac
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage takes the stamp of the one before it. The skew schedule is applied right after the tree.
+# The stock GDS step stamps the date into every structure, so the stream is written again without
+# dates, and the same layout gives the same bytes. The top's stream holds the partition's, so it
+# follows the partition's GDS too.
+PYTHON_EXE         ?= python3
+GDS_AFTER_mms_top  := mms_port-gds
+GDS_INPUTS_mms_top := $(call ORFS_RESULTS,mms_port)/6_final.gds
 CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl skew_schedule.tcl)
 ROUTE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl grt_report.tcl clock_report.tcl)
 FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tcl)
@@ -136,11 +142,13 @@ $(1)-final: $(1)-route
 	  $(call ORFS_RESULTS,$(1))/6_final.def,\
 	  $(call ORFS,$(1)) do-finish)
 
-$(1)-gds: $(1)-final
+$(1)-gds: $(1)-final $(GDS_AFTER_$(1))
 	$$(call flow_stage,$(1),gds,\
-	  $(call STAMPS,$(1))/final,\
+	  $(call STAMPS,$(1))/final $(call FLOW_SCRIPTS,gds_rewrite.py) $(GDS_INPUTS_$(1)),\
 	  $(call ORFS_RESULTS,$(1))/6_final.gds,\
-	  $(call ORFS,$(1)) do-gds)
+	  $(call ORFS,$(1)) do-gds; \
+	  $(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) \
+	    $(call ORFS_RESULTS,$(1))/6_1_merged.gds $(call ORFS_RESULTS,$(1))/6_final.gds)
 
 $(1)-routed-picture: $(1)-final
 	$$(call flow_stage,$(1),routed_picture,\
