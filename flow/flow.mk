@@ -279,17 +279,21 @@ mms_top-views: mms_top-final
 	  done)
 
 # HAND-OFF
-# What the chip takes: GDS, LEF, Liberty per corner, netlist, SPEF, the constraints of both modes
-# and the skew schedule, for the top and for the partition inside it.
-HANDOFF := $(FLOW_BUILD)/handoff
+# What the chip takes from both levels: GDS, LEF, Liberty per corner, netlist, SPEF, the constraints
+# of both modes, and the skew schedule as read back from the routed databases. RUN names the run
+# whose databases these are, for the manifest, and RUN_<level> a level that comes from another run.
+HANDOFF          := $(FLOW_BUILD)/handoff
+RUN              ?= unrecorded
+RUN_mms_port     ?= $(RUN)
+RUN_mms_top      ?= $(RUN)
+EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SRAM_LEVELS      := mms_top
 
 .PHONY: handoff
-handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views mms_port-schedule mms_top-schedule
+	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(FLOW_LEVELS))
 	for level in $(FLOW_LEVELS); do \
 	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
@@ -297,8 +301,16 @@ handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views
 	  cp $(FLOW_ROOT)/constraints/$${level}_func.sdc $(FLOW_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ \
 	    || exit 1; \
 	done
-	cp $(FLOW_ROOT)/constraints/skew_schedule.csv $(HANDOFF)/
-	ls -l $(HANDOFF)/*
+	cp $(call ORFS_RESULTS,mms_port)/6_final.gds $(HANDOFF)/mms_port/mms_port.gds
+	$(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) $(call ORFS_RESULTS,mms_top)/6_final.gds $(HANDOFF)/mms_top/mms_top.gds \
+	  --abstracts $(FLOW_BUILD)/mms_top/objects/asap7/mms_top/base/klayout.lyt
+	python3 $(FLOW_ROOT)/scripts/handoff_schedule.py $(SCHEDULE_TABLE) \
+	  $(HANDOFF)/skew_schedule.csv $(HANDOFF)/hold_buffers.csv \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/skew_schedule_WC.csv \
+	    $(FLOW_BUILD)/$(level)/skew_schedule_BC.csv $(call ORFS_RESULTS,$(level))/6_final.v) \
+	  --estimate 'fakeram*' "SRAM timing from typical-only views, derated by 10% each way"
+	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py $(HANDOFF) --root $(FLOW_ROOT) \
+	  $(foreach level,$(FLOW_LEVELS),--run $(level)=$(RUN_$(level))) --extraction-rules $(EXTRACTION_RULES) --levels $(FLOW_LEVELS) --sram-levels $(SRAM_LEVELS)
 
 .PHONY: mms_port-abstract mms_port-views
 mms_port-abstract: mms_port-place

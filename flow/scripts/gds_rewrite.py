@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes a GDS stream again without dates, and fills macro cells that have no layout from their LEF."""
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -8,43 +9,43 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
-parser.add_argument("--tech", help="KLayout technology whose LEF settings read the abstracts")
-parser.add_argument("--abstract", action="append", default=[], metavar="LEF",
-                    help="LEF of macros whose cells are empty in the stream")
+parser.add_argument("--abstracts", metavar="TECH",
+                    help="fill empty cells from the LEF files that this KLayout technology lists")
 args = parser.parse_args()
-if args.abstract and not args.tech:
-    sys.exit("gds_rewrite: --abstract needs --tech")
 
 layout = db.Layout()
 layout.read(args.source)
 
 # ABSTRACTS
-# A LEF macro is read with the same layer map as the DEF of the stream: outline, pins and labels.
-# Its obstructions cover whole metal layers and are left out, since as drawn metal they would
-# join every pin.
+# A cell that the stream leaves empty takes its LEF macro, read with the layer map that the DEF of
+# the stream was read with: outline, pins and labels. The obstructions cover whole metal layers
+# and are left out, since as drawn metal they would join every pin.
 filled = []
-if args.abstract:
+if args.abstracts:
     technology = db.Technology()
-    technology.load(args.tech)
+    technology.load(args.abstracts)
     options = technology.load_layout_options
+    lef_files = [os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(args.abstracts)), name))
+                 for name in options.lefdef_config.lef_files]
     options.lefdef_config.lef_files = []
-    for lef in args.abstract:
+    empty = {cell.name for cell in layout.each_cell() if cell.is_empty()}
+    for lef in lef_files:
+        with open(lef) as handle:
+            macros = {line.split()[1] for line in handle if line.startswith("MACRO ")}
+        if not macros & empty:
+            continue
         abstracts = db.Layout()
         abstracts.read(lef, options)
-        for macro in abstracts.each_cell():
-            cell = layout.cell(macro.name)
-            if cell is None:
-                continue
-            if not cell.is_empty():
-                sys.exit(f"gds_rewrite: {macro.name} already has layout, its abstract from {lef} is not merged")
-            cell.copy_shapes(macro)
-            filled.append(macro.name)
-            print(f"gds_rewrite: {macro.name} abstract from {lef}, outline {cell.bbox().to_dtype(layout.dbu)}")
+        for name in sorted(macros & empty):
+            cell = layout.cell(name)
+            cell.copy_shapes(abstracts.cell(name))
+            empty.discard(name)
+            filled.append(name)
+            print(f"gds_rewrite: {name} abstract from {lef}, outline {cell.bbox().to_dtype(layout.dbu)}")
 
-    # Every cell must now hold something: an empty one is a macro whose abstract is missing.
-    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    # A cell still empty is a macro with neither GDS nor LEF.
     if empty:
-        sys.exit("gds_rewrite: cells without layout or abstract: " + " ".join(empty))
+        sys.exit("gds_rewrite: cells without layout or abstract: " + " ".join(sorted(empty)))
 
 # STREAM
 # Dates are written as zeros, so that the same layout gives the same bytes on every run.
