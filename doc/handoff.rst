@@ -1,0 +1,89 @@
+Hand-off views
+==============
+
+The chip takes ``mms_top`` as one hard macro, and ``mms_port`` as the macro
+placed four times inside it. ``make handoff`` reads the routed databases of
+both levels and writes every view that chip integration takes into
+``build/handoff/``, with a manifest. It depends on the GDS, view and
+skew-schedule steps, and through them on the layout stages, each of which
+runs only where its inputs have changed.
+
+Views
+-----
+
+Each level has a folder of its own, named after it:
+
+================================ =============================================
+file                             content
+================================ =============================================
+``<level>.gds``                  layout, the top with the partition's stream
+                                 under each instance and the SRAMs as their
+                                 LEF abstracts
+``<level>.lef``                  abstract
+``<level>_slow.lib``             timing model at SS
+``<level>_typical.lib``          timing model at TT
+``<level>_fast.lib``             timing model at FF
+``<level>.v``                    netlist as routed
+``<level>.spef``                 parasitics as extracted after routing
+``<level>_func.sdc``             constraints of the functional mode
+``<level>_shift.sdc``            constraints of scan shift
+================================ =============================================
+
+The folder itself holds three tables:
+
+* ``skew_schedule.csv`` lists every sink with an intended clock offset, the
+  offset planned and the one realized at SS and at FF, its setup slack at SS,
+  its hold slack at FF and the hold buffers before its inputs. It is read
+  back from the routed databases (``make mms_top-schedule``), while
+  ``constraints/skew_schedule.csv`` stays the input of the clock tree.
+* ``hold_buffers.csv`` gives the count and area of the hold buffers of each
+  level.
+* ``manifest.csv`` lists every file with its view, level, mode, corner, the
+  commit of the checkout that wrote the hand-off (marked ``dirty`` if it had
+  changes), the run, the basis of its figures and its sha256.
+
+The run comes from ``RUN``, or ``RUN_mms_port`` and ``RUN_mms_top`` where
+the levels come from different runs, and is ``unrecorded`` when none is given:
+
+.. code-block:: text
+
+   make handoff RUN_mms_port=r13 RUN_mms_top=r23
+
+How the views are made
+----------------------
+
+Each timing model is written in a session of its own, from the functional
+constraints without the ports' driving cell. Like layout, these leave
+``scan_en`` free, so the model also carries the scan paths. The SDC files are
+the project's own constraints. They take ``at_mean_arrival`` from the
+sign-off SDC helper, which a chip tool that reads them must provide.
+
+One SPEF serves every corner, because the kit's extraction rules hold a
+single model. The manifest step counts the models and fails if there are
+more, since each corner would then need its own extraction.
+
+The stock GDS step writes the time of the run into the library and into
+every structure, and nothing else differed between two streams of the same
+DEF. The GDS stage therefore writes the stream again with the dates as zeros,
+so that the same layout gives the same bytes. The top's GDS stage also
+follows the partition's GDS, which its stream holds. The SRAMs have no GDS in
+the kit, so the hand-off fills their cells with the outline, pins and labels
+of their LEF. Their obstructions are left out, because they cover whole metal
+layers and would join every pin as drawn metal.
+
+Estimates
+---------
+
+The SRAMs have typical timing views only, which the top's constraints derate
+by 10% each way, and LEF abstracts in place of layout. The manifest marks
+every view that rests on them as an estimate: the top's GDS and its three
+timing models. In ``skew_schedule.csv`` the basis column marks the rows of
+the SRAM clock pins the same way. The partition rests on neither.
+
+Repeatability
+-------------
+
+From the routed databases of runs r13 (partition) and r23 (top), two
+hand-offs, the second with the GDS and view steps run again, gave manifests
+with the same sha256 for every file. KLayout's layout comparison found the
+rewritten streams equal to the stock ones, cell by cell and shape by shape.
