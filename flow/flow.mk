@@ -95,6 +95,12 @@ $(eval $(call level_rules,mms_top,mms_port-views,$(call STAMPS,mms_port)/abstrac
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage takes the stamp of the one before it. The skew schedule is applied right after the tree.
+# The stock GDS step stamps the date into every structure, so the stream is written again without
+# dates, and the same layout gives the same bytes. The top's stream holds the partition's, so it
+# follows the partition's GDS too.
+PYTHON_EXE         ?= python3
+GDS_AFTER_mms_top  := mms_port-gds
+GDS_INPUTS_mms_top := $(call ORFS_RESULTS,mms_port)/6_final.gds
 CTS_SCRIPTS   := $(call FLOW_SCRIPTS,common.tcl cts_setup.tcl cts_repair.tcl clock_report.tcl skew_schedule.tcl)
 ROUTE_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl grt_report.tcl clock_report.tcl)
 FINAL_SCRIPTS := $(call FLOW_SCRIPTS,common.tcl final_report.tcl clock_report.tcl)
@@ -136,11 +142,13 @@ $(1)-final: $(1)-route
 	  $(call ORFS_RESULTS,$(1))/6_final.def,\
 	  $(call ORFS,$(1)) do-finish)
 
-$(1)-gds: $(1)-final
+$(1)-gds: $(1)-final $(GDS_AFTER_$(1))
 	$$(call flow_stage,$(1),gds,\
-	  $(call STAMPS,$(1))/final,\
+	  $(call STAMPS,$(1))/final $(call FLOW_SCRIPTS,gds_rewrite.py) $(GDS_INPUTS_$(1)),\
 	  $(call ORFS_RESULTS,$(1))/6_final.gds,\
-	  $(call ORFS,$(1)) do-gds)
+	  $(call ORFS,$(1)) do-gds; \
+	  $(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) \
+	    $(call ORFS_RESULTS,$(1))/6_1_merged.gds $(call ORFS_RESULTS,$(1))/6_final.gds)
 
 $(1)-routed-picture: $(1)-final
 	$$(call flow_stage,$(1),routed_picture,\
@@ -330,17 +338,21 @@ mms_top-views: mms_top-final
 	  done)
 
 # HAND-OFF
-# What the chip takes: GDS, LEF, Liberty per corner, netlist, SPEF, the constraints of both modes
-# and the skew schedule, for the top and for the partition inside it.
-HANDOFF := $(FLOW_BUILD)/handoff
+# What the chip takes from both levels: GDS, LEF, Liberty per corner, netlist, SPEF, the constraints
+# of both modes, and the skew schedule as read back from the routed databases. RUN names the run
+# whose databases these are, for the manifest, and RUN_<level> a level that comes from another run.
+HANDOFF          := $(FLOW_BUILD)/handoff
+RUN              ?= unrecorded
+RUN_mms_port     ?= $(RUN)
+RUN_mms_top      ?= $(RUN)
+EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SRAM_LEVELS      := mms_top
 
 .PHONY: handoff
-handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views mms_port-schedule mms_top-schedule
+	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(FLOW_LEVELS))
 	for level in $(FLOW_LEVELS); do \
 	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
@@ -348,8 +360,16 @@ handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views
 	  cp $(FLOW_ROOT)/constraints/$${level}_func.sdc $(FLOW_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ \
 	    || exit 1; \
 	done
-	cp $(FLOW_ROOT)/constraints/skew_schedule.csv $(HANDOFF)/
-	ls -l $(HANDOFF)/*
+	cp $(call ORFS_RESULTS,mms_port)/6_final.gds $(HANDOFF)/mms_port/mms_port.gds
+	$(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) $(call ORFS_RESULTS,mms_top)/6_final.gds $(HANDOFF)/mms_top/mms_top.gds \
+	  --abstracts $(FLOW_BUILD)/mms_top/objects/asap7/mms_top/base/klayout.lyt
+	python3 $(FLOW_ROOT)/scripts/handoff_schedule.py $(SCHEDULE_TABLE) \
+	  $(HANDOFF)/skew_schedule.csv $(HANDOFF)/hold_buffers.csv \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/skew_schedule_WC.csv \
+	    $(FLOW_BUILD)/$(level)/skew_schedule_BC.csv $(call ORFS_RESULTS,$(level))/6_final.v) \
+	  --estimate 'fakeram*' "SRAM timing from typical-only views, derated by 10% each way"
+	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py $(HANDOFF) --root $(FLOW_ROOT) \
+	  $(foreach level,$(FLOW_LEVELS),--run $(level)=$(RUN_$(level))) --extraction-rules $(EXTRACTION_RULES) --levels $(FLOW_LEVELS) --sram-levels $(SRAM_LEVELS)
 
 .PHONY: mms_port-abstract mms_port-views
 mms_port-abstract: mms_port-place
