@@ -139,6 +139,13 @@ scan-sim: mms_port-final mms_top-final
 scan-sim-test: mms_port-final mms_top-final
 	python3 tests/scan_sim/run.py --out $(BUILD)/scan_sim/tests
 
+# RECEIVE FIFO PROOF
+# The mutant that inverts bit 0 of the receive FIFO's synchronized read code cannot reach the pins
+# under the clock and reset rules. Each broken rule must give a counterexample.
+.PHONY: rx-fifo-proof
+rx-fifo-proof:
+	tests/rx_fifo_proof/run.sh $(BUILD)/rx_fifo_proof
+
 # OWN CHECKS ON BAD INPUTS
 # The judges of the layout figures, flat timing and skew schedule, each on inputs that must fail.
 # They need no tools, so CI runs them.
