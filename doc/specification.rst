@@ -478,6 +478,12 @@ output synchronously. A reset therefore takes effect two to three cycles of
 the domain's clock after its pin falls and ends four cycles after its pin
 rises (the configuration reset takes longer, below). In scan shift, ``test_mode`` holds every synchronizer output inactive.
 
+Every reset pin must stay low for at least five receive clock cycles
+(6.4 ns), at power-up too. The pair reset of the receive FIFO needs it. After
+a low pulse that spans three receive edges or fewer, its read side can leave
+reset before the cleared write pointer has reached it, and the two pointer
+sets then disagree (:doc:`verification`, Receive FIFO proof).
+
 While the logic behind a port is in reset, that port accepts no transfer
 (its ``ready`` is 0) and offers none (its ``valid`` is 0). The reset of one
 domain alone does the following.
