@@ -238,23 +238,93 @@ control   14 of 20     19 of 20    14
 ========= ============ =========== ===
 
 The bench with the partition's cases below gives the same last result.
-After the divider change (commit 4dc349e) the top's draw gave 29 of 30 and
-20 of 20 (sign-off's mutant check, run r23); the one survivor is the first
-below. The two mutants that survived change nothing that the pins show:
+Besides the receive FIFO mutant below, the last check left one in
+``mms_rx_align`` of port 3, the test of a check entry that ends the squash
+of a discarded packet, inverted.
+``squash_q`` is only read together with ``frame_open_q``, every path that
+sets ``squash_q`` also clears ``frame_open_q``, and only an SMD-S sets
+``frame_open_q``, which clears ``squash_q`` at the same time. So
+``squash_q`` is 0 wherever it matters, with or without the mutant. That
+mutant is not among the survivors of the runs below.
 
-* Bit 0 of the synchronized read pointer in the receive FIFO of port 0,
-  inverted. The write side then sees the read pointer one step off, so its
-  full flag rises at 5 entries in use, or not before 7, instead of 6. The
-  FIFO is read in every core cycle in which it is not empty, 1.6 times as
-  fast as it is written, so the write side sees about 4 entries at most
-  from the synchronizer delays alone. A probe of that count in the
-  ``workload``, ``resets``, ``receive`` and ``stalls`` runs found 3.
-* The test of a check entry that ends the squash of a discarded packet in
-  ``mms_rx_align`` of port 3, inverted. ``squash_q`` is only read together
-  with ``frame_open_q``, every path that sets ``squash_q`` also clears
-  ``frame_open_q``, and only an SMD-S sets ``frame_open_q``, which clears
-  ``squash_q`` at the same time. So ``squash_q`` is 0 wherever it matters,
-  with or without the mutant.
+After the divider change (commit 4dc349e) the top's draw gave:
+
+========= ========= ======================== ===
+draw      run r23   this branch's mutant run bar
+========= ========= ======================== ===
+all       29 of 30  29 of 30                 26
+control   20 of 20  20 of 20                 14
+========= ========= ======================== ===
+
+The bench is the same in both runs. On this branch sign-off's lock, design
+and bench checks also pass at both levels (top 19 of 19 items in 152 s,
+partition 13 of 13 in 149 s, line rate 100 Gb/s in both).
+In this branch's mutant run (601 s) sign-off also proved 1 mutant of the
+first draw and 3 of the second equivalent before simulation and did not
+count them. Both runs leave one survivor, which sign-off reports as::
+
+   rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+
+This is bit 0 of the synchronized read code on the write side of the
+receive FIFO of port 0. It reaches nothing but the full flag of that side
+(``wr_used`` is not connected in the receive FIFO). With the bit inverted
+the write side sees the read pointer one step off, so its full flag rises
+at 5 entries in use, or not before 7, instead of 6. No pin scenario within
+:doc:`specification` and :doc:`interface` gets that far. The FIFO is read in
+every core cycle in which it is not empty, so the write side sees at most 4
+entries from the synchronizer delays alone, and a reset of either domain
+resets both sides as a pair. The receive FIFO proof below shows this for
+every clock phase, write pattern and reset sequence that the rules allow,
+so no bench case can kill the mutant, and none was added.
+
+Receive FIFO proof
+~~~~~~~~~~~~~~~~~~
+
+``make rx-fifo-proof`` runs ``tests/rx_fifo_proof`` with SymbiYosys. The
+model holds the unchanged ``mms_cdc_fifo`` (depth 6, one data bit, since the
+data path does not reach the flags), the four reset synchronizers of the
+receive pair and the pair logic of ``mms_port``. The read enable is
+``!rd_empty``, as in ``mms_rx_parse``, and the write enable and both reset
+pins are free. Both clocks are free inputs on one formal time line, under
+these rules:
+
+* Every interval between two receive edges holds a core edge that falls on
+  neither of them. Any phase and drift within 100 ppm meets this, since the
+  receive period is longer than the core period, and so does a receive
+  clock that stops.
+* Both reset pins are low from power-up for 4 receive edges, and every later
+  low pulse of a pin spans at least 4 receive edges. Any pulse of the five
+  receive cycles that :doc:`specification` (Resets) asks for does so.
+
+From the end of the power-up reset on, it asserts that the full flag equals
+the flag that the mutant computes from the same state, and that the write
+side never sees more than 4 entries. As long as the two flags agree, the
+mutated design takes the same writes and reads as the original and its
+state never differs, so no pin differs. The script compares each task with
+its expected outcome and fails otherwise. On this branch it gave:
+
+============ ================================= ======== ====== =====
+task         change                            expected result time
+============ ================================= ======== ====== =====
+proof        none                              pass     pass    104 s
+cover        covers only                       pass     pass    6 s
+fast_line    no clock rule                     fail     fail    1 s
+short_reset  later pulses span 3 receive edges fail     fail    6 s
+============ ================================= ======== ====== =====
+
+The proof is unbounded (IC3 in ABC). The covers reach 3 and 4 entries
+seen by the write side, and 3 entries after a later pulse of each reset
+pin, so the rules do not exclude the FIFO's normal work. Without the clock
+rule the write side fills at step 16 and the flags differ. With pulses of 3
+receive edges, a core reset and a receive reset together let the read side
+leave reset while the write pointer of before the reset was still in its
+synchronizer, so it read stale entries and ran round the FIFO, and
+the flags differed at step 45. That failure is the original design's, not
+the mutant's, so the rule on the reset pulse was added to
+:doc:`specification`.
+
+The proof does not cover a synchronizer flop that resolves a cycle late,
+which RTL simulation cannot show either, test mode, or depths other than 6.
 
 Partition
 ~~~~~~~~~
