@@ -67,7 +67,7 @@ kind        ``data``, or ``clock path`` for a cell of a generated clock's source
 offset_ps   intended offset at SS, early, in ps
 tap_levels  buffer levels above the nearest leaf of the tree, ``root``, or
             ``nearest`` for the level whose offset comes nearest the row's
-buffer      the cell that drives the sink from its tap, or ``none``
+buffer      the cells from the tap to the sink, joined by ``+``, or ``none``
 reason      why the sink has an offset
 =========== ==============================================================
 
@@ -76,23 +76,33 @@ The flow applies it in two steps (``flow/scripts/skew_schedule.tcl``):
 #. Ahead of the tree every listed pin is taken off its clock net, so that the
    tree builder neither balances it nor builds a macro tree for it.
 #. After the tree, and ahead of timing repair, each pin goes on the net that
-   many buffer levels above the leaf nearest to it, through its own buffer
-   where the row names one. An SRAM clock pin (25 fF) loads a net like some
-   fifty flops, so each SRAM has its own buffer beside it and the tap sees
-   only that buffer's input.
+   many buffer levels above the leaf nearest to it, through its own buffers
+   where the row names them. An SRAM clock pin (25 fF) loads a net like some
+   fifty flops, so each SRAM has its own buffers beside it and the tap sees
+   only the first one's input.
 
 The delay of one level of the tree differs from branch to branch (25 to
 45 ps at SS), so a fixed number of levels gave offsets anywhere from 25 to
 134 ps from one run to the next, and the SRAMs that came out below about
 20 ps at FF took hold buffers. With ``tap_levels`` set to ``nearest`` the flow
 tries each level from the leaf up, times it, and keeps the one whose offset
-comes nearest the row's without passing 120 ps. The rows aim at 75 ps for the
-banks and 90 ps for the descriptor stores, whose launching registers stand
-right beside them. In run r23 this chose three levels for every SRAM, which
-came 51 to 69 ps early at SS and 24 to 35 ps at FF. Their inputs need 50 ps of
-hold at every corner, and the early clock gives it without a single hold
-buffer in the cones that feed them, while their read data gain the same time
-towards the registers that take them.
+comes nearest the row's without passing 120 ps.
+
+On the shorter outline (runs r26 and r27) whole levels were too coarse. All
+twelve SRAMs hang below one net of the fourth level, whose driver stands in
+the west half of the band, so the SRAMs of column 3 came 38 to 66 ps early at
+that net and 121 to 149 ps at the one above it, with nothing in between.
+Four of them took 1 to 34 hold buffers each. The SRAM rows therefore name a
+chain of three BUFx2 ahead of the BUFx8, and the flow tries every level with
+every entry point into the chain. Each leading BUFx2 takes about 18 ps off the
+offset, and those ahead of the chosen entry are removed. The rows aim at
+100 ps for the banks and 105 ps for the descriptor stores, since the routed
+offsets came up to 20 ps below the estimates of the tree step, and the
+inputs need about 45 ps of offset at FF to meet their 50 ps of hold without
+buffers. In run r28 the SRAMs came 95.6 to 107.2 ps early at SS and 43.6 to
+54.3 ps at FF, with setup at their pins +67 ps or more, hold at FF +35.8 ps
+or more, and no hold buffer in any cone that feeds them, while their read
+data gain the same time towards the registers that take them.
 
 Two rows are parts of the ``cfg_clk`` clock path rather than data sinks. The
 divider flop takes its clock at the root of the tree, because its

@@ -198,21 +198,31 @@ proc attach_scheduled_sinks {} {
     }
     $iterm connect $tap
 
-    # An SRAM clock pin loads a net like some fifty registers, so it gets a buffer of its own
-    # beside it, and the tap sees only that buffer's input.
-    set driver_input $iterm
+    # An SRAM clock pin loads a net like some fifty registers, so it gets buffers of its own
+    # beside it, and the tap sees only the first one's input. The row lists them from the tap
+    # to the sink, joined by +.
+    set chain {}
     if {[dict get $row buffer] ne "none"} {
       set box [$iterm getBBox]
       set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
       set name [string map {. _} [dict get $row sink]]_clock
-      set buffer [insert_buffer -buffer_cell [dict get $row buffer] \
-        -load_pins [get_pins [dict get $row sink]/[dict get $row pin]] -location $location -buffer_name $name -net_name $name]
-      set driver_input [pin_on [$block findInst [get_full_name $buffer]] INPUT]
+      set load [get_pins [dict get $row sink]/[dict get $row pin]]
+      foreach cell [lreverse [split [dict get $row buffer] +]] {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location -buffer_name $name \
+          -net_name $name]
+        set inst [$block findInst [get_full_name $buffer]]
+        set chain [linsert $chain 0 $inst]
+        set load [get_pins [get_full_name $buffer]/[[[pin_on $inst INPUT] getMTerm] getName]]
+      }
     }
+    set inputs [expr {[llength $chain] ? [lmap inst $chain {pin_on $inst INPUT}] : [list $iterm]}]
 
     # NEAREST LEVEL
-    # The delay of a level differs from branch to branch, so the tap is chosen by timing: each net
-    # from the leaf up is tried, and the one whose offset comes nearest the row's is kept.
+    # The delay of a level differs from branch to branch, and a tap far from the sink adds its wire,
+    # so the tap is chosen by timing. Each net from the leaf up is tried, entering the buffer chain
+    # at each of its buffers, and the pair whose offset comes nearest the row's is kept. The
+    # buffers ahead of the chosen entry are then removed. One level of the top's tree can change
+    # an SRAM's offset by 80 ps, and each leading buffer takes about 18 ps off.
     set chosen [dict get $row levels]
     if {$chosen eq "nearest"} {
       set reference [neighbour_clock_pins [dict get $row sink] [dict get $row pin]]
@@ -225,23 +235,37 @@ proc attach_scheduled_sinks {} {
           break
         }
         set net [buffer_input_net [$driver getInst]]
-        $driver_input disconnect
-        $driver_input connect $net
-        estimate_parasitics -placement
-        set offset [expr {[mean_arrival $reference] - [get_property $clock_pin arrival_max]}]
-        set error [expr {abs($offset - [dict get $row offset])}]
-        if {$offset <= 120 && ($best eq "" || $error < [lindex $best 0])} {
-          set best [list $error $level $net $offset]
+        for {set entry 0} {$entry < [llength $inputs]} {incr entry} {
+          set input [lindex $inputs $entry]
+          set former_net [$input getNet]
+          $input disconnect
+          $input connect $net
+          estimate_parasitics -placement
+          set offset [expr {[mean_arrival $reference] - [get_property $clock_pin arrival_max]}]
+          set error [expr {abs($offset - [dict get $row offset])}]
+          puts [format "Skew schedule: %s tap %s, %d levels up, buffer %d, offset %.1f ps" [dict get $row sink] \
+            [$net getName] $level $entry $offset]
+          if {$offset <= 120 && ($best eq "" || $error < [lindex $best 0])} {
+            set best [list $error $level $net $offset $entry]
+          }
+          $input disconnect
+          $input connect $former_net
         }
       }
       if {$best eq ""} {
         error "skew schedule: no tap of [dict get $row sink] gives an offset of 120 ps or less"
       }
-      lassign $best error chosen tap offset
-      $driver_input disconnect
-      $driver_input connect $tap
-      puts [format "Skew schedule: %s/%s offset %.1f ps at %d levels" [dict get $row sink] [dict get $row pin] \
-        $offset $chosen]
+      lassign $best error chosen tap offset entry
+      set input [lindex $inputs $entry]
+      $input disconnect
+      $input connect $tap
+      foreach inst [lrange $chain 0 [expr {$entry - 1}]] {
+        set output [[pin_on $inst OUTPUT] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+      puts [format "Skew schedule: %s/%s offset %.1f ps at %d levels, %d of %d buffers" [dict get $row sink] \
+        [dict get $row pin] $offset $chosen [expr {[llength $chain] - $entry}] [llength $chain]]
     }
     puts "Skew schedule: [dict get $row sink]/[dict get $row pin] from [$tap getName], $chosen levels above [$leaf getName]"
   }
