@@ -609,7 +609,6 @@ own logic                       1,163       167      99.3        167
 ``u_pcs_rx``                      145       145      42.3        145
 ``u_tx_frame``                    130        64      28.0         64
 reset and pulse synchronizers      52        30      10.9         30
-============================= ======= ========= ========= ==========
 total, unit run                37,697     9,489   5,929.4
 total, flat run                35,849     9,486   5,803.3      9,486
 ============================= ======= ========= ========= ==========
@@ -628,7 +627,6 @@ own logic                       1,149        12      54.8         12
 reset and pulse synchronizers      21        12       4.4         12
 ``u_clk_div``                       9         3       1.4          3
 macros and partitions              16         0  11,233.3          0
-============================= ======= ========= ========= ==========
 total, unit run                35,623     9,191  16,475.1
 total, flat run                36,614     9,191  16,537.3      9,191
 ============================= ======= ========= ========= ==========

@@ -146,7 +146,6 @@ def level_table(args_level, macros):
         unit_area += row["area"]
     if macro_row["cells"]:
         out.append(line("macros and partitions", f"{macro_row['cells']:,}", "0", f"{macro_row['area']:,.1f}", "0"))
-    out.append(rule)
     out.append(line("total, unit run", f"{unit_cells + macro_row['cells']:,}", f"{unit_registers:,}",
                     f"{unit_area + macro_row['area']:,.1f}", ""))
     out.append(line("total, flat run", f"{int(flat['cells']):,}", f"{int(flat['registers']):,}",
