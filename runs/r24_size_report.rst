@@ -70,8 +70,8 @@ Each is one flop of about 0.29 um2 (``DFFHQNx1``), so the 20 come to some
 * ``cmd_delimiter`` (3 flops) and ``end_check_q[2]`` (1 flop) follow from
   the codes that the merge writes. Bit 1 of the delimiter's first byte is
   the complement of bit 0 in the preamble byte and in every SMD-C code, and
-  so on for two more pairs, and the one-hot check kind held for the frame
-  end never takes its mCRC bit. Each saving would need a recoded register
+  bits 5 and 6 are tied to bits 4 and 3 over the same codes. The one-hot
+  check kind held for the frame end never takes its mCRC bit. Each saving would need a recoded register
   for one to three flops, so they stay until the RTL is opened for a reason
   of its own.
 * ``in_near_at_q[0]`` (1 flop) holds whether lane 0 has ``/T/``, as
