@@ -145,6 +145,10 @@ export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+# The view's clock tree path left the partitions' registers up to 31 ps ahead of the top's in flat
+# timing (run r28: spread 100.3 ps against 100), so each partition's core_clk pin is fed through one
+# more buffer after the tree.
+export PARTITION_CLOCK_DELAY  = {u_port*/core_clk {BUFx4_ASAP7_75t_L}}
 # test_mode is held at 0 by the functional constraints, which hides the slew of its nets.
 export REPAIR_CONSTANT_PORTS  = test_mode:0
 # Layout also repairs hold from the scan inputs, which functional mode holds still.

@@ -5,6 +5,25 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] skew_schedule.tcl]
 attach_scheduled_sinks
 
+# PARTITION CLOCK PINS
+# The tree builder places a partition's clock pin by the clock tree path of the partition's view.
+# Where that leaves the partition's registers ahead of the top's, each pin that PARTITION_CLOCK_DELAY
+# names goes behind buffers of its own, listed from the tree to the pin.
+set block [ord::get_db_block]
+foreach entry [setting PARTITION_CLOCK_DELAY] {
+  lassign $entry pattern cells
+  foreach pin [get_pins $pattern] {
+    set name [string map {/ _ . _} [get_full_name $pin]]_delay
+    set load $pin
+    foreach cell [lreverse $cells] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name $name]
+      set input [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
+      set load $input
+    }
+    puts "Partition clock pin [get_full_name $pin] behind [llength $cells] buffers"
+  }
+}
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the constraints can only
 # measure once the tree stands. They are read again here, ahead of timing repair, and the clocks
