@@ -89,6 +89,46 @@ Other checks
   ``result_valid`` of three CRC units, ``u_reasm*.next_start``). Synthesis
   removes them under the keep policy too, so they cost no cell.
 
+RTL change, tried and not kept
+------------------------------
+
+The seven flops of ``u_rx_parse`` that serve no function were removed in a
+trial of the RTL (``in_near_end_q``, ``dec_term_end_q[4]`` and
+``in_near_at_q[0]``), with every value that other logic reads unchanged,
+and the partition was synthesized again, flat and by unit. The top takes
+the partition as a black box, so its figures do not change.
+
+=========================== ======== ========= ========= ===================
+mms_port                    cells    registers area um2  ``u_rx_parse``, unit
+                                                         run: cells / area
+=========================== ======== ========= ========= ===================
+frozen RTL (4dc349e)        35,849   9,486     5,803.3   1,923 / 310.7
+without the seven flops     36,224   9,479     5,845.4   1,908 / 306.8
+=========================== ======== ========= ========= ===================
+
+In the unit that changed the saving is what the flops were, 15 cells and
+3.9 um2. The flat netlist grew by 375 cells and 42 um2, all of it outside
+``u_rx_parse``. Synthesis meets the estimated 800 ps clock with 0 to 1 ps
+to spare in both runs, and its timing-driven mapping lands differently on
+the transmit side when anything changes (the unit run moved by 601 cells in
+``u_tx_merge``, which was not edited). The change is therefore below the
+synthesis's own spread. The partition's outline is set from the synthesized
+area at 54% (run r25), and 42 um2 more would take it one pair of rows
+higher, to 13,995 um2 against the goal of 13,900 um2. The RTL was left as
+frozen and the seven flops stand in ``signoff/pending``.
+
+* Sign-off's bench check (lock, design, bench), both levels, with the
+  trial RTL: PASS, 13 of 13 items for the partition and 19 of 19 for the
+  top, ``FIGURE line_gbps 100.00`` at both.
+* The equivalence check of the placed partition against the trial RTL:
+  EQUIVALENT.
+* ``mms_rx_parse`` before and after the change, compared by a bounded
+  model check (a miter of the two, every register starting at 0, reset
+  held for the first two cycles, outputs compared from the fourth to the
+  tenth cycle for every input sequence): no difference. The check is
+  bounded and starts from one state, so it is evidence and not a proof. A
+  run to the sixteenth cycle stopped undecided at its 1,500 s limit.
+
 Not run
 -------
 
