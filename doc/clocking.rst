@@ -26,10 +26,14 @@ TREE):
   arrival, and repairs setup at SS and hold at FF with 10 ps in hand.
 
 The partition's timing views give the clock tree delay from its ``core_clk``
-pin to its registers (``max_clock_tree_path``, about 240 to 277 ps at SS).
+pin to its registers (``max_clock_tree_path``, about 237 to 294 ps at SS).
 The tree builder takes this into account, so the partition pins are reached
 that much earlier than the top's registers. Flat timing measures where the
-partition's registers land against the top's.
+partition's registers land against the top's. On the 54% partition (run r28)
+they landed up to 31 ps ahead of the top's latest registers and the core
+spread came to 100.3 ps, so each partition's ``core_clk`` pin is fed through
+one BUFx4 after the tree (``PARTITION_CLOCK_DELAY`` in the top's settings).
+Run r29 then gave 82.5 ps.
 
 Flat timing (``make flat-timing``) measures every tree from the top's clock
 port to the sinks inside the partitions, at SS with the derates of the
@@ -37,15 +41,16 @@ constraints. ``core_clk`` is held to 600 ps of insertion and 100 ps of spread
 across the hierarchy. Each ``p<N>_rx_clk`` and ``p<N>_tx_clk`` is held to
 350 ps of insertion and 80 ps of spread over its own sinks, which all lie in
 one partition. Insertion is the latest late arrival, and the spread runs from
-the earliest early to the latest late arrival. Top run r23 on partition run
-r13 gave the same figures for all four ports to within 0.2 ps:
+the earliest early to the latest late arrival. Top run r29 on partition run
+r25 gave these figures, the same for all four ports to within 0.2 ps:
 
-========== ===== =================== ================ =================== ================
-clock      sinks insertion SS (ps)   spread SS (ps)   insertion FF (ps)   spread FF (ps)
-========== ===== =================== ================ =================== ================
-rx_clk      1055 172.8               35.2             104.1               23.3
-tx_clk       178 91.0                17.5             55.5                10.6
-========== ===== =================== ================ =================== ================
+============ ====== ================= ============== ================= ==============
+clock        sinks  insertion SS (ps) spread SS (ps) insertion FF (ps) spread FF (ps)
+============ ====== ================= ============== ================= ==============
+``core_clk`` 41,674 402.0             82.5           250.0             55.5
+rx_clk        1,055 173.1             34.7           103.3             22.4
+tx_clk          178 93.3              16.4           56.6              10.0
+============ ====== ================= ============== ================= ==============
 
 Shift mode gives the same arrivals, since both modes use the same trees.
 
@@ -99,8 +104,8 @@ offset, and those ahead of the chosen entry are removed. The rows aim at
 100 ps for the banks and 105 ps for the descriptor stores, since the routed
 offsets came up to 20 ps below the estimates of the tree step, and the
 inputs need about 45 ps of offset at FF to meet their 50 ps of hold without
-buffers. In run r28 the SRAMs came 95.6 to 107.2 ps early at SS and 43.6 to
-54.3 ps at FF, with setup at their pins +67 ps or more, hold at FF +35.8 ps
+buffers. In run r29 the SRAMs came 94.8 to 107.6 ps early at SS and 42.8 to
+54.6 ps at FF, with setup at their pins +83 ps or more, hold at FF +35.9 ps
 or more, and no hold buffer in any cone that feeds them, while their read
 data gain the same time towards the registers that take them.
 
@@ -110,9 +115,13 @@ clock-to-output, the inverter and the clock select come ahead of the
 ``cfg_clk`` tree. Without that, ``cfg_clk`` reached its registers about
 300 ps after the ``core_clk`` registers and every crossing between the two
 missed by up to 180 ps. The clock select's ``core_clk`` input, which only
-scan shift uses, is hung four levels above its leaf so that ``cfg_clk`` in
-shift lands near the ``core_clk`` registers. The divider's offset (394 ps at SS in run r23) is the
-delay of the generated clock's own source and is far above the 120 ps that
+scan shift uses, is hung six levels above its leaf so that ``cfg_clk`` in
+shift lands near the ``core_clk`` registers. At four levels (run r28) it came
+182 ps early, ``cfg_clk`` reached the register files 77 ps after
+``core_clk`` at FF in shift, and 29 crossings from ``core_data_q`` into
+``r_data_q`` missed hold by up to 9.3 ps. Six levels gave 259 ps in run
+r29. The divider's offset (407 ps at SS in run r29) is the delay of the
+generated clock's own source and is far above the 120 ps that
 bounds a scheduled offset. It is listed with the others so that the
 read-back shows it, and the 120 ps bound is not applied to these two rows.
 The divider flop is left out of the scan chains, since in test mode the
@@ -161,7 +170,7 @@ functional mode, setup at SS and hold at FF, each corner in a session of its
 own. For every register above it reports the worst path from any of its bits
 back to one of its bits, with scan inputs left out. The clock columns give
 the clock network delay from the partition's ``core_clk`` pin at launch and
-at capture, and the common-path credit. Partition run r13 gave:
+at capture, and the common-path credit. Partition run r25 gave:
 
 .. list-table::
    :header-rows: 1
@@ -174,89 +183,89 @@ at capture, and the common-path credit. Partition run r13 gave:
      - hold slack FF (ps)
      - launch / capture / credit FF (ps)
    * - u_rx_align.u_crc_pre.state_q
-     - state_q[30] to state_q[3]
-     - 93.5
-     - 252.5 / 216.5 / 35.4
-     - state_q[6] to state_q[6]
-     - 67.0
-     - 130.4 / 150.8 / -20.4
+     - state_q[9] to state_q[12]
+     - 90.7
+     - 240.5 / 206.3 / 19.4
+     - state_q[13] to state_q[13]
+     - 59.6
+     - 126.5 / 146.2 / -19.6
    * - u_rx_align.u_crc_exp.state_q
-     - state_q[30] to state_q[23]
-     - 90.6
-     - 251.9 / 217.9 / 14.8
+     - state_q[25] to state_q[15]
+     - 62.7
+     - 241.8 / 205.5 / 25.6
      - state_q[19] to state_q[19]
-     - 47.4
-     - 132.8 / 152.7 / -20.0
+     - 36.0
+     - 126.3 / 146.0 / -19.6
    * - u_tx_merge.u_exp_crc.state_q
-     - state_q[19] to state_q[10]
-     - 86.0
-     - 252.8 / 216.7 / 17.1
+     - state_q[30] to state_q[3]
+     - 91.6
+     - 241.7 / 207.7 / 26.0
      - state_q[31] to state_q[31]
-     - 67.0
-     - 134.8 / 155.8 / -21.0
+     - 67.7
+     - 126.5 / 146.0 / -19.5
    * - u_tx_merge.u_pre_crc.state_q
-     - state_q[14] to state_q[11]
-     - 46.0
-     - 252.5 / 216.9 / 35.8
-     - state_q[27] to state_q[27]
-     - 58.2
-     - 133.6 / 154.5 / -20.9
+     - state_q[6] to state_q[21]
+     - 59.6
+     - 243.1 / 207.2 / 19.2
+     - state_q[8] to state_q[8]
+     - 56.9
+     - 126.1 / 145.6 / -19.4
    * - u_tx_merge.cut_q
      - cut_q to cut_q
-     - 239.2
-     - 253.3 / 216.5 / 36.8
+     - 227.0
+     - 242.0 / 207.1 / 34.9
      - cut_q to cut_q
-     - 66.0
-     - 133.5 / 154.5 / -20.9
+     - 70.8
+     - 127.0 / 146.8 / -19.8
    * - u_tx_merge.sent_q
-     - sent_q[0] to sent_q[2]
-     - 373.2
-     - 251.7 / 217.0 / 17.1
+     - sent_q[0] to sent_q[1]
+     - 391.8
+     - 248.6 / 213.7 / 34.9
      - sent_q[1] to sent_q[1]
-     - 55.5
-     - 134.1 / 155.2 / -21.1
+     - 56.6
+     - 133.4 / 154.0 / -20.6
    * - u_tx_merge.pre_pos_valid_q
-     - pre_pos_valid_q[1] to pre_pos_valid_q[1]
-     - 173.6
-     - 253.5 / 216.6 / 36.8
-     - pre_pos_valid_q[3] to pre_pos_valid_q[2]
-     - 63.5
-     - 133.9 / 154.9 / -20.7
+     - pre_pos_valid_q[3] to pre_pos_valid_q[0]
+     - 182.7
+     - 248.8 / 214.2 / 26.5
+     - pre_pos_valid_q[4] to pre_pos_valid_q[3]
+     - 39.3
+     - 126.5 / 154.0 / -6.3
    * - u_tx_merge.pre_pos_end_q
      - pre_pos_end_q[3] to pre_pos_end_q[1]
-     - 142.5
-     - 251.4 / 216.8 / 27.7
-     - pre_pos_end_q[1] to pre_pos_end_q[1]
-     - 52.6
-     - 133.9 / 155.0 / -21.0
+     - 117.0
+     - 243.1 / 214.1 / 10.5
+     - pre_pos_end_q[3] to pre_pos_end_q[2]
+     - 52.2
+     - 127.0 / 154.1 / -6.3
    * - u_tx_merge.pre_pos_bytes_q
-     - pre_pos_bytes_q[0][4] to pre_pos_bytes_q[0][2]
-     - 155.4
-     - 253.7 / 215.0 / 17.1
+     - pre_pos_bytes_q[0][4] to pre_pos_bytes_q[0][1]
+     - 123.4
+     - 248.3 / 213.2 / 35.2
      - pre_pos_bytes_q[3][4] to pre_pos_bytes_q[2][4]
-     - 34.8
-     - 132.4 / 154.9 / -10.3
+     - 28.2
+     - 127.0 / 154.2 / -6.3
    * - u_tx_merge.exp_pos_valid_q
      - exp_pos_valid_q[3] to exp_pos_valid_q[0]
-     - 243.9
-     - 254.1 / 216.6 / 22.7
-     - exp_pos_valid_q[1] to exp_pos_valid_q[0]
-     - 52.0
-     - 134.1 / 155.6 / -13.4
+     - 265.3
+     - 241.7 / 205.5 / 26.2
+     - exp_pos_valid_q[3] to exp_pos_valid_q[3]
+     - 51.8
+     - 126.5 / 146.4 / -19.8
    * - u_tx_merge.exp_pos_start_q
-     - exp_pos_start_q[0] to exp_pos_start_q[1]
-     - 251.4
-     - 253.1 / 215.7 / 27.9
+     - exp_pos_start_q[0] to exp_pos_start_q[0]
+     - 245.1
+     - 240.0 / 205.2 / 34.8
      - exp_pos_start_q[3] to exp_pos_start_q[3]
-     - 50.3
-     - 134.3 / 155.2 / -20.9
+     - 48.6
+     - 126.3 / 146.1 / -19.8
    * - u_tx_merge.active_q
      - active_q to active_q
-     - 523.0
-     - 253.7 / 216.8 / 37.0
+     - 543.5
+     - 241.3 / 206.2 / 35.1
      - active_q to active_q
-     - 66.8
-     - 134.2 / 155.3 / -21.1
+     - 57.2
+     - 126.4 / 146.2 / -19.8
 
 We put no scheduled offset on these registers, as finding R8 of the first
 review in the design review says. An offset moves the clock of the whole
@@ -266,10 +275,10 @@ from the paths that the register launches. The table shows that the loops
 close without one. Launch and capture differ by the derates and, where the
 path runs between two bits, by up to 22 ps between their leaves. The
 common-path credit returns the derates on the shared part of the tree (at SS
-on the receive CRC, 252.5 ps at launch and 216.5 ps at capture against a
-credit of 35.4 ps). The tightest loop is the preemptable transmit CRC with
-46.0 ps of setup slack, and the tightest hold is 34.8 ps on the preemptable
-byte counts.
+on the preemptable receive CRC, 240.5 ps at launch and 206.3 ps at capture
+against a credit of 19.4 ps). The tightest loop is the preemptable transmit
+CRC with 59.6 ps of setup slack, and the tightest hold is 28.2 ps on the
+preemptable byte counts.
 
 The same target lists, for each level, the registers off these loops whose
 setup would gain from an early clock, with the hold slack of the paths they

@@ -289,3 +289,58 @@ something are in this folder.
      - 35,849 / 36,614
      - 5,803 / 16,537
      - :doc:`r24_size_report`
+   * - r25
+     - mms_port
+     - 54% outline, GDS and views (flow figures)
+     - +34.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 42,165
+     - 7,082
+     - :doc:`r25_port_outline`
+   * - r26
+     - mms_top
+     - GDS on partition r25, SRAM rows at 75 and 90 ps; schedule read-back failed
+     - +29.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 45,051
+     - 6,707
+     - :doc:`r26_sram_offsets`
+   * - r27
+     - mms_top
+     - SRAM rows at 95 and 105 ps; schedule read-back failed
+     - +34.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 45,621
+     - 6,762
+     - :doc:`r26_sram_offsets`
+   * - r28
+     - mms_top
+     - SRAM buffer chain with a chosen entry; flat timing failed (spread, shift hold)
+     - +18.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 45,038
+     - 6,717
+     - :doc:`r26_sram_offsets`
+   * - r29
+     - mms_top
+     - partition clock pins behind a buffer, clock select six levels up; flat timing passed
+     - +28.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 44,625
+     - 6,682
+     - :doc:`r29_top_route`
