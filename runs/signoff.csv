@@ -1,18 +1,18 @@
 name,figure,value
 mms_port,bench_line_gbps,100
-mms_port,cell_area_um2,7084.83
-mms_port,core_area_um2,13522.7
-mms_port,die_area_um2,14157.4
+mms_port,cell_area_um2,7082
+mms_port,core_area_um2,13272.9
+mms_port,die_area_um2,13898.2
 mms_port,excepted_endpoints,1484
 mms_port,exceptions,44
-mms_port,hold_slack_ns,0.008932
+mms_port,hold_slack_ns,0.008672
 mms_port,max_delays_ns,12.08
 mms_port,period_ns,0.8
-mms_port,power_mw,21.997
-mms_port,setup_slack_ns,0.02445
+mms_port,power_mw,21.8957
+mms_port,setup_slack_ns,0.044632
 mms_port,synth_cells,35849
 mms_port,timed_endpoints,38755
-mms_port,wire_length_um,288881
+mms_port,wire_length_um,288249
 mms_top,bench_line_gbps,100
 mms_top,cell_area_um2,6744.34
 mms_top,core_area_um2,90012.8

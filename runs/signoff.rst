@@ -203,3 +203,30 @@ of 936 windows), coverage 97.5% of lines and 97.4% of branches, 29 of 30
 and 20 of 20 mutants caught (the survivor is the synchronized pointer bit
 described in the verification document). The constraint audit ran about
 75 minutes, from about 23 minutes into the run to 5,861 s.
+
+mms_port, run r25 on the 54% outline
+------------------------------------
+
+The whole run on commit 86f8aa3 (``-j 4``, about 40 minutes), recorded in
+``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  slack        36 of 36 items passed, 891 s
+   PASS  routing      6 of 6 items passed, 1429 s
+   PASS  coverage     3 of 3 items passed, 1431 s
+   PASS  gatesim      16 of 16 items passed, 2155 s
+   PASS  drc          3 of 3 items passed, 2292 s
+   PASS  ir           2 of 2 items passed, 2330 s
+   PASS  mutants      2 of 2 items passed, 2387 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_line_gbps=100 synth_cells=35849 die_area_um2=13898 core_area_um2=13273 cell_area_um2=7082 wire_length_um=2.8825e+05 power_mw=21.896 period_ns=0.8 setup_slack_ns=0.044632 hold_slack_ns=0.008672 timed_endpoints=38755 exceptions=44 excepted_endpoints=1484 max_delays_ns=12.08
+   SIGNOFF PASS mms_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The die-area goal (13,900 um2) passes at 13,898 um2, utilization 53.92%.
+Setup slack is +44.6 ps (func, SS), hold +8.7 ps (FF, both modes), IR drop
+0.31% (2.2 mV) against 1%, power 21.9 mW. DRC judged 36 of 144 windows with
+no violation outside the stock block's classes (15,486 such markers).
+Coverage 97.5% of lines and 97.0% of branches, every mutant caught.
+
