@@ -188,6 +188,15 @@ checks-test:
 	bash tests/skew_schedule/run.sh
 	bash tests/loop_paths/run.sh
 
+# PICTURES FOR THE DOCUMENTS
+# doc/images holds the routed pictures of both levels at 64 colours (ImageMagick), small enough for
+# the README. The placed pictures come from mms_<level>-picture the same way.
+.PHONY: doc-images
+doc-images: mms_port-routed-picture mms_top-routed-picture
+	for level in mms_port mms_top; do \
+	  convert $(BUILD)/$$level/$${level}_routed.png -colors 64 PNG8:doc/images/$${level}_routed.png || exit 1; \
+	done
+
 # PROTOCOL MODELS
 model:
 	scripts/run_models.sh $(BUILD)/model model/*.m
