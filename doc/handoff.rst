@@ -47,7 +47,7 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN_mms_port=r13 RUN_mms_top=r23
+   make handoff RUN_mms_port=r25 RUN_mms_top=r29
 
 How the views are made
 ----------------------
@@ -87,3 +87,5 @@ From the routed databases of runs r13 (partition) and r23 (top), two
 hand-offs, the second with the GDS and view steps run again, gave manifests
 with the same sha256 for every file. KLayout's layout comparison found the
 rewritten streams equal to the stock ones, cell by cell and shape by shape.
+This comparison has not been repeated on the current hand-off of runs r25
+and r29.

@@ -7,10 +7,13 @@ edge, facing the PCS, and the switch core connects on the north edge. These
 notes are for placing and connecting four of these blocks on the die. The
 views that go with them are listed in :doc:`handoff`.
 
-Figures marked r13 come from the partition's layout run r13 and figures marked
-r23 from the top's run r23, both on the frozen RTL. The sizes are derived from
-the rules of the layout scripts, so a new run changes the values and not the
-rules.
+Figures marked r25 come from the partition's layout run r25 and figures marked
+r29 from the top's run r29 on that partition, both on the frozen RTL. The
+top's whole sign-off of run r29 has not yet given its figures, so top power,
+top IR drop and the top's sign-off run time are still those of run r23, the
+top on the taller partition of run r13 (die 259.2 x 352.35 um), and are
+marked r23. The sizes are derived from the rules of the layout scripts, so a
+new run changes the values and not the rules.
 
 Outline
 -------
@@ -23,24 +26,18 @@ register slices and register files along the north edge.
 size                   rule                                              value
 ====================== ================================================= ===================
 top die width          4 columns x 64.8 um                               259.2 um
-top die height         partition row (5.4 um), partition, 8.64 um gap    352.35 um (r23)
+top die height         partition row (5.4 um), partition, 8.64 um gap    348.03 um (r29)
                        to the SRAM band on a 2.16 um grid, bank
                        (84 um) and 2 um halo, strip, 1.08 um margin
-top die area                                                             91,329 um2 (r23)
+top die area                                                             90,209 um2 (r29)
 partition die width    60 um in whole sites (0.054 um)                   59.994 um
-partition die height   cell area with scan flops at 48%, whole pairs     235.98 um (r13)
-                       of rows, 1.08 um margin each side
+partition die height   cell area with scan twins x 1.103 at 54%, whole   231.66 um (r25)
+                       pairs of rows, 1.08 um margin each side
 partition origin       centred in its column, rounded down to the        u_port0 at (1.728, 5.4)
                        0.864 um grid, y = 5.4 um
 channel between        column pitch less partition width                 4.8 um
 partitions
 ====================== ================================================= ===================
-
-The partition is being laid out again on a shorter outline, about 60 x
-231.7 um. Its width and pin order stay. The SRAM band moves down with it, on
-its 2.16 um grid, so the top's height shrinks by the same amount, to about
-348 um if the partition comes out at 231.66 um. Both heights and the area are
-to be taken again from the new runs.
 
 The top routes on M2 to M7. Its LEF obstructs M1 to M7 over the whole die,
 so the chip may route over the block on M8 and M9 only.
@@ -52,7 +49,7 @@ Every signal pin is on M3 or M5 (vertical layers), on every second track and
 four widths long, and a bus lies in bit order. Ports that are wired straight
 to a partition pin lie on the same track directly over or under that pin.
 Spans below are in um from the west edge of the top, for port 0; port N lies
-N x 64.8 um further east. Counts are from the top's LEF of run r23.
+N x 64.8 um further east. Counts are from the top's LEF of run r29.
 
 ====== ================ ===================================================== ======= ======= =====
 edge   span (port 0)    ports                                                 M3      M5      pins
@@ -78,7 +75,7 @@ Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are M7 straps, 0.544 um wide, running north to south
-over the whole die, one pair every 10.8 um (25 straps of each net, r23). The
+over the whole die, one pair every 10.8 um (24 straps of each net, r29). The
 chip's grid is to join them from M8. Inside, M7 feeds the partitions' M6 supply
 pins, the top's own M5 and M6 grid, and the SRAM supply rails through M5.
 
@@ -116,27 +113,34 @@ balances the block's pin against its own registers with that figure.
 ==================================== ============ ======================= =====
 figure                               limit        measured                run
 ==================================== ============ ======================= =====
-``core_clk`` insertion, any sink, SS 600 ps       386 ps                  r23
-``core_clk`` skew across the block,  100 ps       83.9 ps (top 308 to     r23
-SS with derates                                   386 ps, partitions 302
-                                                  to 373 ps)
-partition insertion, core / rx / tx  320 / 350 /  265 / 160 / 73 ps       r13
+``core_clk`` insertion, any sink, SS 600 ps       402.0 ps                r29
+``core_clk`` skew across the block,  100 ps       82.5 ps (top 325.7 to   r29
+SS with derates                                   396.6 ps, partitions
+                                                  319.5 to 402.0 ps)
+partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps       r25
                                      350 ps
-partition skew, core / rx / tx       80 ps        53.1 / 33.3 / 15.0 ps   r13
+partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   r25
 ==================================== ============ ======================= =====
 
 The ``rx`` and ``tx`` pins of the top lie under the partition pins they
 drive, so the top adds only that short wire to the partition's insertion.
+Timed flat from the top's pins at SS, ``p<N>_rx_clk`` reaches its sinks in
+at most 173.1 ps with a spread of 34.7 ps, and ``p<N>_tx_clk`` in 93.3 ps
+with 16.4 ps (r29).
 
 Some sinks are clocked early on purpose, and the schedule is delivered as
-``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). The
-twelve SRAMs take their clock from a tap three levels above their leaf, 51 to
-69 ps before the registers around them at SS (r23), which gives their inputs
-their hold time without hold buffers. The divider flop of ``cfg_clk`` is
-clocked at the root of the tree, 394 ps ahead at SS (r23), and the clock
-select's scan input four levels above its leaf. A chip tool that rebuilds or
-rebalances the block's trees must keep these offsets, so the block's clock
-nets are to be left as they are.
+``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). Each of
+the twelve SRAMs takes its clock from a tap of the tree through up to three
+BUFx2 ahead of a BUFx8 of its own, with the level and the entry into that
+chain chosen by timing. They are clocked 94.8 to 107.6 ps before the
+registers around them at SS (r29), which gives their inputs their hold time
+without hold buffers. The divider flop of ``cfg_clk`` is clocked at the root
+of the tree, 407 ps ahead at SS (r29), and the clock select's scan input six
+levels above its leaf, 259 ps ahead (r29). Each partition's ``core_clk`` pin
+is fed through one BUFx4 after the tree, which brings the partitions'
+registers level with the top's. A chip tool that rebuilds or rebalances the
+block's trees must keep these offsets, so the block's clock nets are to be
+left as they are.
 
 Resets
 ------
@@ -248,28 +252,28 @@ mode, corner check  points worst slack, worst slack, error, most      error,
                            model (ps)   flat (ps)    optimistic (ps)  median
                                                                       (ps)
 ============ ====== ====== ============ ============ ================ ==========
-func, SS     setup  6,108  54.9         55.8         +2.8             -0.5
-func, FF     hold   6,108  41.1         40.6         +7.4             0.0
-shift, SS    setup  6,140  6,060.2      6,060.5      +2.8             -0.5
-shift, FF    hold   6,140  27.0         28.6         +7.4             0.0
+func, SS     setup  6,108  46.0         47.1         +3.6             -0.6
+func, FF     hold   6,108  38.4         35.8         +7.2             0.0
+shift, SS    setup  6,140  6,052.7      6,053.9      +3.6             -0.6
+shift, FF    hold   6,140  14.3         16.0         +7.2             0.0
 ============ ====== ====== ============ ============ ================ ==========
 
 The error is the model's slack less the flat slack of the same point, over
 every point that both methods time. Both methods found the same points in
 every run. The most optimistic error is the largest one where the model gives
 more slack than flat timing. The figures are from the routed netlists and
-parasitics of runs r13 and r23, and the flat sessions gave the same worst
-slack as the flat timing of those runs.
+parasitics of runs r25 and r29, and the flat sessions gave the same worst
+boundary slack as the flat timing of those runs.
 
-The worst boundary slack of the two methods agrees within 1.6 ps. Paths out
+The worst boundary slack of the two methods agrees within 2.6 ps. Paths out
 of a partition are read closely, with a median error of 0.0 to -0.5 ps and
-at most +2.8 ps optimistic. Paths into a partition are read less well: setup
-is pessimistic by 3.6 ps at the median (down to -11.9 ps), and hold is
-optimistic by 3.7 ps at the median and by up to 7.4 ps, worst at
-``u_port0/tx_pre_data[78]``. The cause of this offset has not been traced.
+at most +3.6 ps optimistic. Paths into a partition are read less well: setup
+is pessimistic by 3.8 ps at the median (down to -13.2 ps), and hold is
+optimistic by 3.7 ps at the median and by up to 7.2 ps, worst at
+``u_port2/tx_exp_data[39]``. The cause of this offset has not been traced.
 When the block is timed on the partition's views, hold at the partition
 inputs should therefore be read with 8 ps in hand. The lowest flat hold
-slack at the boundary is 28.6 ps (shift, FF, r23), so no boundary path that
+slack at the boundary is 16.0 ps (shift, FF, r29), so no boundary path that
 the model passes fails in flat timing.
 
 SRAM figures
@@ -291,10 +295,13 @@ is to deliver the supply at the block's M7 straps.
 =================== ======= ============================ =====
 level               limit   measured                     run
 =================== ======= ============================ =====
-``mms_port``        1%      0.36% (2.5 mV)               r13
+``mms_port``        1%      0.31% (2.19 mV)              r25
 ``mms_top``         2%      1.86% on VDD, 1.88% on VSS   r23
                             (13.1 mV)
 =================== ======= ============================ =====
+
+The top's figure is that of run r23 on the taller outline, and run r29's
+sign-off is to replace it.
 
 The top's analysis takes each partition and SRAM as a load at its supply
 pins:
@@ -307,9 +314,13 @@ load                count power       source
 ``fakeram7_64x21``  4     1 mW        estimate
 =================== ===== =========== ============================================
 
+The partition's load is still set at the power of run r13. Run r25 gives
+21.9 mW under the same workload, 0.1 mW less, so the top's analysis stays on
+the safe side.
+
 Sign-off gives 208.9 mW for the routed top under the sustained workload
-(r23). The excerpt of that run does not split the figure into the top's own
-cells and the loads above.
+(r23, the taller top). The excerpt of that run does not split the figure
+into the top's own cells and the loads above.
 
 Rerunning sign-off
 ------------------
@@ -338,7 +349,7 @@ command                                   what it does
                                           folder of its own
 ========================================= =================================================
 
-A whole run of the partition took about 45 minutes (r13) and of the top
+A whole run of the partition took about 40 minutes (r25) and of the top
 about 2 hours 20 minutes (r23, with ``patience = 5`` for the constraint
 audit). Short excerpts of every whole run are kept in the run record Sign-off
 runs.
