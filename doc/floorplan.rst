@@ -26,7 +26,8 @@ area, so it takes the synthesized area with every flop that the scan swap
 will replace counted at the size of its scan twin, and grows it by the ratio
 that the last routed partition gave. In run r13 the routed cells and taps
 took 7,160.6 um2 against 6,490.2 um2 synthesized with scan twins, a growth
-of 1.103 for the clock tree, hold buffers, timing repair and taps.
+of 1.103 for the clock tree, hold buffers, timing repair and taps. Run r25,
+on the outline below, took 7,156.4 um2, which gives the same ratio.
 
 ================ ============================================= ===========
 size             rule                                          value
@@ -44,9 +45,10 @@ placed band      utilization of the rows after placement       48 to 54%
 
 The values are those of the netlist of 35,849 cells (5,803 um2, 9,486
 registers, ``CDC_DEPTH`` 6). With scan twins it needs 229.22 um of core
-height, which rounds up to 229.50 um, so the routed partition is expected at
-53.9%. One more pair of rows would take the die to 13,930 um2, over the
-specification's goal of 13,900 um2 for the partition.
+height, which rounds up to 229.50 um, so the routed partition was expected
+at 53.9%. Run r25 routed it at 53.92%. One more pair of rows would take the
+die to 13,930 um2, over the specification's goal of 13,900 um2 for the
+partition.
 
 The transmit and receive PCS registers are fenced into a band of 16 rows
 (4.32 um) along the south edge, each under its own half of the pins, so that
@@ -86,8 +88,9 @@ and M6 (0.288 um, horizontal) in VDD and VSS pairs every 5.4 um, and the M6
 straps are the partition's supply pins. At an assumed 60 mW per partition
 (10 uA/um2), a rail between two M5 straps drops about 0.5 mV and an M5 strap
 between two M6 straps about 0.8 mV, well within the 1% (6.3 mV at SS) share
-of the partition. Sign-off measures the drop from the real power. Taps
-are placed every 25 um in each row, as the kit asks.
+of the partition. Sign-off, which takes the real power, measured 0.31%
+(2.19 mV) in run r25. Taps are placed every 25 um in each row, as the kit
+asks.
 
 Scan
 ~~~~
@@ -130,23 +133,31 @@ size               rule                                             value
 die width          4 columns x 64.8 um                              259.2 um
 channel            column pitch less partition width                4.8 um
 partition row      partitions 5.4 um above the south edge
-band               8.64 um above the partitions, on a 2.16 um grid
+band               8.64 um above the partitions, on a 2.16 um grid  246.24 um
                    (rows and M4 tracks)
 bank inset         1.08 um from the column edge, inward to the grid
 band middle        between the bank halos                           24.2 um
-strip              strip cells / 50% / die width, at least 10.8 um  14.58 um
-die height         partitions, band, SRAM, halo, strip, margin      352.35 um
+strip              strip cells / 50% / die width, at least 10.8 um, 14.58 um
+                   whole rows (0.27 um)
+die height         band, SRAM (84 um) and halo to whole rows,       348.03 um
+                   strip, 1.08 um margin
 placed band        utilization of the top's rows after placement    40 to 55%
 ================== ================================================ ===========
 
-The channels between the partitions are 4.8 um wide and the gap between a
-partition and the banks above it is 9.18 um with the halo, both within the
-10 um that the plan allows.
+On the partition of run r25 the partitions end at 237.06 um, so the band
+starts at 246.24 um (245.70 um rounded up to the grid). The banks and their
+halo end at 332.24 um, the strip starts on the next row at 332.37 um, and
+the strip and margin take the die to 348.03 um (90,209 um2). The channels
+between the partitions are 4.8 um wide and the gap between a partition and
+the banks above it is 9.18 um with the halo (r29), both within the 10 um
+that the plan allows.
 
-The heights are those of the first top netlist (37,593 cells, 5,094 um2 of
-the top's own cells), which fills 47.4% of the top's rows after placement.
-The rows are set by the macros rather than by the cells, so the band only
-holds the top's logic to what the band middles and the strip can take.
+The strip takes 1,870.4 um2 of cells in run r29, which at 50% over the die
+width needs 14.43 um and rounds up to 14.58 um. The first top netlist
+(37,593 cells, 5,094 um2 of the top's own cells) filled 47.4% of the top's
+rows after placement. The rows are set by the macros rather than by the
+cells, so the band only holds the top's logic to what the band middles and
+the strip can take.
 
 The stream registers of each port are fenced into a band of 24 rows
 (6.48 um) along the north edge of its column, under the pins they drive. The

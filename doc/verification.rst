@@ -256,9 +256,11 @@ all       29 of 30  29 of 30                 26
 control   20 of 20  20 of 20                 14
 ========= ========= ======================== ===
 
-The bench is the same in both runs. On this branch sign-off's lock, design
-and bench checks also pass at both levels (top 19 of 19 items in 152 s,
-partition 13 of 13 in 149 s, line rate 100 Gb/s in both).
+The bench is the same in both runs. The top's sign-off of run r29 draws
+the mutants again and has not yet given its results. On this branch
+sign-off's lock, design and bench checks also pass at both levels (top 19
+of 19 items in 152 s, partition 13 of 13 in 149 s, line rate 100 Gb/s in
+both).
 In this branch's mutant run (601 s) sign-off also proved 1 mutant of the
 first draw and 3 of the second equivalent before simulation and did not
 count them. Both runs leave one survivor, which sign-off reports as::
@@ -370,6 +372,8 @@ all       27 of 30       30 of 30   26
 control   17 of 20       20 of 20   14
 ========= ============== ========== ===
 
+The partition's sign-off of run r25 gave the same, 30 of 30 and 20 of 20.
+
 Reset simulation
 ----------------
 
@@ -392,22 +396,28 @@ clock gate and the AND-OR cell of the divider) run on small models of our
 own in ``tests/models/``. The SRAM models are read-first, store every write
 and return x until a written word is read.
 
+The last run, on the RTL of layout runs r25 and r29, passes at both levels:
+
 ========= =============== ====== ======= ======= ======
 level     control outputs bits   samples unknown result
 ========= =============== ====== ======= ======= ======
-mms_port  31              186    11,976  1,591   fail
-mms_top   86              712    32,570  6,336   fail
+mms_port  31              186    11,976  0       pass
+mms_top   86              712    32,570  0       pass
 ========= =============== ====== ======= ======= ======
 
-The last run fails at both levels on these outputs:
+The first runs failed at both levels (1,591 unknown samples in the
+partition, 6,336 at the top) on these outputs, which the RTL now holds at 0
+(commit 67036a6):
 
 * ``rx_exp_start``, ``rx_exp_end``, ``rx_exp_bytes`` and ``rx_exp_error``
-  (``p<N>_rx_exp_*`` at the top) are x in all 396 samples while
-  ``rx_exp_valid`` is 0. The output register ``u_rx_exp_reg`` loads its
+  (``p<N>_rx_exp_*`` at the top) were x in all 396 samples while
+  ``rx_exp_valid`` was 0. The output register ``u_rx_exp_reg`` loads its
   payload in every cycle from the express buffer, whose entries have no
-  reset, so an entry that was never written shows through.
-* ``rx_frag_bytes`` of the partition is x in the first 7 samples after the
-  reset, since neither it nor its source is reset.
+  reset, so an entry that was never written showed through. The buffer now
+  gives these fields as 0 while it offers no word.
+* ``rx_frag_bytes`` of the partition was x in the first 7 samples after the
+  reset, since neither it nor its source was reset. It is now reset and
+  reads 0 without a valid word.
 
 A copy of the RTL without the reset of ``tx_abort_toggle`` in ``mms_port``
 added ``stat_tx_abort``, x in 395 samples, to these failures. Note that an
@@ -439,7 +449,7 @@ and the run fails unless:
   is on a chain, and at the top exactly one top chain runs through each chain
   of each partition.
 
-The last run passed on the routed netlists of runs r08 (partition) and r12
+The last run passed on the routed netlists of runs r25 (partition) and r29
 (top):
 
 ============= ========================== ===== ============
@@ -449,18 +459,18 @@ chain         clock                      flops ``scan_out``
 1, top 4N+1   ``tx_clk``                 162   true
 2, 3, top     ``core_clk``               4,111 complement
 4N+2, 4N+3
-top 16        ``core_clk``               4,326 true
+top 16        ``core_clk``               4,327 complement
 top 17        ``core_clk``               4,327 complement
 top 18        ``cfg_clk``                524   true
 ============= ========================== ===== ============
 
-The partition has 9,423 scan flops and the top 46,869, of which 9,177 are the
-top's own. ``make scan-sim-test`` edits the netlists and lists eleven ways
-(two flops' scan inputs swapped between chains, a chain cut inside a
-partition or at the top, two partition scan inputs crossed, an inverter
-added before a scan output, a chain pointed at the wrong partition chain, a
-flop left off the list) and each run fails on exactly the chains that it
-touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
+The partition has 9,423 scan flops and the top 46,870 over 19 chains, of
+which 9,178 are the top's own. ``make scan-sim-test`` edits the netlists
+and lists eleven ways (two flops' scan inputs swapped between chains, a
+chain cut inside a partition or at the top, two partition scan inputs
+crossed, an inverter added before a scan output, a chain pointed at the
+wrong partition chain, a flop left off the list) and each run fails on
+exactly the chains that it touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
 clock at the root of the tree and the clock select bypasses it in test mode.
 
 Coverage
@@ -468,8 +478,9 @@ Coverage
 
 The sign-off command's coverage check over the eight runs (commit
 9951871): lines 97.5% and branches 97.0% in the partition, lines 97.5% and
-branches 97.4% at the top, against a bar of 90%. It runs in CI at both
-levels.
+branches 97.4% at the top, against a bar of 90%. The partition's sign-off
+of run r25 and the top's of run r23 gave the same figures. It runs in CI at
+both levels.
 
 What is not covered
 -------------------
@@ -514,8 +525,10 @@ outputs from the sixth core edge after ``cfg_rst_n`` falls to the sixteenth
 after it rises, and ``cfg_phase``'s rhythm inside the reset. With the
 change, the same 200 runs from random initial values, 20 random starts of
 each of the other six runs and one start from all ones of all eight runs
-pass (run r22). Sign-off's gate-level runs of the routed top decide it at
-the netlist (run r23).
+pass (run r22). At the netlist, sign-off's gate-level runs passed 16 of 16
+items on the routed top of run r23 and on the routed partition of run r25.
+The gate-level runs of the top of run r29 are part of its sign-off, which
+has not yet given its results.
 
 Known weaknesses
 ----------------
