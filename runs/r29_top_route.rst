@@ -80,4 +80,15 @@ partition), ``make legal-test``, scan shift through all 19 top chains
 levels, the receive FIFO proof, ``make figures-test`` and ``make
 checks-test`` all passed on this layout. Sign-off's placement check stops
 on this top with the same vector range error as before (index 1269 of 409
-rows); the router's check passes (``make mms_top-legal``).
+rows on r28 and 1270 on r29); the router's check passes (``make mms_top-legal``).
+
+Sign-off
+--------
+
+The whole top run gave SIGNOFF OPEN with 28 checks passing and only the
+placement row open (``runs/signoff.rst``): setup +30.9 ps and hold +10.8 ps
+over both modes and three corners, IR drop 1.88%, DRC clean on 182 windows,
+die-area goal met at 90,209 um2. Sign-off's worst hold paths at FF lie inside
+the register files' ``cfg_clk`` logic (+11.7 ps in both modes). The AXI input
+paths that flat timing reads at +2.8 ps in shift are not among them, so the
+two apply the input budget differently; this was not traced further.

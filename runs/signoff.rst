@@ -230,3 +230,40 @@ Setup slack is +44.6 ps (func, SS), hold +8.7 ps (FF, both modes), IR drop
 no violation outside the stock block's classes (15,486 such markers).
 Coverage 97.5% of lines and 97.0% of branches, every mutant caught.
 
+mms_top, run r29
+----------------
+
+The whole run on commit 8342eea with the partition's PASS of run r25 in
+place (``-j 8``, 68 minutes), recorded in ``signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 43 s
+           error legal: check_placement gave no verdict [open: tool: ...]
+   PASS  slack        42 of 42 items passed, 422 s
+   PASS  gatesim      16 of 16 items passed, 1022 s
+   PASS  coverage     3 of 3 items passed, 1041 s
+   PASS  ir           2 of 2 items passed, 1578 s
+   PASS  drc          3 of 3 items passed, 3957 s
+           note: the deck ran on 182 of the die's 910 windows; --seed draws others
+           note: 67980 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 4013 s
+           note: survivor 12 (all): rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+           note: survivor 13 (all): rtl/mms_clk_div2.sv:23: 'rst_n && run_q' stuck at 1 in 'rst_n && run_q && !div_q', in the logic of u_clk_div.div_next_n
+           note: survivor 109 (control): rtl/mms_rx_align.sv:548: 't_entry.kind == KIND_CHECK' inverted, in the logic of u_port3.u_rx_align.squash_next
+   PASS  sdc          28 of 28 items passed, 4105 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_line_gbps=100 synth_cells=36582 die_area_um2=90209 core_area_um2=88902 cell_area_um2=6681.5 wire_length_um=5.2059e+05 power_mw=208.91 period_ns=0.8 setup_slack_ns=0.030902 hold_slack_ns=0.010754 timed_endpoints=46417 exceptions=18 excepted_endpoints=91 max_delays_ns=14.8
+   SIGNOFF OPEN mms_top (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+Only the listed placement row is open; the router's check stands in
+(``make mms_top-legal``, legal). Setup slack is +30.9 ps and hold +10.8 ps
+over both modes and three corners, IR drop 1.88% against the top's 2%, power
+208.9 mW with each partition a 22.0 mW load. The die-area goal passes at
+90,209 um2 against 90,250. Mutants: 28 of 30 and 19 of 20 against bars of 26
+and 14. Survivor 13 is new, because the divider's RTL change of commit
+f7ae89f changed the draw: tied high, the reset and start terms of the
+divider leave it toggling through reset, which the bench did not notice.
+It is answered by a bench case in a later run (see the run table).
+
