@@ -8,11 +8,8 @@ notes are for placing and connecting four of these blocks on the die. The
 views that go with them are listed in :doc:`handoff`.
 
 Figures marked r25 come from the partition's layout run r25 and figures marked
-r29 from the top's run r29 on that partition, both on the frozen RTL. The
-top's whole sign-off of run r29 has not yet given its figures, so top power,
-top IR drop and the top's sign-off run time are still those of run r23, the
-top on the taller partition of run r13 (die 259.2 x 352.35 um), and are
-marked r23. The sizes are derived from the rules of the layout scripts, so a
+r29 from the top's run r29 on that partition, both on the frozen RTL, and
+from their whole sign-off runs. The sizes are derived from the rules of the layout scripts, so a
 new run changes the values and not the rules.
 
 Outline
@@ -296,12 +293,9 @@ is to deliver the supply at the block's M7 straps.
 level               limit   measured                     run
 =================== ======= ============================ =====
 ``mms_port``        1%      0.31% (2.19 mV)              r25
-``mms_top``         2%      1.86% on VDD, 1.88% on VSS   r23
-                            (13.1 mV)
+``mms_top``         2%      1.88% on VDD (13.2 mV),      r29
+                            1.84% on VSS (12.9 mV)
 =================== ======= ============================ =====
-
-The top's figure is that of run r23 on the taller outline, and run r29's
-sign-off is to replace it.
 
 The top's analysis takes each partition and SRAM as a load at its supply
 pins:
@@ -319,8 +313,9 @@ The partition's load is still set at the power of run r13. Run r25 gives
 the safe side.
 
 Sign-off gives 208.9 mW for the routed top under the sustained workload
-(r23, the taller top). The excerpt of that run does not split the figure
-into the top's own cells and the loads above.
+(r29), of which 182.2 mW are in the partitions and SRAMs (each partition at
+22.0 mW, each SRAM at its Liberty power with the estimate above added) and
+26.7 mW in the top's own cells.
 
 Rerunning sign-off
 ------------------
@@ -349,7 +344,7 @@ command                                   what it does
                                           folder of its own
 ========================================= =================================================
 
-A whole run of the partition took about 40 minutes (r25) and of the top
-about 2 hours 20 minutes (r23, with ``patience = 5`` for the constraint
-audit). Short excerpts of every whole run are kept in the run record Sign-off
+A whole run of the partition took about 40 minutes on 4 threads (r25) and of
+the top 68 minutes on 8 threads (r29, with ``patience = 5`` for the
+constraint audit), most of it in DRC. Short excerpts of every whole run are kept in the run record Sign-off
 runs.

@@ -479,7 +479,7 @@ Coverage
 The sign-off command's coverage check over the eight runs (commit
 9951871): lines 97.5% and branches 97.0% in the partition, lines 97.5% and
 branches 97.4% at the top, against a bar of 90%. The partition's sign-off
-of run r25 and the top's of run r23 gave the same figures. It runs in CI at
+of run r25 and the top's of run r29 gave the same figures. It runs in CI at
 both levels.
 
 What is not covered
@@ -526,9 +526,8 @@ after it rises, and ``cfg_phase``'s rhythm inside the reset. With the
 change, the same 200 runs from random initial values, 20 random starts of
 each of the other six runs and one start from all ones of all eight runs
 pass (run r22). At the netlist, sign-off's gate-level runs passed 16 of 16
-items on the routed top of run r23 and on the routed partition of run r25.
-The gate-level runs of the top of run r29 are part of its sign-off, which
-has not yet given its results.
+items on the routed top of runs r23 and r29 and on the routed partition of
+run r25.
 
 Known weaknesses
 ----------------
