@@ -25,7 +25,8 @@ if args.abstracts:
     technology = db.Technology()
     technology.load(args.abstracts)
     options = technology.load_layout_options
-    lef_files = [os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(args.abstracts)), name))
+    # The flow writes the LEF paths relative to the real folder, links resolved, so they are read so.
+    lef_files = [os.path.normpath(os.path.join(os.path.dirname(os.path.realpath(args.abstracts)), name))
                  for name in options.lefdef_config.lef_files]
     options.lefdef_config.lef_files = []
     empty = {cell.name for cell in layout.each_cell() if cell.is_empty()}
