@@ -87,7 +87,8 @@ From the routed databases of runs r13 (partition) and r23 (top), two
 hand-offs, the second with the GDS and view steps run again, gave manifests
 with the same sha256 for every file. KLayout's layout comparison found the
 rewritten streams equal to the stock ones, cell by cell and shape by shape.
-On the current layout, ``make handoff`` in a clean clone of commit 79f562f,
+On the current layout, ``make handoff`` in a clean clone of commit 79f562f
+with the LEF path fix of commit dc255f7,
 from synthesis on, gave all 20 files of the hand-off of runs r25 and r29
 with the same sha256 as the signed-off build, the GDS of both levels
 included, and the same netlists, DEF and SPEF of both levels.
