@@ -54,7 +54,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=receive", "+test=cut_rule", "+test=hold", "+test=verify", "+test=stalls", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=receive", "+test=cut_rule", "+test=hold", "+test=verify", "+test=stalls", "+test=registers", "+test=config_resets"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mms_ref_pkg.sv",

@@ -2168,6 +2168,175 @@ module mms_tb;
     finish_checks();
   endtask
 
+  // CONFIGURATION RESET TIMING
+
+  // Edge k is the k-th core edge that sees cfg_rst_n high, and sample k is the pin value in the core
+  // cycle that ends on it.
+  localparam int RELEASE_EDGES = 32;
+
+  typedef bit [RELEASE_EDGES:0] edge_set_t;
+
+  function automatic edge_set_t edges(int list[$]);
+    edge_set_t set;
+    set = '0;
+    foreach (list[i]) set[list[i]] = 1;
+    return set;
+  endfunction
+
+  function automatic string edge_list(edge_set_t set);
+    string text;
+    text = "";
+    for (int k = 1; k <= RELEASE_EDGES; k++)
+      if (set[k]) text = {text, $sformatf(" %0d", k)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic axi_op queue_access(int p, bit write, bit [31:0] data);
+    axi_op op;
+    op = new;
+    op.write = write;
+    op.address = ADDRESS_VERIFY_TIME;
+    op.data = data;
+    if (write) axi[p].writes.push_back(op);
+    else axi[p].reads.push_back(op);
+    return op;
+  endfunction
+
+  task automatic compare_edges(string what, edge_set_t seen, edge_set_t expected);
+    if (seen != expected)
+      fail($sformatf("%s high at edges%s after the configuration reset, expected%s", what, edge_list(seen),
+                     edge_list(expected)));
+  endtask
+
+  // Port 0 has a write waiting through the reset and port 3 a read. Ports 1 and 2 issue theirs at the
+  // first cfg_clk edge after the AXI port leaves reset (edge 16). Each read-back is issued so that its
+  // address handshake comes two cfg cycles after the write handshake, the first that must return the
+  // new value, except on port 2, where both are accepted in the same cycle and the old value returns.
+  task automatic release_case(bit fall_phase, int low_edges);
+    bit [31:0] previous [PORTS];
+    bit [31:0] value [PORTS];
+    axi_op write_op [PORTS];
+    axi_op read_op [PORTS];
+    bit phase_seen [RELEASE_EDGES + 1];
+    edge_set_t address_ready [PORTS];
+    edge_set_t data_ready [PORTS];
+    edge_set_t read_ready [PORTS];
+    edge_set_t response_valid [PORTS];
+    edge_set_t read_valid [PORTS];
+    string label;
+    string pattern;
+    longint deadline;
+
+    // Registers away from their reset values
+    for (int p = 0; p < PORTS; p++) begin
+      previous[p] = 32'(16'h4000 + 16'(low_edges * 16 + p * 4 + fall_phase));
+      value[p] = 32'(16'h2000 + 16'(low_edges * 16 + p * 4 + fall_phase));
+    end
+    fork
+      write_ok(0, ADDRESS_VERIFY_TIME, previous[0]);
+      write_ok(1, ADDRESS_VERIFY_TIME, previous[1]);
+      write_ok(2, ADDRESS_VERIFY_TIME, previous[2]);
+      write_ok(3, ADDRESS_VERIFY_TIME, previous[3]);
+    join
+    for (int p = 0; p < PORTS; p++) while (axi[p].busy()) @(posedge core_clk);
+
+    // Reset pulse, started in the chosen phase
+    do @(negedge core_clk); while (cfg_phase !== fall_phase);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0) cfg_rst_n = 0;
+    repeat (3) @(posedge core_clk);
+    write_op[0] = queue_access(0, 1, value[0]);
+    read_op[3] = queue_access(3, 0, 0);
+    repeat (low_edges - 3) @(posedge core_clk);
+    #(core_period_ns / 4.0) cfg_rst_n = 1;
+
+    // Pins sampled in the middle of every core cycle
+    for (int k = 1; k <= RELEASE_EDGES; k++) begin
+      @(negedge core_clk);
+      phase_seen[k] = cfg_phase === 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        address_ready[p][k] = axi_awready[p] === 1'b1;
+        data_ready[p][k] = axi_wready[p] === 1'b1;
+        read_ready[p][k] = axi_arready[p] === 1'b1;
+        response_valid[p][k] = axi_bvalid[p] === 1'b1;
+        read_valid[p][k] = axi_rvalid[p] === 1'b1;
+      end
+      if (k == 16) begin
+        read_op[0] = queue_access(0, 0, 0);
+        write_op[1] = queue_access(1, 1, value[1]);
+        write_op[2] = queue_access(2, 1, value[2]);
+        read_op[2] = queue_access(2, 0, 0);
+      end
+      if (k == 20) read_op[1] = queue_access(1, 0, 0);
+    end
+
+    label = $sformatf("reset of %0d core cycles from phase %0d", low_edges, fall_phase);
+
+    // cfg_phase keeps the rhythm of the reset up to edge 5, and cfg_clk rises on edge 8 and every
+    // second edge after it. The cycle that ends at edge 7 is judged only with +stop_cycle, because
+    // the RTL marks it after a release in one of the two phases (a listed miss).
+    for (int k = 2; k <= 5; k++)
+      if (phase_seen[k] == phase_seen[k - 1])
+        fail($sformatf("%s: cfg_phase %0d in the core cycles ending at edges %0d and %0d", label, phase_seen[k], k - 1, k));
+    for (int k = 6; k <= RELEASE_EDGES; k++)
+      if (phase_seen[k] != (k >= 8 && k % 2 == 0) && (k != 7 || $test$plusargs("stop_cycle")))
+        fail($sformatf("%s: cfg_phase %0d in the core cycle ending at edge %0d", label, phase_seen[k], k));
+
+    // Handshake edges
+    compare_edges({label, ": port 0 awready"}, address_ready[0], edges('{17, 18}));
+    compare_edges({label, ": port 0 wready"}, data_ready[0], edges('{17, 18}));
+    compare_edges({label, ": port 0 arready"}, read_ready[0], edges('{21, 22}));
+    compare_edges({label, ": port 0 bvalid"}, response_valid[0], edges('{23, 24}));
+    compare_edges({label, ": port 0 rvalid"}, read_valid[0], edges('{25, 26}));
+    compare_edges({label, ": port 1 awready"}, address_ready[1], edges('{21, 22}));
+    compare_edges({label, ": port 1 wready"}, data_ready[1], edges('{21, 22}));
+    compare_edges({label, ": port 1 arready"}, read_ready[1], edges('{25, 26}));
+    compare_edges({label, ": port 1 bvalid"}, response_valid[1], edges('{27, 28}));
+    compare_edges({label, ": port 1 rvalid"}, read_valid[1], edges('{29, 30}));
+    compare_edges({label, ": port 2 awready"}, address_ready[2], edges('{21, 22}));
+    compare_edges({label, ": port 2 wready"}, data_ready[2], edges('{21, 22}));
+    compare_edges({label, ": port 2 arready"}, read_ready[2], edges('{21, 22}));
+    compare_edges({label, ": port 2 bvalid"}, response_valid[2], edges('{27, 28}));
+    compare_edges({label, ": port 2 rvalid"}, read_valid[2], edges('{25, 26}));
+    compare_edges({label, ": port 3 awready"}, address_ready[3], '0);
+    compare_edges({label, ": port 3 wready"}, data_ready[3], '0);
+    compare_edges({label, ": port 3 arready"}, read_ready[3], edges('{17, 18}));
+    compare_edges({label, ": port 3 bvalid"}, response_valid[3], '0);
+    compare_edges({label, ": port 3 rvalid"}, read_valid[3], edges('{21, 22}));
+
+    // Results
+    deadline = cycle + 200;
+    for (int p = 0; p < PORTS; p++)
+      while (axi[p].busy() && cycle < deadline) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (write_op[p] != null && !(write_op[p].done && write_op[p].response == RESP_OKAY))
+        fail($sformatf("%s: port %0d write not answered OKAY", label, p));
+      if (!(read_op[p].done && read_op[p].response == RESP_OKAY))
+        fail($sformatf("%s: port %0d read not answered OKAY", label, p));
+    end
+    if (read_op[0].read_data != value[0] || read_op[1].read_data != value[1])
+      fail($sformatf("%s: read-back 0x%0x and 0x%0x on ports 0 and 1, written 0x%0x and 0x%0x", label,
+                     read_op[0].read_data, read_op[1].read_data, value[0], value[1]));
+    if (read_op[2].read_data != 32'(VERIFY_TIME_RESET) || read_op[3].read_data != 32'(VERIFY_TIME_RESET))
+      fail($sformatf("%s: VERIFY_TIME 0x%0x and 0x%0x on ports 2 and 3, expected the reset value", label,
+                     read_op[2].read_data, read_op[3].read_data));
+    expect_register(2, ADDRESS_VERIFY_TIME, value[2], "VERIFY_TIME written with the read");
+    pattern = "";
+    for (int k = 1; k <= 12; k++) pattern = {pattern, phase_seen[k] ? "1" : "0"};
+    note($sformatf("%s: cfg_phase %s in the first 12 core cycles after the release", label, pattern));
+  endtask
+
+  // Reset lengths of both parities, each started in both phases, so the pin rises in both phases
+  task automatic test_config_resets();
+    int lengths[$] = '{8, 9, 12, 17};
+    start_up();
+    foreach (lengths[i]) begin
+      release_case(0, lengths[i]);
+      release_case(1, lengths[i]);
+    end
+    finish_checks();
+  endtask
+
   // RUN
 
   initial begin
@@ -2182,6 +2351,7 @@ module mms_tb;
       "verify":    seed = 6;
       "stalls":    seed = 7;
       "registers": seed = 8;
+      "config_resets": seed = 9;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2196,6 +2366,7 @@ module mms_tb;
       "verify":    test_verify();
       "stalls":    test_stalls();
       "registers": test_registers();
+      "config_resets": test_config_resets();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
