@@ -185,10 +185,12 @@ Configuration reset (``cfg_rst_n``) alone
 
    ``cfg_clk`` and ``cfg_phase`` keep running during this reset, so the cfg
    flops take the reset on every ``cfg_clk`` edge while it lasts. When the
-   reset ends, the divider holds ``cfg_clk`` low for one more core cycle and
-   restarts in a fixed phase: ``cfg_clk`` rises again on the eighth
-   ``core_clk`` edge that sees the pin high, and ``cfg_phase`` is 0 in the
-   two core cycles without an edge. The AXI4-Lite port leaves reset on the
+   reset ends, the divider stops for one core cycle and restarts in a fixed
+   phase: ``cfg_clk`` keeps its rhythm up to the fifth ``core_clk`` edge that
+   sees the pin high (its last rise there is on the fourth or the fifth),
+   does not rise on the sixth and seventh, and rises again on the eighth and
+   every second edge after it. ``cfg_phase`` is 0 in the core cycles that
+   end on the sixth and seventh. The AXI4-Lite port leaves reset on the
    sixteenth core edge that sees the pin high (the fifth ``cfg_clk`` edge
    after the restart); until then the core side holds the cfg flops in
    reset, after the last edge at which the ``cfg_clk`` synchronizer can

@@ -502,9 +502,10 @@ Configuration reset
    ``CONTROL`` and ``VERIFY_TIME`` return to their reset values, and the
    AXI4-Lite port accepts nothing while it lasts. ``cfg_clk`` keeps running,
    so the configuration flops take the reset on every edge from any
-   power-up state. When the reset ends the divider holds ``cfg_clk`` low for
-   one more core cycle and restarts in a fixed phase. The AXI port leaves
-   reset 16 core edges after the pin rises (:doc:`registers`). Counters and
+   power-up state. ``cfg_clk`` keeps the rhythm of the reset up to the fifth
+   core edge that sees the pin high, does not rise on the sixth and seventh,
+   and restarts in a fixed phase on the eighth. The AXI port leaves reset 16
+   core edges after the pin rises (:doc:`registers`). Counters and
    traffic continue, with the configuration that the core side then copies.
 
 Receive reset (one port)
