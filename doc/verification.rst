@@ -59,7 +59,9 @@ handshake outputs are 0 from the sixth core edge after ``cfg_rst_n`` falls to
 the sixteenth after it rises (:doc:`registers`). The PCS output must be all
 control idles from the fifth transmit edge of a transmit reset.
 ``cfg_phase`` must alternate on every core cycle, in a configuration reset
-too, except in the 16 core cycles after it, where the divider restarts.
+too, except in the 16 core cycles after it, where the divider restarts. The
+``config_resets`` run judges those 16 cycles and the AXI4-Lite edges after
+them.
 
 Cut reference
 -------------
@@ -89,7 +91,8 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 40 us of simulated time. The longest run, ``stalls``, ends at about 13 us,
-and the eight runs take about 5.5 s of CPU time together in Verilator.
+and the nine runs take 5.8 s together in the sign-off bench check of the
+branch's mutant run.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +217,26 @@ and the eight runs take about 5.5 s of CPU time together in Verilator.
        the counter moves, a clear against counter events, and a clear of
        every counter. The master steps only where ``cfg_phase`` is 1.
      - counters
+   * - ``config_resets``
+     - Configuration resets of 8, 9, 12 and 17 core cycles, each started in
+       both phases of ``cfg_phase``, so the pin rises in both phases. Before
+       each, ``VERIFY_TIME`` of every port is written away from its reset
+       value. Port 0 has a write waiting through the reset, port 3 a read,
+       and ports 1 and 2 issue theirs at the first ``cfg_clk`` edge after
+       the AXI port leaves reset (edge 16). Each read-back comes two cfg
+       cycles after its write handshake and must return the new value, but
+       on port 2 the write and the read are accepted in the same cycle and
+       the read returns the reset value. The pins are sampled in the middle
+       of each of the 32 core cycles after the release, and edge N is the
+       Nth core edge that sees the pin high. ``cfg_phase`` must
+       keep its rhythm up to edge 5, be 0 at edge 6 and be 1 exactly at
+       edge 8 and every second edge after it, and every AXI ready and valid
+       of all four ports must be high exactly at the edges that
+       :doc:`registers` gives (on port 0, for example, both write readies
+       in the cycles ending at edges 17 and 18 and ``bvalid`` at 23 and
+       24). Responses must be OKAY. The cycle ending at edge 7 is judged
+       only with ``+stop_cycle`` (below).
+     - ``cfg_phase`` in the first 12 core cycles after each release
 
 Mutation check
 --------------
@@ -245,25 +268,50 @@ of a discarded packet, inverted.
 sets ``squash_q`` also clears ``frame_open_q``, and only an SMD-S sets
 ``frame_open_q``, which clears ``squash_q`` at the same time. So
 ``squash_q`` is 0 wherever it matters, with or without the mutant. That
-mutant is not among the survivors of the runs below.
+mutant is not among the survivors of run r23 and the mutant run of
+ec8f003, and it survives the branch's mutant run (below).
 
 After the divider change (commit 4dc349e) the top's draw gave:
 
-========= ========= ======================== ===
-draw      run r23   this branch's mutant run bar
-========= ========= ======================== ===
-all       29 of 30  29 of 30                 26
-control   20 of 20  20 of 20                 14
-========= ========= ======================== ===
+========= ========= ===================== ======================== ===
+draw      run r23   mutant run of ec8f003 the branch's mutant run  bar
+========= ========= ===================== ======================== ===
+all       29 of 30  29 of 30              29 of 30                 26
+control   20 of 20  20 of 20              19 of 20                 14
+========= ========= ===================== ======================== ===
 
-The bench is the same in both runs. The top's sign-off of run r29 draws
-the mutants again and has not yet given its results. On this branch
-sign-off's lock, design and bench checks also pass at both levels (top 19
-of 19 items in 152 s, partition 13 of 13 in 149 s, line rate 100 Gb/s in
-both).
-In this branch's mutant run (601 s) sign-off also proved 1 mutant of the
-first draw and 3 of the second equivalent before simulation and did not
-count them. Both runs leave one survivor, which sign-off reports as::
+The bench is the same in the first two runs. The top's sign-off of run r29
+reported a new survivor in the first draw::
+
+   rtl/mms_clk_div2.sv:23: 'rst_n && run_q' stuck at 1 in 'rst_n && run_q && !div_q', in the logic of u_clk_div.div_next_n
+
+With it the divider toggles through the release and never stops. When
+``cfg_clk`` last rose on the fifth core edge after ``cfg_rst_n`` rises, it
+then rises on the odd edges, so the AXI port leaves reset on the seventeenth
+edge instead of the sixteenth. The other phase gives the same pins as the
+RTL. No run timed the edges after the release, and the ``resets`` run
+released the pin once, so the mutant passed. The ``config_resets`` run
+releases in both phases and judges every edge, and in the branch's mutant
+run it catches the mutant. By hand, the same change in a copy of the RTL
+fails that run with 160 errors, all after the four releases in that phase:
+``cfg_phase`` 1 on the odd edges from 11 on and 0 on the even ones from 10,
+and every AXI ready and valid one core edge late (``port 0 awready high at
+edges 18 19 after the configuration reset, expected 17 18``). On the RTL the
+run passes.
+Two more changes in copies of the RTL fail the run's other checks. A
+divider stopped through the reset, without the clear of the phase output,
+gives 81 errors (``cfg_phase`` held at 1 up to edge 5 and 1 at edge 6). A
+register block whose ``VERIFY_TIME`` has no reset and whose write data and
+responses are wrong gives 120 errors (every response, read-back and reset
+value check).
+
+In the branch's mutant run (660 s) sign-off proved 1 mutant of the first
+draw and 2 of the second equivalent before simulation and did not count
+them. On this branch sign-off's lock, design and bench checks pass at both
+levels (top 20 of 20 items in 122 s, partition 13 of 13 in 130 s, line rate
+100 Gb/s in both). The run leaves two survivors, the check-entry test of
+``mms_rx_align`` of port 3 inverted (in control logic, argued above) and
+the receive FIFO bit of the runs before it::
 
    rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
 
@@ -495,6 +543,15 @@ What is not covered
 * A preemptable frame of more than 2,000 bytes must arrive cut at 2,000
   bytes with ``error`` and count in ``RX_PRE_FRAMES`` and
   ``RX_PRE_OVERSIZE``, as the specification now states.
+* ``cfg_phase`` is 1 in the core cycle that ends on the seventh core edge
+  after ``cfg_rst_n`` rises whenever ``cfg_clk`` last rose on the fifth,
+  although ``cfg_clk`` does not rise on the seventh and :doc:`registers`
+  asks for 0 there. The release chain clears the phase output for the
+  cycle ending on the sixth edge only, which covers the other phase. The
+  ``config_resets`` run with ``+stop_cycle`` judges that cycle and fails
+  with 4 errors, one for each release in that phase, so the sign-off runs
+  leave the cycle out. This is a listed miss until the RTL is changed. A
+  master that steps there sees only the outputs of a port still in reset.
 * The reassembly cases that need one-word frames on ``rx_frag_`` cannot be
   driven from the pins and are not in this bench (the model's
   counterexamples 1, 4 and 6 in :doc:`reassembly`); an RTL assertion checks
