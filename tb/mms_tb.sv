@@ -2273,13 +2273,12 @@ module mms_tb;
     label = $sformatf("reset of %0d core cycles from phase %0d", low_edges, fall_phase);
 
     // cfg_phase keeps the rhythm of the reset up to edge 5, and cfg_clk rises on edge 8 and every
-    // second edge after it. The cycle that ends at edge 7 is judged only with +stop_cycle, because
-    // the RTL marks it after a release in one of the two phases (a listed miss).
+    // second edge after it.
     for (int k = 2; k <= 5; k++)
       if (phase_seen[k] == phase_seen[k - 1])
         fail($sformatf("%s: cfg_phase %0d in the core cycles ending at edges %0d and %0d", label, phase_seen[k], k - 1, k));
     for (int k = 6; k <= RELEASE_EDGES; k++)
-      if (phase_seen[k] != (k >= 8 && k % 2 == 0) && (k != 7 || $test$plusargs("stop_cycle")))
+      if (phase_seen[k] != (k >= 8 && k % 2 == 0))
         fail($sformatf("%s: cfg_phase %0d in the core cycle ending at edge %0d", label, phase_seen[k], k));
 
     // Handshake edges
