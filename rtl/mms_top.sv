@@ -309,10 +309,10 @@ module mms_top (
 
   // Phase output register
   // The divider's phase alternates while it runs, so its next value is its inverse. The release
-  // chain shows one cycle ahead the core cycle in which the divider stops, which removes the phase
-  // pulse that the divider would give without a following cfg_clk edge.
+  // chain clears it in the core cycles that end on the sixth and seventh edges after the release,
+  // around the divider's stop, where cfg_clk does not rise.
   always_ff @(posedge core_clk) begin
-    cfg_phase_q <= (!cfg_reset_core_n || cfg_release_q[0]) && !divider_phase;
+    cfg_phase_q <= (!cfg_reset_core_n || cfg_release_q[1]) && !divider_phase;
   end
 
   assign cfg_phase = cfg_phase_q;
