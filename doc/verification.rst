@@ -234,8 +234,7 @@ branch's mutant run.
        of all four ports must be high exactly at the edges that
        :doc:`registers` gives (on port 0, for example, both write readies
        in the cycles ending at edges 17 and 18 and ``bvalid`` at 23 and
-       24). Responses must be OKAY. The cycle ending at edge 7 is judged
-       only with ``+stop_cycle`` (below).
+       24). Responses must be OKAY.
      - ``cfg_phase`` in the first 12 core cycles after each release
 
 Mutation check
@@ -543,19 +542,17 @@ What is not covered
 * A preemptable frame of more than 2,000 bytes must arrive cut at 2,000
   bytes with ``error`` and count in ``RX_PRE_FRAMES`` and
   ``RX_PRE_OVERSIZE``, as the specification now states.
-* ``cfg_phase`` is 1 in the core cycle that ends on the seventh core edge
-  after ``cfg_rst_n`` rises whenever ``cfg_clk`` last rose on the fifth,
-  although ``cfg_clk`` does not rise on the seventh and :doc:`registers`
-  asks for 0 there. The release chain clears the phase output for the
-  cycle ending on the sixth edge only, which covers the other phase. The
-  ``config_resets`` run with ``+stop_cycle`` judges that cycle and fails
-  with 4 errors, one for each release in that phase, so the sign-off runs
-  leave the cycle out. This is a listed miss until the RTL is changed. A
-  master that steps there sees only the outputs of a port still in reset.
 * The reassembly cases that need one-word frames on ``rx_frag_`` cannot be
   driven from the pins and are not in this bench (the model's
   counterexamples 1, 4 and 6 in :doc:`reassembly`); an RTL assertion checks
   every commit.
+
+When the ``config_resets`` run was written it found one fault of the frozen
+RTL: after a release in one of the two phases, ``cfg_phase`` was 1 in the
+core cycle that ends on the seventh edge, where ``cfg_clk`` does not rise
+and :doc:`registers` asks for 0 (4 errors, one for each release in that
+phase). The release chain cleared the phase output for the cycle ending on
+the sixth edge only. Commit 47b4c57 clears it for both, and the run passes.
 
 Power-up of the configuration clock
 -----------------------------------

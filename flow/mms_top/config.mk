@@ -138,11 +138,13 @@ export SLEW_MARGIN = 10
 # As in the partition: LVT buffers, clock wires estimated on M5, repair in our own hook after the
 # tree. The tree builder takes the partitions' core_clk pins early by the clock tree delay that
 # their views give. The SRAM clock pins are scheduled sinks: they leave the net before the tree and
-# go on earlier taps after it (constraints/skew_schedule.csv).
+# go on earlier taps after it (constraints/skew_schedule.csv). The top's tree has no BUFx4: in
+# run r30 the builder put BUFx4 on two upper levels of the core_clk trunk, 52 to 56 ps each, and
+# the top's registers came 100 ps later than in run r29.
 export PRE_CTS_TCL            = $(MMS_FLOW)/cts_setup.tcl
 export CLOCK_WIRE_LAYER       = M5
 export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
-export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+export CTS_ARGS               = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 # The view's clock tree path left the partitions' registers up to 31 ps ahead of the top's in flat
