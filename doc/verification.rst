@@ -91,8 +91,7 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 40 us of simulated time. The longest run, ``stalls``, ends at about 13 us,
-and the nine runs take 5.8 s together in the sign-off bench check of the
-branch's mutant run.
+and the nine runs take 5.8 s together in sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -268,16 +267,20 @@ sets ``squash_q`` also clears ``frame_open_q``, and only an SMD-S sets
 ``frame_open_q``, which clears ``squash_q`` at the same time. So
 ``squash_q`` is 0 wherever it matters, with or without the mutant. That
 mutant is not among the survivors of run r23 and the mutant run of
-ec8f003, and it survives the branch's mutant run (below).
+ec8f003, and it survives runs r29 and r30 (below).
 
 After the divider change (commit 4dc349e) the top's draw gave:
 
-========= ========= ===================== ======================== ===
-draw      run r23   mutant run of ec8f003 the branch's mutant run  bar
-========= ========= ===================== ======================== ===
-all       29 of 30  29 of 30              29 of 30                 26
-control   20 of 20  20 of 20              19 of 20                 14
-========= ========= ===================== ======================== ===
+========= ========= ===================== ========= ========= ===
+draw      run r23   mutant run of ec8f003 run r29   run r30   bar
+========= ========= ===================== ========= ========= ===
+all       29 of 30  29 of 30              28 of 30  29 of 30  26
+control   20 of 20  20 of 20              19 of 20  19 of 20  14
+========= ========= ===================== ========= ========= ===
+
+Run r29 is the top's whole sign-off on commit 8342eea. Run r30 is sign-off's
+mutant and coverage checks alone on commit 47b4c57, with the
+``config_resets`` bench run and the ``cfg_phase`` change (831 s).
 
 The bench is the same in the first two runs. The top's sign-off of run r29
 reported a new survivor in the first draw::
@@ -290,8 +293,8 @@ then rises on the odd edges, so the AXI port leaves reset on the seventeenth
 edge instead of the sixteenth. The other phase gives the same pins as the
 RTL. No run timed the edges after the release, and the ``resets`` run
 released the pin once, so the mutant passed. The ``config_resets`` run
-releases in both phases and judges every edge, and in the branch's mutant
-run it catches the mutant. By hand, the same change in a copy of the RTL
+releases in both phases and judges every edge, and in run r30 it catches
+the mutant. By hand, the same change in a copy of the RTL
 fails that run with 160 errors, all after the four releases in that phase:
 ``cfg_phase`` 1 on the odd edges from 11 on and 0 on the even ones from 10,
 and every AXI ready and valid one core edge late (``port 0 awready high at
@@ -304,11 +307,12 @@ register block whose ``VERIFY_TIME`` has no reset and whose write data and
 responses are wrong gives 120 errors (every response, read-back and reset
 value check).
 
-In the branch's mutant run (660 s) sign-off proved 1 mutant of the first
+A first mutant run with the new bench, before the ``cfg_phase`` change,
+gave the same counts (660 s); there sign-off proved 1 mutant of the first
 draw and 2 of the second equivalent before simulation and did not count
-them. On this branch sign-off's lock, design and bench checks pass at both
-levels (top 20 of 20 items in 122 s, partition 13 of 13 in 130 s, line rate
-100 Gb/s in both). The run leaves two survivors, the check-entry test of
+them. With the change, sign-off's lock, design and bench checks pass at both
+levels (top 20 of 20 items, partition 13 of 13, line rate 100 Gb/s in both).
+Run r30 leaves two survivors, the check-entry test of
 ``mms_rx_align`` of port 3 inverted (in control logic, argued above) and
 the receive FIFO bit of the runs before it::
 
@@ -350,7 +354,7 @@ the flag that the mutant computes from the same state, and that the write
 side never sees more than 4 entries. As long as the two flags agree, the
 mutated design takes the same writes and reads as the original and its
 state never differs, so no pin differs. The script compares each task with
-its expected outcome and fails otherwise. On this branch it gave:
+its expected outcome and fails otherwise. It gave (among the own checks of run r29, commit 86f8aa3):
 
 ============ ================================= ======== ====== =====
 task         change                            expected result time

@@ -344,3 +344,25 @@ something are in this folder.
      - 44,625
      - 6,682
      - :doc:`r29_top_route`
+   * - r30
+     - mms_top
+     - GDS after the cfg_phase fix; BUFx4 on the core trunk, schedule read-back failed (11 of 14)
+     - -3.4
+     - -4.6
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 50,765
+     - 7,209
+     - :doc:`r30_cfg_phase`
+   * - r31
+     - mms_top
+     - GDS with BUFx8 and BUFx12f only; schedule 2 of 14 and flat core spread (110.1 ps) failed
+     - +19.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 47,300
+     - 6,925
+     - :doc:`r30_cfg_phase`

@@ -11,15 +11,20 @@ register and counter files and the register slices at the core-side pins.
 
 ![mms_top routed (run r29): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
 
-**State: RTL frozen at commit 4dc349e, with one later change that gives the
-divider flop a stable name (commit f7ae89f). Both levels are routed to GDS
-on the 54% partition outline, with the skew schedule, flat timing and the own
-checks passing. The partition is signed off (SIGNOFF PASS, run r25) and meets
-its die-area goal. The top's whole run gives SIGNOFF OPEN (run r29), with
-only the listed fault of sign-off's placement check open, and meets its
-die-area goal: see the sign-off runs below and `signoff/pending`.** Every figure
-comes from the layout of commit a8a2116 (partition run r25, top run r29)
-and the sign-off runs on it, unless a row names another run.
+**State: RTL frozen at commit 4dc349e, with two later changes: a stable
+name for the divider flop (commit f7ae89f) and the clear of `cfg_phase`
+around the divider's stop after a configuration reset (commit 47b4c57),
+which a new bench run found. On the 54% partition outline the partition is
+signed off (SIGNOFF PASS, run r25) and the top's whole run gives SIGNOFF OPEN
+with only the listed fault of sign-off's placement check (run r29); both
+meet their die-area goals. Those runs are on commit 8342eea, before the
+`cfg_phase` change. After it, the bench, coverage and mutants pass at both
+levels, the partition's layout is unchanged, and the top was rebuilt (run
+r31): its flat core spread (110.1 ps against 100) and two rows of the skew
+schedule fail, and it has not had a whole sign-off run. See
+`signoff/pending` and the runs below.** The table's figures come from the
+layout of commit a8a2116 (partition run r25, top run r29) and the sign-off
+runs on it, unless a row names another run.
 
 ## Targets and results
 
@@ -49,7 +54,7 @@ and the sign-off runs on it, unless a row names another run.
 | cells, mms_top own logic | about 15,000 (estimate) | 36,598 synthesized, 44,625 routed without taps: the register files' counters and the reassembly buffers take most | r29 |
 | cells placed, whole block | about 119,000 (estimate) | 213,285 without taps (4 x 42,165 + 44,625): both levels above follow from full function at the smallest FIFO depth | r25, r29 |
 | coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | sign-off coverage check (r25, r29), in CI |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 28/30 and 19/20 (one survivor answered by a proof, one argued in `doc/verification.rst`, one new: see below) | sign-off mutant check (r25, r29), in CI |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 19/20 (one survivor answered by a proof, one argued in `doc/verification.rst`) | sign-off mutant check on commit 47b4c57 (the top's r29 run gave 28/30 before the `config_resets` bench run), in CI |
 
 Routed areas: `mms_port` die 59.994 x 231.66 um (13,898 um2), 7,082 um2 of
 cells; `mms_top` die 259.2 x 348.03 um (90,209 um2), 6,682 um2 of its own
@@ -64,6 +69,7 @@ and their breakdown by unit are in the specification's Size section.
 |---|---|---|---|
 | mms_port | r25, on commit 86f8aa3 | SIGNOFF PASS, 27 checks | nothing |
 | mms_top | r29, on commit 8342eea | SIGNOFF OPEN, 28 checks pass | placement: sign-off's check_placement stops with a vector range error on this top (listed, `tool:`; the router's check stands in, `make mms_top-legal`) |
+| mms_top | r31, commit 0fb0ca1 | no whole run | bench, coverage and mutants pass (`--only`); own checks: flat core spread 110.1 ps and 2 of 14 schedule rows fail |
 
 `runs/signoff.rst` holds short excerpts of each whole run, the failed ones
 too.
@@ -84,6 +90,13 @@ Coverage and mutants run in CI.
 
 Open, as listed in `signoff/pending`:
 
+- The top after the `cfg_phase` change (run r31): the tree builder's
+  buffers on the `core_clk` trunk moved the top's registers by up to 100 ps
+  between two netlists three cells apart (runs r30 and r31). Flat core
+  spread is 110.1 ps against 100, and the banks of port 1 miss their
+  schedule rows (41.9 ps against 100, with 65 and 6 hold buffers). The flow's
+  hold is +1.9 ps and flat timing's +0.7 ps at FF. This is the next work,
+  before the release run.
 - `mms_top:placement`, a fault of sign-off's placement check on this top
   (a vector range error, index 1270 of 409 rows in run r29, the same error as in
   every earlier top run). The router's `check_placement` passes on the same
@@ -99,10 +112,11 @@ Other items to know:
   top, twice the requirements' 26,000 and 15,000, so sign-off's size check
   does not hold the estimates. The specification now gives the measured
   sizes in their place, with where the excess lies.
-- The one top mutant that survives (bit 0 of port 0's synchronized receive
-  read pointer) is answered by a proof (`make rx-fifo-proof`, in
+- Two top mutants survive. Bit 0 of port 0's synchronized receive read
+  pointer is answered by a proof (`make rx-fifo-proof`, in
   `doc/verification.rst`): it cannot change what the pins show under the
-  interface rules. The proof needed a minimum reset pulse of five receive
+  interface rules. The check-entry test of port 3's receive aligner (control
+  logic) is argued there to change nothing at the pins; no test kills it. The proof needed a minimum reset pulse of five receive
   clock cycles, now in the specification; with shorter pulses the unmutated
   receive FIFO can read stale entries.
 - The two clock-path rows of the skew schedule (the divider flop at the
