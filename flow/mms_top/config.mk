@@ -144,13 +144,19 @@ export SLEW_MARGIN = 10
 export PRE_CTS_TCL            = $(MMS_FLOW)/cts_setup.tcl
 export CLOCK_WIRE_LAYER       = M5
 export SKEW_SCHEDULE          = $(MMS_ROOT)/constraints/skew_schedule.csv
+# The SRAM taps may slow the tree's own branches on their nets by this much at most (run r31: nine
+# taps on one trunk net made the east branch 35 to 45 ps late). Each chain's entry buffer stands at
+# the tap net's pin nearest the SRAM.
+export SKEW_SCHEDULE_TAP_LOAD_PS = 3
 export CTS_ARGS               = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
-# The view's clock tree path left the partitions' registers up to 31 ps ahead of the top's in flat
-# timing (run r28: spread 100.3 ps against 100), so each partition's core_clk pin is fed through one
-# more buffer after the tree.
-export PARTITION_CLOCK_DELAY  = {u_port*/core_clk {BUFx4_ASAP7_75t_L}}
+# PARTITION_CLOCK_DELAY can feed each partition's core_clk pin through buffers of its own after the
+# tree. In run r28 the partitions' registers came up to 31 ps ahead of the top's and one BUFx4 went
+# in. Once the SRAM taps stopped loading the trunk (run r32), the top's registers came 304.6 to
+# 377.3 ps at SS and the partitions' 326.6 to 410.6 ps behind that BUFx4 (spread 106 ps), so the pins
+# now take the tree's leaves directly.
+export PARTITION_CLOCK_DELAY  =
 # test_mode is held at 0 by the functional constraints, which hides the slew of its nets.
 export REPAIR_CONSTANT_PORTS  = test_mode:0
 # Layout also repairs hold from the scan inputs, which functional mode holds still.

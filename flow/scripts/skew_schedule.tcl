@@ -175,6 +175,10 @@ proc attach_scheduled_sinks {} {
     return
   }
   set block [ord::get_db_block]
+  if {$::scheduled_sinks ne {}} {
+    estimate_parasitics -placement
+    set ::original_stage_delays [tree_stage_delays]
+  }
   foreach row $::scheduled_sinks {
     set iterm [schedule_iterm $row]
     set former [$block findNet [dict get $row net]]
@@ -223,11 +227,19 @@ proc attach_scheduled_sinks {} {
     # at each of its buffers, and the pair whose offset comes nearest the row's is kept. The
     # buffers ahead of the chosen entry are then removed. One level of the top's tree can change
     # an SRAM's offset by 80 ps, and each leading buffer takes about 18 ps off.
+    # A tap also loads its net, and the tree builder balanced that net without it: in run r31 nine
+    # SRAM chains hung on one trunk net that spans the die, its wire grew to 360 um, and the branch
+    # at its far end came 35 to 45 ps late. So a tap counts only if the net's delay, from its
+    # driver's input to each load that was on it after the tree, grows by at most
+    # SKEW_SCHEDULE_TAP_LOAD_PS over all the taps on that net. The chain's entry buffer stands
+    # beside the pin of the net nearest to the sink, so that the net sees one buffer input and a
+    # short stub, and the entry buffer drives the wire to the rest of the chain at the sink.
+    set load_limit [required_setting SKEW_SCHEDULE_TAP_LOAD_PS]
     set chosen [dict get $row levels]
     if {$chosen eq "nearest"} {
       set reference [neighbour_clock_pins [dict get $row sink] [dict get $row pin]]
       set clock_pin [get_pins [dict get $row sink]/[dict get $row pin]]
-      set best ""
+      set candidates {}
       set net $leaf
       for {set level 1} {1} {incr level} {
         set driver [net_driver $net]
@@ -235,37 +247,59 @@ proc attach_scheduled_sinks {} {
           break
         }
         set net [buffer_input_net [$driver getInst]]
+        set tap_point [nearest_pin_location $net $iterm $inputs]
         for {set entry 0} {$entry < [llength $inputs]} {incr entry} {
           set input [lindex $inputs $entry]
           set former_net [$input getNet]
           $input disconnect
           $input connect $net
+          if {[llength $chain]} {
+            set entry_inst [lindex $chain $entry]
+            set home [$entry_inst getLocation]
+            $entry_inst setLocation {*}$tap_point
+          }
           estimate_parasitics -placement
           set offset [expr {[mean_arrival $reference] - [get_property $clock_pin arrival_max]}]
           set error [expr {abs($offset - [dict get $row offset])}]
-          puts [format "Skew schedule: %s tap %s, %d levels up, buffer %d, offset %.1f ps" [dict get $row sink] \
-            [$net getName] $level $entry $offset]
-          if {$offset <= 120 && ($best eq "" || $error < [lindex $best 0])} {
-            set best [list $error $level $net $offset $entry]
+          set added [added_stage_delay [$net getName]]
+          puts [format "Skew schedule: %s tap %s, %d levels up, buffer %d, offset %.1f ps, net delay +%.1f ps" \
+            [dict get $row sink] [$net getName] $level $entry $offset $added]
+          if {$offset <= 120} {
+            lappend candidates [list $error $level $net $offset $entry $added $tap_point]
           }
           $input disconnect
           $input connect $former_net
+          if {[llength $chain]} {
+            $entry_inst setLocation {*}$home
+          }
         }
       }
-      if {$best eq ""} {
+      if {$candidates eq {}} {
         error "skew schedule: no tap of [dict get $row sink] gives an offset of 120 ps or less"
       }
-      lassign $best error chosen tap offset entry
+      set within [lsearch -all -inline -exact -index 0 [lmap c $candidates {list [expr {[lindex $c 5] <= $load_limit}] $c}] 1]
+      if {$within ne {}} {
+        set best [lindex [lsort -real -index 0 [lmap c $within {lindex $c 1}]] 0]
+      } else {
+        set best [lindex [lsort -real -index 5 $candidates] 0]
+        puts [format "Skew schedule: %s: no tap within %.1f ps of added net delay, the least (%.1f ps) taken" \
+          [dict get $row sink] $load_limit [lindex $best 5]]
+      }
+      lassign $best error chosen tap offset entry added tap_point
       set input [lindex $inputs $entry]
       $input disconnect
       $input connect $tap
+      if {[llength $chain]} {
+        [lindex $chain $entry] setLocation {*}$tap_point
+      }
       foreach inst [lrange $chain 0 [expr {$entry - 1}]] {
         set output [[pin_on $inst OUTPUT] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
       }
-      puts [format "Skew schedule: %s/%s offset %.1f ps at %d levels, %d of %d buffers" [dict get $row sink] \
-        [dict get $row pin] $offset $chosen [expr {[llength $chain] - $entry}] [llength $chain]]
+      puts [format "Skew schedule: %s/%s offset %.1f ps at %d levels, %d of %d buffers, net delay +%.1f ps" \
+        [dict get $row sink] [dict get $row pin] $offset $chosen [expr {[llength $chain] - $entry}] \
+        [llength $chain] $added]
     }
     puts "Skew schedule: [dict get $row sink]/[dict get $row pin] from [$tap getName], $chosen levels above [$leaf getName]"
   }
@@ -287,4 +321,90 @@ proc mean_arrival {pins} {
     set total [expr {$total + [get_property $pin arrival_max]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# NET DELAY OF THE TREE
+# For each net driven by a tree buffer or by a clock port, the delay from the driver's input (the
+# port: zero) to each load, keyed by net and load pin.
+proc net_stage_delays {net_name} {
+  set base 0.0
+  set delays {}
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        set base [get_property $input arrival_max]
+      }
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  foreach pin $loads {
+    dict set delays [get_full_name $pin] [expr {[get_property $pin arrival_max] - $base}]
+  }
+  return $delays
+}
+
+proc tree_stage_delays {} {
+  set all {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      if {[llength [$net getBTerms]] == 0 || ![string match *clk* [$net getName]]} {
+        continue
+      }
+    } elseif {![is_tree_buffer [$driver getInst]] || ![string match clk* [$net getName]]} {
+      continue
+    }
+    dict set all [$net getName] [net_stage_delays [$net getName]]
+  }
+  return $all
+}
+
+# How much later than after the tree the net now brings its signal to the loads that the tree put
+# on it, at the worst of them.
+proc added_stage_delay {net_name} {
+  if {![dict exists $::original_stage_delays $net_name]} {
+    return 0.0
+  }
+  set original [dict get $::original_stage_delays $net_name]
+  set worst 0.0
+  dict for {pin delay} [net_stage_delays $net_name] {
+    if {[dict exists $original $pin]} {
+      set worst [expr {max($worst, $delay - [dict get $original $pin])}]
+    }
+  }
+  return $worst
+}
+
+# The location of the pin of a net nearest to a sink, leaving out the sink's own chain, in DBU.
+proc nearest_pin_location {net sink_iterm own_inputs} {
+  set box [$sink_iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $own_inputs} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return [lrange $best 1 2]
 }
