@@ -7,7 +7,11 @@ CDC_DEPTH ?= $(shell sed -n 's/^ *parameter int CDC_DEPTH *= *\([0-9]*\).*/\1/p'
 SIGNOFF   ?= signoff
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version)
 # Sign-off times every mode and corner side by side: four at a time keeps to the machine's share.
-SIGNOFF_RUN = $(SIGNOFF) run -j 4
+# A release run on a machine of its own may take more (the top's DRC takes 68 minutes at 8 against
+# about 2.3 hours at 4). SIGNOFF_FLAGS (--record, --release) goes to the whole runs of make signoff.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
 PORT_RTL    := $(shell scripts/design_files.py designs/mms_port.json files)
 PORT_RESETS := $(shell scripts/design_files.py designs/mms_port.json resets)
@@ -205,8 +209,8 @@ model:
 # Every check at both levels, the partition first since the top takes its views. The partition is
 # judged routed, with its views written from the routed database.
 signoff: all mms_port-gds mms_port-views mms_top-gds
-	$(SIGNOFF_RUN) signoff/mms_port.toml
-	$(SIGNOFF_RUN) signoff/mms_top.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_port.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_top.toml
 	$(MAKE) own-checks
 
 # The project's own layout checks on both routed levels. Each goes on after a failure, so that
