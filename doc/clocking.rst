@@ -31,9 +31,14 @@ The tree builder takes this into account, so the partition pins are reached
 that much earlier than the top's registers. Flat timing measures where the
 partition's registers land against the top's. On the 54% partition (run r28)
 they landed up to 31 ps ahead of the top's latest registers and the core
-spread came to 100.3 ps, so each partition's ``core_clk`` pin is fed through
-one BUFx4 after the tree (``PARTITION_CLOCK_DELAY`` in the top's settings).
-Run r29 then gave 82.5 ps.
+spread came to 100.3 ps, so each partition's ``core_clk`` pin was fed through
+one BUFx4 after the tree (``PARTITION_CLOCK_DELAY`` in the top's settings),
+and run r29 gave 82.5 ps. Once the SRAM taps stopped loading the top's trunk
+(below), the top's registers were the early side: 304.6 to 377.3 ps at SS
+against the partitions' 326.6 to 410.6 ps behind the BUFx4 (run r32, spread
+106 ps). The setting is now empty and the pins take the tree's leaves: run
+r33 gave the top's registers 307.7 to 381.1 ps and a spread of 80.4 ps
+across the hierarchy.
 
 Flat timing (``make flat-timing``) measures every tree from the top's clock
 port to the sinks inside the partitions, at SS with the derates of the
@@ -41,13 +46,13 @@ constraints. ``core_clk`` is held to 600 ps of insertion and 100 ps of spread
 across the hierarchy. Each ``p<N>_rx_clk`` and ``p<N>_tx_clk`` is held to
 350 ps of insertion and 80 ps of spread over its own sinks, which all lie in
 one partition. Insertion is the latest late arrival, and the spread runs from
-the earliest early to the latest late arrival. Top run r29 on partition run
+the earliest early to the latest late arrival. Top run r33 on partition run
 r25 gave these figures, the same for all four ports to within 0.2 ps:
 
 ============ ====== ================= ============== ================= ==============
 clock        sinks  insertion SS (ps) spread SS (ps) insertion FF (ps) spread FF (ps)
 ============ ====== ================= ============== ================= ==============
-``core_clk`` 41,674 402.0             82.5           250.0             55.5
+``core_clk`` 41,687 383.3             80.4           240.6             55.6
 rx_clk        1,055 173.1             34.7           103.3             22.4
 tx_clk          178 93.3              16.4           56.6              10.0
 ============ ====== ================= ============== ================= ==============
@@ -100,12 +105,28 @@ that net and 121 to 149 ps at the one above it, with nothing in between.
 Four of them took 1 to 34 hold buffers each. The SRAM rows therefore name a
 chain of three BUFx2 ahead of the BUFx8, and the flow tries every level with
 every entry point into the chain. Each leading BUFx2 takes about 18 ps off the
-offset, and those ahead of the chosen entry are removed. The rows aim at
+offset, and those ahead of the chosen entry are removed.
+
+A tap also loads its net, which the tree builder balanced without it. In run
+r31 the search hung nine SRAM chains on one trunk net that spans the die; its
+routed wire grew to 360 um and the branch at its far end came 35 to 45 ps
+late, so that the core spread reached 110.1 ps, and one SRAM landed 55 ps
+short of its estimated offset (run record of r32 and r33). Two rules now
+hold for every tap:
+
+- the chain's entry buffer stands at the tap net's pin nearest the SRAM and
+  drives the wire to the rest of the chain, so that the net sees one buffer
+  input and a short stub;
+- a tap counts only if the net's delay from its driver's input to each load
+  that the tree put on it grows by at most ``SKEW_SCHEDULE_TAP_LOAD_PS``
+  (3 ps) over all the taps on that net.
+
+In run r33 no tap net grew by more than 2.6 ps. The rows aim at
 100 ps for the banks and 105 ps for the descriptor stores, since the routed
 offsets came up to 20 ps below the estimates of the tree step, and the
 inputs need about 45 ps of offset at FF to meet their 50 ps of hold without
-buffers. In run r29 the SRAMs came 94.8 to 107.6 ps early at SS and 42.8 to
-54.6 ps at FF, with setup at their pins +83 ps or more, hold at FF +35.9 ps
+buffers. In run r33 the SRAMs came 93.3 to 119.6 ps early at SS and 46.3 to
+60.0 ps at FF, with setup at their pins +96.4 ps or more, hold at FF +40.3 ps
 or more, and no hold buffer in any cone that feeds them, while their read
 data gain the same time towards the registers that take them.
 
@@ -119,8 +140,8 @@ scan shift uses, is hung six levels above its leaf so that ``cfg_clk`` in
 shift lands near the ``core_clk`` registers. At four levels (run r28) it came
 182 ps early, ``cfg_clk`` reached the register files 77 ps after
 ``core_clk`` at FF in shift, and 29 crossings from ``core_data_q`` into
-``r_data_q`` missed hold by up to 9.3 ps. Six levels gave 259 ps in run
-r29. The divider's offset (407 ps at SS in run r29) is the delay of the
+``r_data_q`` missed hold by up to 9.3 ps. Six levels gave 256.1 ps in run
+r33. The divider's offset (385.9 ps at SS in run r33) is the delay of the
 generated clock's own source and is far above the 120 ps that
 bounds a scheduled offset. It is listed with the others so that the
 read-back shows it, and the 120 ps bound is not applied to these two rows.

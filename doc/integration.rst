@@ -110,10 +110,10 @@ balances the block's pin against its own registers with that figure.
 ==================================== ============ ======================= =====
 figure                               limit        measured                run
 ==================================== ============ ======================= =====
-``core_clk`` insertion, any sink, SS 600 ps       402.0 ps                r29
-``core_clk`` skew across the block,  100 ps       82.5 ps (top 325.7 to   r29
-SS with derates                                   396.6 ps, partitions
-                                                  319.5 to 402.0 ps)
+``core_clk`` insertion, any sink, SS 600 ps       383.3 ps                r33
+``core_clk`` skew across the block,  100 ps       80.4 ps (top 307.7 to   r33
+SS with derates                                   381.1 ps, partitions
+                                                  302.9 to 383.3 ps)
 partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps       r25
                                      350 ps
 partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   r25
@@ -123,19 +123,19 @@ The ``rx`` and ``tx`` pins of the top lie under the partition pins they
 drive, so the top adds only that short wire to the partition's insertion.
 Timed flat from the top's pins at SS, ``p<N>_rx_clk`` reaches its sinks in
 at most 173.1 ps with a spread of 34.7 ps, and ``p<N>_tx_clk`` in 93.3 ps
-with 16.4 ps (r29).
+with 16.4 ps (r33).
 
 Some sinks are clocked early on purpose, and the schedule is delivered as
 ``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). Each of
 the twelve SRAMs takes its clock from a tap of the tree through up to three
 BUFx2 ahead of a BUFx8 of its own, with the level and the entry into that
-chain chosen by timing. They are clocked 94.8 to 107.6 ps before the
-registers around them at SS (r29), which gives their inputs their hold time
-without hold buffers. The divider flop of ``cfg_clk`` is clocked at the root
-of the tree, 407 ps ahead at SS (r29), and the clock select's scan input six
-levels above its leaf, 259 ps ahead (r29). Each partition's ``core_clk`` pin
-is fed through one BUFx4 after the tree, which brings the partitions'
-registers level with the top's. A chip tool that rebuilds or rebalances the
+chain chosen by timing; the chain's first buffer stands at the tap. They are
+clocked 93.3 to 119.6 ps before the registers around them at SS (r33), which
+gives their inputs their hold time without hold buffers. The divider flop of
+``cfg_clk`` is clocked at the root of the tree, 385.9 ps ahead at SS (r33),
+and the clock select's scan input six levels above its leaf, 256.1 ps ahead
+(r33). Each partition's ``core_clk`` pin is on a leaf of the top's tree. A
+chip tool that rebuilds or rebalances the
 block's trees must keep these offsets, so the block's clock nets are to be
 left as they are.
 

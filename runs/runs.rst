@@ -366,3 +366,25 @@ something are in this folder.
      - 47,300
      - 6,925
      - :doc:`r30_cfg_phase`
+   * - r32
+     - mms_top
+     - GDS with the SRAM taps off the trunk; schedule 14 of 14, flat core spread (106.0 ps) failed
+     - +25.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - not kept
+     - 6,690
+     - :doc:`r32_sram_taps`
+   * - r33
+     - mms_top
+     - GDS with the partition pins on the leaves; schedule 14 of 14, flat timing passed (spread 80.4 ps)
+     - +42.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 44,760
+     - 6,766
+     - :doc:`r32_sram_taps`
