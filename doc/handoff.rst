@@ -47,7 +47,7 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN_mms_port=r25 RUN_mms_top=r29
+   make handoff RUN_mms_port=r34 RUN_mms_top=r34
 
 How the views are made
 ----------------------
@@ -91,4 +91,7 @@ On the current layout, ``make handoff`` in a clean clone of commit 79f562f
 with the LEF path fix of commit dc255f7,
 from synthesis on, gave all 20 files of the hand-off of runs r25 and r29
 with the same sha256 as the signed-off build, the GDS of both levels
-included, and the same netlists, DEF and SPEF of both levels.
+included, and the same netlists, DEF and SPEF of both levels. The release
+run r34 rebuilt both levels in a clean clone of commit b807ab9, and its
+hand-off gave the same sha256 for all 20 files as the hand-off of the build
+that had made the top of run r33 step by step.

@@ -7,9 +7,11 @@ edge, facing the PCS, and the switch core connects on the north edge. These
 notes are for placing and connecting four of these blocks on the die. The
 views that go with them are listed in :doc:`handoff`.
 
-Figures marked r25 come from the partition's layout run r25 and figures marked
-r29 from the top's run r29 on that partition, both on the frozen RTL, and
-from their whole sign-off runs. The sizes are derived from the rules of the layout scripts, so a
+Figures marked r25 come from the partition's layout run r25, figures marked
+r33 from the top's layout run r33 on that partition, and figures marked r34
+from the release run r34, which rebuilt both layouts byte for byte from a
+clean checkout of commit b807ab9 and ran the whole sign-off of both levels
+and the own checks on them. The sizes are derived from the rules of the layout scripts, so a
 new run changes the values and not the rules.
 
 Outline
@@ -23,10 +25,10 @@ register slices and register files along the north edge.
 size                   rule                                              value
 ====================== ================================================= ===================
 top die width          4 columns x 64.8 um                               259.2 um
-top die height         partition row (5.4 um), partition, 8.64 um gap    348.03 um (r29)
+top die height         partition row (5.4 um), partition, 8.64 um gap    348.03 um (r34)
                        to the SRAM band on a 2.16 um grid, bank
                        (84 um) and 2 um halo, strip, 1.08 um margin
-top die area                                                             90,209 um2 (r29)
+top die area                                                             90,209 um2 (r34)
 partition die width    60 um in whole sites (0.054 um)                   59.994 um
 partition die height   cell area with scan twins x 1.103 at 54%, whole   231.66 um (r25)
                        pairs of rows, 1.08 um margin each side
@@ -46,7 +48,7 @@ Every signal pin is on M3 or M5 (vertical layers), on every second track and
 four widths long, and a bus lies in bit order. Ports that are wired straight
 to a partition pin lie on the same track directly over or under that pin.
 Spans below are in um from the west edge of the top, for port 0; port N lies
-N x 64.8 um further east. Counts are from the top's LEF of run r29.
+N x 64.8 um further east. Counts are from the top's LEF of run r34.
 
 ====== ================ ===================================================== ======= ======= =====
 edge   span (port 0)    ports                                                 M3      M5      pins
@@ -72,7 +74,7 @@ Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are M7 straps, 0.544 um wide, running north to south
-over the whole die, one pair every 10.8 um (24 straps of each net, r29). The
+over the whole die, one pair every 10.8 um (24 straps of each net, r34). The
 chip's grid is to join them from M8. Inside, M7 feeds the partitions' M6 supply
 pins, the top's own M5 and M6 grid, and the SRAM supply rails through M5.
 
@@ -249,28 +251,28 @@ mode, corner check  points worst slack, worst slack, error, most      error,
                            model (ps)   flat (ps)    optimistic (ps)  median
                                                                       (ps)
 ============ ====== ====== ============ ============ ================ ==========
-func, SS     setup  6,108  46.0         47.1         +3.6             -0.6
-func, FF     hold   6,108  38.4         35.8         +7.2             0.0
-shift, SS    setup  6,140  6,052.7      6,053.9      +3.6             -0.6
-shift, FF    hold   6,140  14.3         16.0         +7.2             0.0
+func, SS     setup  6,108  82.4         82.9         +2.4             -0.5
+func, FF     hold   6,108  31.9         29.8         +6.7             0.0
+shift, SS    setup  6,140  6,063.8      6,065.0      +2.4             -0.5
+shift, FF    hold   6,140  21.3         23.2         +6.7             0.0
 ============ ====== ====== ============ ============ ================ ==========
 
 The error is the model's slack less the flat slack of the same point, over
 every point that both methods time. Both methods found the same points in
 every run. The most optimistic error is the largest one where the model gives
 more slack than flat timing. The figures are from the routed netlists and
-parasitics of runs r25 and r29, and the flat sessions gave the same worst
-boundary slack as the flat timing of those runs.
+parasitics of release run r34 (partition r25, top r33), and the flat
+sessions gave the same worst boundary slack as the flat timing of those runs.
 
-The worst boundary slack of the two methods agrees within 2.6 ps. Paths out
-of a partition are read closely, with a median error of 0.0 to -0.5 ps and
-at most +3.6 ps optimistic. Paths into a partition are read less well: setup
-is pessimistic by 3.8 ps at the median (down to -13.2 ps), and hold is
-optimistic by 3.7 ps at the median and by up to 7.2 ps, worst at
-``u_port2/tx_exp_data[39]``. The cause of this offset has not been traced.
+The worst boundary slack of the two methods agrees within 2.1 ps. Paths out
+of a partition are read closely, with a median error of 0.0 to -0.4 ps and
+at most +2.4 ps optimistic. Paths into a partition are read less well: setup
+is pessimistic by 3.8 to 3.9 ps at the median (down to -13.3 ps), and hold is
+optimistic by 2.7 to 2.8 ps at the median and by up to 6.7 ps, worst at
+``u_port3/tx_exp_data[39]``. The cause of this offset has not been traced.
 When the block is timed on the partition's views, hold at the partition
 inputs should therefore be read with 8 ps in hand. The lowest flat hold
-slack at the boundary is 16.0 ps (shift, FF, r29), so no boundary path that
+slack at the boundary is 23.2 ps (shift, FF, r34), so no boundary path that
 the model passes fails in flat timing.
 
 SRAM figures
@@ -293,7 +295,7 @@ is to deliver the supply at the block's M7 straps.
 level               limit   measured                     run
 =================== ======= ============================ =====
 ``mms_port``        1%      0.31% (2.19 mV)              r25
-``mms_top``         2%      1.88% on VDD (13.2 mV),      r29
+``mms_top``         2%      1.88% on VDD (13.2 mV),      r34
                             1.84% on VSS (12.9 mV)
 =================== ======= ============================ =====
 
@@ -312,10 +314,10 @@ The partition's load is still set at the power of run r13. Run r25 gives
 21.9 mW under the same workload, 0.1 mW less, so the top's analysis stays on
 the safe side.
 
-Sign-off gives 208.9 mW for the routed top under the sustained workload
-(r29), of which 182.2 mW are in the partitions and SRAMs (each partition at
+Sign-off gives 209.4 mW for the routed top under the sustained workload
+(r34), of which 182.2 mW are in the partitions and SRAMs (each partition at
 22.0 mW, each SRAM at its Liberty power with the estimate above added) and
-26.7 mW in the top's own cells.
+27.2 mW in the top's own cells.
 
 Rerunning sign-off
 ------------------
@@ -344,7 +346,8 @@ command                                   what it does
                                           folder of its own
 ========================================= =================================================
 
-A whole run of the partition took about 40 minutes on 4 threads (r25) and of
-the top 68 minutes on 8 threads (r29, with ``patience = 5`` for the
-constraint audit), most of it in DRC. Short excerpts of every whole run are kept in the run record Sign-off
+A whole run of the partition took about 40 minutes on 4 threads (r25) and 24
+minutes on 8 (r34), and of the top 65 to 68 minutes on 8 threads (r29, r34,
+with ``patience = 5`` for the constraint audit), most of it in DRC. ``make
+signoff SIGNOFF_JOBS=8`` runs both levels that way. Short excerpts of every whole run are kept in the run record Sign-off
 runs.

@@ -267,20 +267,23 @@ sets ``squash_q`` also clears ``frame_open_q``, and only an SMD-S sets
 ``frame_open_q``, which clears ``squash_q`` at the same time. So
 ``squash_q`` is 0 wherever it matters, with or without the mutant. That
 mutant is not among the survivors of run r23 and the mutant run of
-ec8f003, and it survives runs r29 and r30 (below).
+ec8f003, and it survives runs r29, r30 and r34 (below).
 
 After the divider change (commit 4dc349e) the top's draw gave:
 
-========= ========= ===================== ========= ========= ===
-draw      run r23   mutant run of ec8f003 run r29   run r30   bar
-========= ========= ===================== ========= ========= ===
-all       29 of 30  29 of 30              28 of 30  29 of 30  26
-control   20 of 20  20 of 20              19 of 20  19 of 20  14
-========= ========= ===================== ========= ========= ===
+========= ========= ===================== ========= ========= ========= ===
+draw      run r23   mutant run of ec8f003 run r29   run r30   run r34   bar
+========= ========= ===================== ========= ========= ========= ===
+all       29 of 30  29 of 30              28 of 30  29 of 30  29 of 30  26
+control   20 of 20  20 of 20              19 of 20  19 of 20  19 of 20  14
+========= ========= ===================== ========= ========= ========= ===
 
 Run r29 is the top's whole sign-off on commit 8342eea. Run r30 is sign-off's
 mutant and coverage checks alone on commit 47b4c57, with the
-``config_resets`` bench run and the ``cfg_phase`` change (831 s).
+``config_resets`` bench run and the ``cfg_phase`` change (831 s). Run r34
+is the release run's whole sign-off of the top on commit b807ab9; its
+survivors are bit 0 of the synchronized receive read pointer and the
+check-entry test of port 3's receive aligner.
 
 The bench is the same in the first two runs. The top's sign-off of run r29
 reported a new survivor in the first draw::
@@ -354,7 +357,7 @@ the flag that the mutant computes from the same state, and that the write
 side never sees more than 4 entries. As long as the two flags agree, the
 mutated design takes the same writes and reads as the original and its
 state never differs, so no pin differs. The script compares each task with
-its expected outcome and fails otherwise. It gave (among the own checks of run r29, commit 86f8aa3):
+its expected outcome and fails otherwise. It gave (among the own checks of run r29, commit 86f8aa3; the own checks of release run r34 gave the same results):
 
 ============ ================================= ======== ====== =====
 task         change                            expected result time
@@ -447,7 +450,7 @@ clock gate and the AND-OR cell of the divider) run on small models of our
 own in ``tests/models/``. The SRAM models are read-first, store every write
 and return x until a written word is read.
 
-The last run, on the RTL of layout runs r25 and r29, passes at both levels:
+The last run, in release run r34 (commit b807ab9), passes at both levels:
 
 ========= =============== ====== ======= ======= ======
 level     control outputs bits   samples unknown result
@@ -500,8 +503,8 @@ and the run fails unless:
   is on a chain, and at the top exactly one top chain runs through each chain
   of each partition.
 
-The last run passed on the routed netlists of runs r25 (partition) and r29
-(top):
+The last run, in release run r34, passed on the routed netlists of runs r25
+(partition) and r33 (top):
 
 ============= ========================== ===== ============
 chain         clock                      flops ``scan_out``
@@ -530,7 +533,7 @@ Coverage
 The sign-off command's coverage check over the eight runs (commit
 9951871): lines 97.5% and branches 97.0% in the partition, lines 97.5% and
 branches 97.4% at the top, against a bar of 90%. The partition's sign-off
-of run r25 and the top's of run r29 gave the same figures. It runs in CI at
+of runs r25 and r34 and the top's of runs r29 and r34 gave the same figures. It runs in CI at
 both levels.
 
 What is not covered
@@ -585,7 +588,8 @@ change, the same 200 runs from random initial values, 20 random starts of
 each of the other six runs and one start from all ones of all eight runs
 pass (run r22). At the netlist, sign-off's gate-level runs passed 16 of 16
 items on the routed top of runs r23 and r29 and on the routed partition of
-run r25.
+run r25; in release run r34 they passed 18 of 18 items on the routed top of
+r33 and 16 of 16 on the partition.
 
 Known weaknesses
 ----------------

@@ -98,5 +98,15 @@ insertion, 34.7 / 16.4 ps spread). The router reported no violation and
 global routing no edge short of tracks. The partition's layout did not change
 (its GDS and netlist are byte for byte those of r25).
 
-The whole sign-off runs of this layout are the release run
+Margins against r29: setup rose (sign-off +46.7 ps at the top in release run
+r34, against +30.9 ps), and sign-off's hold is the same (+10.8 ps). Flat
+timing's worst hold in func at FF fell from +8.0 to +4.6 ps. It lies on
+``cfg_clk`` at the top's register files (``core_clk``'s worst is +9.3 ps, in
+the partitions), and the flow's own figure there is +3.7 ps: the repair
+after the tree aims at 10 ps on placement estimates, and routing took the
+rest. Nothing was traded for it, and it was not repaired further, since it
+passes at every corner and mode in both flat timing and sign-off. Shift
+at FF is +2.6 ps (r29: +2.8 ps).
+
+The whole sign-off runs of this layout are the release run r34
 (:doc:`signoff`).

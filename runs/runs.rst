@@ -388,3 +388,14 @@ something are in this folder.
      - 44,760
      - 6,766
      - :doc:`r32_sram_taps`
+   * - r34
+     - both
+     - release run: make signoff in a clean clone of b807ab9; layouts byte for byte those of r25 and r33; sign-off PASS (partition) and OPEN on the placement tool row (top), own checks passed
+     - +44.6 / +46.7 (sign-off)
+     - 0
+     - +8.7 / +10.8 (sign-off, FF)
+     - 0
+     - 0
+     - 42,165 / 44,760
+     - 7,082 / 6,766
+     - :doc:`signoff`

@@ -14,16 +14,16 @@ mms_port,synth_cells,35849
 mms_port,timed_endpoints,38755
 mms_port,wire_length_um,288249
 mms_top,bench_line_gbps,100
-mms_top,cell_area_um2,6681.46
+mms_top,cell_area_um2,6766.33
 mms_top,core_area_um2,88902.4
 mms_top,die_area_um2,90209.4
 mms_top,excepted_endpoints,91
 mms_top,exceptions,18
-mms_top,hold_slack_ns,0.010754
+mms_top,hold_slack_ns,0.010776
 mms_top,max_delays_ns,14.8
 mms_top,period_ns,0.8
-mms_top,power_mw,208.907
-mms_top,setup_slack_ns,0.030902
-mms_top,synth_cells,36582
+mms_top,power_mw,209.372
+mms_top,setup_slack_ns,0.046704
+mms_top,synth_cells,36579
 mms_top,timed_endpoints,46417
-mms_top,wire_length_um,520588
+mms_top,wire_length_um,527493

@@ -267,3 +267,98 @@ f7ae89f changed the draw: tied high, the reset and start terms of the
 divider leave it toggling through reset, which the bench did not notice.
 It is answered by a bench case in a later run (see the run table).
 
+
+Release run r34: make signoff on commit b807ab9
+-----------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit b807ab9 with an empty build folder, from synthesis on: the partition,
+its views, the top, both whole runs and the own checks, in 2 hours (04:15 to
+06:16 UTC, exit 0). The rebuilt layouts are byte for byte those of partition
+run r25 and top run r33 (GDS, netlist, DEF and SPEF of both levels).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 328 s
+   PASS  bench        13 of 13 items passed, 952 s
+   PASS  coverage     3 of 3 items passed, 1093 s
+   PASS  gatesim      16 of 16 items passed, 1357 s
+   PASS  drc          3 of 3 items passed, 1386 s
+           note: the deck ran on 36 of the die's 144 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1429 s
+   PASS  ir           2 of 2 items passed, 1442 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_gbps=100 synth_cells=35849 die_area_um2=13898 core_area_um2=13273 cell_area_um2=7082 wire_length_um=2.8825e+05 power_mw=21.896 period_ns=0.8 setup_slack_ns=0.044632 hold_slack_ns=0.008672 timed_endpoints=38755 exceptions=44 excepted_endpoints=1484 max_delays_ns=12.08
+   SIGNOFF PASS mms_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   OPEN  placement    3 of 4 items passed, 44 s
+           error legal: check_placement gave no verdict [open: tool: ...]
+   PASS  slack        42 of 42 items passed, 657 s
+   PASS  bench        20 of 20 items passed, 688 s
+   PASS  coverage     3 of 3 items passed, 951 s
+   PASS  ir           2 of 2 items passed, 1389 s
+   PASS  gatesim      18 of 18 items passed, 1439 s
+   PASS  mutants      2 of 2 items passed, 3790 s
+           note: survivor 12 (all): rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+           note: survivor 109 (control): rtl/mms_rx_align.sv:548: 't_entry.kind == KIND_CHECK' inverted, in the logic of u_port3.u_rx_align.squash_next
+   PASS  sdc          28 of 28 items passed, 3845 s
+   PASS  drc          3 of 3 items passed, 3870 s
+           note: the deck ran on 182 of the die's 910 windows; --seed draws others
+           note: 69349 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_line_gbps=100 synth_cells=36579 die_area_um2=90209 core_area_um2=88902 cell_area_um2=6766.3 wire_length_um=5.2749e+05 power_mw=209.37 period_ns=0.8 setup_slack_ns=0.046704 hold_slack_ns=0.010776 timed_endpoints=46417 exceptions=18 excepted_endpoints=91 max_delays_ns=14.8
+   SIGNOFF OPEN mms_top (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition passes: setup +44.6 ps, hold +8.7 ps, IR drop 0.31%, power
+21.9 mW, coverage 97.5% of lines and 97.0% of branches, every mutant caught,
+die 13,898 um2 against the goal of 13,900. The top is open on the listed
+placement row only (the vector range error, now index 1271 of 409 rows); the
+router's check stands in and passed in the same make run (``make
+mms_top-legal``: legal). Setup +46.7 ps and hold +10.8 ps over both modes
+and three corners, IR drop 1.88% against 2%, power 209.4 mW with each
+partition a 22.0 mW load, die 90,209 um2 against 90,250, coverage 97.5% of
+lines and 97.4% of branches, mutants 29 of 30 and 19 of 20. Both survivors
+are the known ones (a proof answers the first, the second is argued in the
+verification document).
+
+The own checks that followed passed, each one: layout figures of both
+levels, the skew schedule read-back (14 of 14), the router's placement check
+and its test on a bad input, flat timing (setup +34.8 ps, hold +4.6 ps func
+and +2.6 ps shift at FF, core spread 80.4 ps, insertion 383.3 ps), the
+partition model against flat timing (error +6.7 to -13.3 ps), loop paths
+(12 loop registers, no problem), scan shift through every chain (9,423 and
+46,870 flops) with its test on bad chains, reset simulation (no control
+output unknown at either level) and the receive FIFO proof with its two
+expected failures.
+
+Release run r34: signoff run --release
+--------------------------------------
+
+In the same clone, after the whole runs, each level's sign-off with the
+release bars, each in a folder of its own (``--out``), the partition on 4
+jobs and the top on 6:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1287 s
+   PASS  mutants      2 of 2 items passed, 2611 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mms_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   ERROR placement    3 of 4 items passed, 43 s
+           error legal: check_placement gave no verdict; see .../signoff_release/mms_top/placement/legal.log [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 4473 s
+   PASS  mutants      2 of 2 items passed, 4515 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mms_top (not signed off): 29 passed; failed: placement; not applicable: frozen, antenna, rebuilt, faults
+
+The partition passes the release bars. The top fails them on the placement
+row alone: the release bars allow no open item, and the row is the listed
+fault of sign-off's own placement check (``tool:``), for which the router's
+check stands in. Every other check of the top passes, and the record check
+finds the recorded figures of the whole run.
