@@ -80,10 +80,12 @@ Version 1.0 is commit b807ab9. Its figures come from release run r34:
 | `signoff run signoff/mms_top.toml --release` | SIGNOFF FAIL, 29 checks pass, failed: placement (the same `tool:` fault; a release run allows nothing open) |
 | `make handoff RUN_mms_port=r34 RUN_mms_top=r34` | 20 files with their manifest, which names commit b807ab9 with no local change; the same sha256 for all 20 as the hand-off of the step-by-step build of r33 |
 
-Closed in 1.0: every target of the table above. Open in 1.0: the top's
-placement row of sign-off (below), and so the top is not signed off by the
-sign-off command; the items under "Other items to know" are listed with
-their reasons.
+Closed in 1.0: every limit of the table above. The three cell estimates
+are not met; the specification's Size section gives the measured sizes and
+where the excess lies. Open in 1.0, as listed in `signoff/pending`: the
+top's placement row of sign-off, so the top is not signed off by the
+sign-off command, and the seven no-function flops per partition (below).
+The items under "Other items to know" are listed with their reasons.
 
 ### Sign-off runs
 
