@@ -7,8 +7,9 @@ set resets {}
 set rtl_files {}
 set record ""
 set units 0
+set keep 1
 foreach word $argv {
-  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units)=(.+)$} $word -> key value]} {
+  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units|keep)=(.+)$} $word -> key value]} {
     switch $key {
       top       { set top $value }
       out       { set out_dir $value }
@@ -18,13 +19,14 @@ foreach word $argv {
       reset     { lappend resets $value }
       record    { set record $value }
       units     { set units $value }
+      keep      { set keep $value }
     }
   } else {
     lappend rtl_files $word
   }
 }
 if {$top eq "" || $out_dir eq "" || $sdc eq "" || ![llength $rtl_files]} {
-  error "usage: synth.tcl top=T out=DIR sdc=FILE \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] FILES.."
+  error "usage: synth.tcl top=T out=DIR sdc=FILE \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] \[keep=0\] FILES.."
 }
 file mkdir $out_dir
 
@@ -72,8 +74,10 @@ if {[llength $resets]} {
 
 # Registers keep their RTL names and values, so that the sign-off RTL check can pair them.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+if {$keep} {
+  set_register_policy keep
+  set_keep_registers
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
