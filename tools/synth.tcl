@@ -73,6 +73,8 @@ if {[llength $resets]} {
 }
 
 # Registers keep their RTL names and values, so that the sign-off RTL check can pair them.
+# keep=0 serves size studies only. Without the policy that check loses the merged registers
+# of u_rx_parse and fails on all that reads them (run r36).
 set_design_rules -same_polarity
 if {$keep} {
   set_register_policy keep
