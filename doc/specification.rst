@@ -662,6 +662,14 @@ unit run the difference lies mostly in the core-side slices (1,064 cells)
 and the reassembly buffers (720). For the partition it dropped 20
 registers and gave 397 more cells, with 0.8% less area.
 
+Run r36 confirmed that the RTL check needs the policy. On the partition
+synthesized without it, the check found no partner for the merged
+registers, mostly in ``u_rx_parse``, and failed on 197 registers that read
+them, although the equivalence check proved the same netlist equal to the
+RTL. The policy therefore stays. No register is merged at the top, so the
+check may pass there without the policy, but that was not run, and the
+top's 2,371 cells are left for a later area job.
+
 The same diagnostic found seven partition registers that serve no function,
 all in ``u_rx_parse``: ``in_near_end_q`` repeats 12 plus ``in_near_pos_q``
 (five flops), ``dec_term_end_q[4]`` is always 0, and ``in_near_at_q[0]``

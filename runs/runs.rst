@@ -399,3 +399,14 @@ something are in this folder.
      - 42,165 / 44,760
      - 7,082 / 6,766
      - :doc:`signoff`
+   * - r36
+     - mms_port
+     - synthesis without the register keep policy, sign-off logic group on it; RTL check failed (197 registers), equivalence check passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,246
+     - 5,758
+     - :doc:`r36_keep_policy`
