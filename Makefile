@@ -161,17 +161,17 @@ $(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
 reset-sim:
 	@status=0; for top in mms_port mms_top; do tools/reset_sim.sh $$top $(BUILD)/reset_sim/$$top || status=1; done; exit $$status
 
-PORT_ROUTED_V := $(call ORFS_RESULTS,mms_port)/6_final.v
-TOP_ROUTED_V  := $(call ORFS_RESULTS,mms_top)/6_final.v
+PORT_ROUTED_V := $(call LAYOUT_RESULTS,mms_port)/6_final.v
+TOP_ROUTED_V  := $(call LAYOUT_RESULTS,mms_top)/6_final.v
 
-scan-sim: mms_port-final mms_top-final
-	tools/scan_sim.sh $(PORT_ROUTED_V) $(BUILD)/mms_port/scan_chains.txt $(BUILD)/scan_sim/mms_port
-	tools/scan_sim.sh $(TOP_ROUTED_V) $(BUILD)/mms_top/scan_chains.txt $(BUILD)/scan_sim/mms_top \
-	  $(PORT_ROUTED_V) $(BUILD)/mms_port/scan_chains.txt
+scan-sim: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
+	tools/scan_sim.sh $(PORT_ROUTED_V) $(LAYOUT_HOME)/mms_port/scan_chains.txt $(LAYOUT_HOME)/scan_sim/mms_port
+	tools/scan_sim.sh $(TOP_ROUTED_V) $(LAYOUT_HOME)/mms_top/scan_chains.txt $(LAYOUT_HOME)/scan_sim/mms_top \
+	  $(PORT_ROUTED_V) $(LAYOUT_HOME)/mms_port/scan_chains.txt
 
 # The scan shift simulation on edited netlists, each of which must fail on its own chains.
-scan-sim-test: mms_port-final mms_top-final
-	python3 tests/scan_sim/run.py --out $(BUILD)/scan_sim/tests
+scan-sim-test: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
+	python3 tests/scan_sim/run.py --build $(LAYOUT_HOME) --out $(LAYOUT_HOME)/scan_sim/tests
 
 # RECEIVE FIFO PROOF
 # The mutant that inverts bit 0 of the receive FIFO's synchronized read code cannot reach the pins
@@ -216,7 +216,7 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 # The project's own layout checks on both routed levels. Each goes on after a failure, so that
 # every figure is measured, and the target fails if any of them failed.
 .PHONY: own-checks
-own-checks: mms_port-final mms_top-final
+own-checks: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test \
 	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof; do \

@@ -14,6 +14,26 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=4
 
+# RELEASE UNDER CHECK
+# The own checks and the hand-off read the routed databases of one release: 1.1, the ECO'd
+# partition and the top that holds it, unless make is given RELEASE=1.0.
+RELEASE          ?= 1.1
+LAYOUT_HOME_1.0  := $(FLOW_BUILD)
+LAYOUT_HOME_1.1  := $(FLOW_BUILD)/eco
+LAYOUT_STAGE_1.0 := final
+LAYOUT_STAGE_1.1 := eco
+LAYOUT_HOME      := $(LAYOUT_HOME_$(RELEASE))
+ifeq ($(LAYOUT_HOME),)
+$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+endif
+LAYOUT          = $(1)-$(LAYOUT_STAGE_$(RELEASE))
+LAYOUT_RESULTS  = $(LAYOUT_HOME)/$(1)/results/asap7/$(1)/base
+LAYOUT_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(LAYOUT_HOME)/$(1) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=4
+
 # STAGES BY CONTENT
 # The stock flow's make follows dates, which a new checkout does not keep. Each stage is called
 # by its do- target instead, and skipped when the sum of its inputs and of the router's version
@@ -171,13 +191,13 @@ SCHEDULE_TABLE := $(FLOW_ROOT)/constraints/skew_schedule.csv
 # $(1) level
 define schedule_rules
 .PHONY: $(1)-schedule
-$(1)-schedule: $(1)-final
+$(1)-schedule: $(call LAYOUT,$(1))
 	for corner in WC BC; do \
-	  $(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,skew_schedule_report.tcl) CORNERS= CORNER=$$$$corner \
-	    RUN_LOG_NAME_STEM=schedule_$$$$corner SCHEDULE_REPORT=$(FLOW_BUILD)/$(1)/skew_schedule_$$$$corner.csv || exit 1; \
+	  $(call LAYOUT_ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,skew_schedule_report.tcl) CORNERS= CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=schedule_$$$$corner SCHEDULE_REPORT=$(LAYOUT_HOME)/$(1)/skew_schedule_$$$$corner.csv || exit 1; \
 	done
 	python3 $(FLOW_ROOT)/scripts/check_skew_schedule.py $(SCHEDULE_TABLE) $(1) \
-	  $(FLOW_BUILD)/$(1)/skew_schedule_WC.csv $(FLOW_BUILD)/$(1)/skew_schedule_BC.csv
+	  $(LAYOUT_HOME)/$(1)/skew_schedule_WC.csv $(LAYOUT_HOME)/$(1)/skew_schedule_BC.csv
 endef
 
 $(eval $(call schedule_rules,mms_port))
@@ -188,7 +208,7 @@ $(eval $(call schedule_rules,mms_top))
 # at FF, each corner in a session of its own on the routed netlist and SPEF of the partition, which
 # holds every loop. The groups are the state of each running CRC and the registers of the transmit
 # cut decision. The top holds no running CRC.
-LOOP_OUT := $(FLOW_BUILD)/mms_port/loop_paths
+LOOP_OUT := $(LAYOUT_HOME)/mms_port/loop_paths
 LOOP_CRC := u_rx_align.u_crc_pre u_rx_align.u_crc_exp u_tx_merge.u_exp_crc u_tx_merge.u_pre_crc
 LOOP_CUT := cut_q sent_q pre_pos_valid_q pre_pos_end_q pre_pos_bytes_q exp_pos_valid_q exp_pos_start_q active_q
 LOOP_REGISTERS := $(addsuffix .state_q,$(LOOP_CRC)) $(addprefix u_tx_merge.,$(LOOP_CUT))
@@ -196,15 +216,15 @@ LOOP_REGISTERS := $(addsuffix .state_q,$(LOOP_CRC)) $(addprefix u_tx_merge.,$(LO
 # Both levels also list the registers off the loops whose setup would gain from an early clock,
 # with the hold slack at FF of the paths they launch.
 .PHONY: loop-paths
-loop-paths: mms_port-final mms_top-final
+loop-paths: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	for corner in WC BC; do \
-	  $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
+	  $(call LAYOUT_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
 	    RUN_LOG_NAME_STEM=loop_paths_$$corner LOOP_OUT=$(LOOP_OUT) LOOP_REGISTERS="$(LOOP_REGISTERS)" \
 	    LOOP_SKEW_TABLE=$(SCHEDULE_TABLE) || exit 1; \
 	done
 	for corner in WC BC; do \
-	  $(call ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
-	    RUN_LOG_NAME_STEM=loop_paths_$$corner LOOP_OUT=$(FLOW_BUILD)/mms_top/loop_paths \
+	  $(call LAYOUT_ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,loop_paths.tcl) CORNERS= CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=loop_paths_$$corner LOOP_OUT=$(LAYOUT_HOME)/mms_top/loop_paths \
 	    LOOP_SKEW_TABLE=$(SCHEDULE_TABLE) || exit 1; \
 	done
 	python3 $(FLOW_ROOT)/scripts/check_loop_paths.py $(LOOP_OUT)/loop_paths_WC.csv $(LOOP_OUT)/loop_paths_BC.csv \
@@ -217,10 +237,10 @@ loop-paths: mms_port-final mms_top-final
 # $(1) level
 define figure_rules
 .PHONY: $(1)-figures
-$(1)-figures: $(1)-final
-	$(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,layout_figures.tcl) RUN_LOG_NAME_STEM=layout_figures \
+$(1)-figures: $(call LAYOUT,$(1))
+	$(call LAYOUT_ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,layout_figures.tcl) RUN_LOG_NAME_STEM=layout_figures \
 	  CORNERS= CORNER=WC
-	python3 $(FLOW_ROOT)/scripts/check_figures.py $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/layout_figures.txt \
+	python3 $(FLOW_ROOT)/scripts/check_figures.py $(LAYOUT_HOME)/$(1)/reports/asap7/$(1)/base/layout_figures.txt \
 	  $(FLOW_ROOT)/scripts/figure_targets.toml --level $(1)
 endef
 
@@ -235,16 +255,16 @@ $(eval $(call figure_rules,mms_top))
 # $(1) level
 define legal_rules
 .PHONY: $(1)-legal
-$(1)-legal: $(1)-final
-	$(call ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal
+$(1)-legal: $(call LAYOUT,$(1))
+	$(call LAYOUT_ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal
 endef
 
 $(eval $(call legal_rules,mms_port))
 $(eval $(call legal_rules,mms_top))
 
 .PHONY: legal-test
-legal-test: mms_port-final
-	! $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal_test \
+legal-test: $(call LAYOUT,mms_port)
+	! $(call LAYOUT_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,check_legal.tcl) RUN_LOG_NAME_STEM=legal_test \
 	  LEGAL_OVERLAP=1
 
 # FLAT TIMING
@@ -252,17 +272,17 @@ legal-test: mms_port-final
 # each copy, one session per mode and corner, held to the timing, skew and insertion targets across
 # the hierarchy. It always runs.
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-FLAT_OUT  := $(FLOW_BUILD)/flat_timing
+FLAT_OUT  := $(LAYOUT_HOME)/flat_timing
 
 .PHONY: flat-timing
-flat-timing: mms_top-final
+flat-timing: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	for run in $(FLAT_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
 	    WORK_HOME=$(FLAT_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=4 run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$run \
 	    FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(FLAT_OUT)/$$run \
-	    FLAT_TOP_NETLIST=$(call ORFS_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call ORFS_RESULTS,mms_top)/6_final.spef \
-	    FLAT_PORT_NETLIST=$(call ORFS_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call ORFS_RESULTS,mms_port)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(call LAYOUT_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call LAYOUT_RESULTS,mms_top)/6_final.spef \
+	    FLAT_PORT_NETLIST=$(call LAYOUT_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call LAYOUT_RESULTS,mms_port)/6_final.spef \
 	    FLAT_SKEW_TABLE=$(SCHEDULE_TABLE) > /dev/null || exit 1; \
 	done
 	python3 $(FLOW_ROOT)/scripts/check_flat_timing.py $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run)/figures.txt)
@@ -272,10 +292,10 @@ flat-timing: mms_top-final
 # place of its netlist, and flat timing of the same crossing paths, one session each per mode and
 # corner. The comparison fails when a figure of any session is missing. It reads the routed results
 # that the build holds and never starts a layout stage, so run it after mms_top-final.
-MODEL_OUT := $(FLOW_BUILD)/model_timing
+MODEL_OUT := $(LAYOUT_HOME)/model_timing
 MODEL_CORES ?= 4
-MODEL_INPUTS := $(addprefix $(call ORFS_RESULTS,mms_top)/,6_final.v 6_final.spef) \
-  $(addprefix $(call ORFS_RESULTS,mms_port)/,6_final.v 6_final.spef mms_port_slow.lib mms_port_fast.lib)
+MODEL_INPUTS := $(addprefix $(call LAYOUT_RESULTS,mms_top)/,6_final.v 6_final.spef) \
+  $(addprefix $(call LAYOUT_RESULTS,mms_port)/,6_final.v 6_final.spef mms_port_slow.lib mms_port_fast.lib)
 
 .PHONY: model-timing
 model-timing:
@@ -286,13 +306,14 @@ model-timing:
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
 	    WORK_HOME=$(MODEL_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(MODEL_CORES) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/model_timing.tcl RUN_LOG_NAME_STEM=model_$$run \
-	    MODEL_MODE=$${run%_*} MODEL_CORNER=$${run#*_} MODEL_OUT=$(MODEL_OUT)/$$run/model > /dev/null || status=1; \
+	    MODEL_MODE=$${run%_*} MODEL_CORNER=$${run#*_} MODEL_OUT=$(MODEL_OUT)/$$run/model \
+	    MODEL_TOP_RESULTS=$(call LAYOUT_RESULTS,mms_top) MODEL_PORT_RESULTS=$(call LAYOUT_RESULTS,mms_port) > /dev/null || status=1; \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/mms_top/config.mk \
 	    WORK_HOME=$(MODEL_OUT) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(MODEL_CORES) run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$$run \
 	    FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(MODEL_OUT)/$$run/flat \
-	    FLAT_TOP_NETLIST=$(call ORFS_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call ORFS_RESULTS,mms_top)/6_final.spef \
-	    FLAT_PORT_NETLIST=$(call ORFS_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call ORFS_RESULTS,mms_port)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(call LAYOUT_RESULTS,mms_top)/6_final.v FLAT_TOP_SPEF=$(call LAYOUT_RESULTS,mms_top)/6_final.spef \
+	    FLAT_PORT_NETLIST=$(call LAYOUT_RESULTS,mms_port)/6_final.v FLAT_PORT_SPEF=$(call LAYOUT_RESULTS,mms_port)/6_final.spef \
 	    FLAT_SKEW_TABLE=$(SCHEDULE_TABLE) FLAT_BOUNDARY_TABLE=$(MODEL_OUT)/$$run/flat/boundary.tsv > /dev/null || status=1; \
 	done; \
 	python3 $(FLOW_ROOT)/scripts/compare_model_timing.py $(addprefix $(MODEL_OUT)/,$(FLAT_RUNS)) \
@@ -301,7 +322,7 @@ model-timing:
 
 # The figure checks on bad inputs: each must fail.
 .PHONY: figures-test
-figures-test: mms_port-final
+figures-test: $(call LAYOUT,mms_port)
 	python3 $(FLOW_ROOT)/tests/figures/run_tests.py --layout
 
 # PARTITION VIEWS FOR THE TOP
@@ -349,10 +370,13 @@ EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 SRAM_LEVELS      := mms_top
 
 .PHONY: handoff
-handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views mms_port-schedule mms_top-schedule
+HANDOFF_VIEWS_1.0 := mms_port-gds mms_port-views mms_top-gds mms_top-views
+HANDOFF_VIEWS_1.1 := mms_port-eco-gds mms_port-eco-views mms_top-eco-gds mms_top-eco-views
+
+handoff: $(HANDOFF_VIEWS_$(RELEASE)) mms_port-schedule mms_top-schedule
 	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(FLOW_LEVELS))
 	for level in $(FLOW_LEVELS); do \
-	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  results=$(LAYOUT_HOME)/$$level/results/asap7/$$level/base; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
@@ -360,13 +384,13 @@ handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views mms_port-schedule
 	  cp $(FLOW_ROOT)/constraints/$${level}_func.sdc $(FLOW_ROOT)/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ \
 	    || exit 1; \
 	done
-	cp $(call ORFS_RESULTS,mms_port)/6_final.gds $(HANDOFF)/mms_port/mms_port.gds
-	$(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) $(call ORFS_RESULTS,mms_top)/6_final.gds $(HANDOFF)/mms_top/mms_top.gds \
-	  --abstracts $(FLOW_BUILD)/mms_top/objects/asap7/mms_top/base/klayout.lyt
+	cp $(call LAYOUT_RESULTS,mms_port)/6_final.gds $(HANDOFF)/mms_port/mms_port.gds
+	$(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) $(call LAYOUT_RESULTS,mms_top)/6_final.gds $(HANDOFF)/mms_top/mms_top.gds \
+	  --abstracts $(LAYOUT_HOME)/mms_top/objects/asap7/mms_top/base/klayout.lyt
 	python3 $(FLOW_ROOT)/scripts/handoff_schedule.py $(SCHEDULE_TABLE) \
 	  $(HANDOFF)/skew_schedule.csv $(HANDOFF)/hold_buffers.csv \
-	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(FLOW_BUILD)/$(level)/skew_schedule_WC.csv \
-	    $(FLOW_BUILD)/$(level)/skew_schedule_BC.csv $(call ORFS_RESULTS,$(level))/6_final.v) \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(LAYOUT_HOME)/$(level)/skew_schedule_WC.csv \
+	    $(LAYOUT_HOME)/$(level)/skew_schedule_BC.csv $(call LAYOUT_RESULTS,$(level))/6_final.v) \
 	  --estimate 'fakeram*' "SRAM timing from typical-only views, derated by 10% each way"
 	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py $(HANDOFF) --root $(FLOW_ROOT) \
 	  $(foreach level,$(FLOW_LEVELS),--run $(level)=$(RUN_$(level))) --extraction-rules $(EXTRACTION_RULES) --levels $(FLOW_LEVELS) --sram-levels $(SRAM_LEVELS)
@@ -381,3 +405,76 @@ mms_port-views: mms_port-final
 .PHONY: flow-place flow-check
 flow-place: $(addsuffix -place,$(FLOW_LEVELS))
 flow-check: $(addsuffix -check,$(FLOW_LEVELS)) $(addsuffix -picture,$(FLOW_LEVELS))
+
+# RELEASE 1.1
+# The partition's registers without function leave its routed 1.0 database by a scripted ECO.
+# Nothing else of it is placed or routed again. The top's own layout stays that of 1.0: its 1.1
+# database is a copy, whose GDS takes the ECO'd partition's and whose views take its Liberty.
+include $(FLOW_DIR)/mms_port/eco.mk
+ECO_BUILD   := $(FLOW_BUILD)/eco
+ECO_RESULTS  = $(ECO_BUILD)/$(1)/results/asap7/$(1)/base
+ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(ECO_BUILD)/$(1) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=4
+ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc
+
+.PHONY: mms_port-eco mms_port-eco-gds mms_port-eco-views mms_top-eco mms_top-eco-gds mms_top-eco-views
+
+mms_port-eco: mms_port-final
+	$(call flow_stage,eco/mms_port,eco,\
+	  $(call STAMPS,mms_port)/final $(FLOW_DIR)/mms_port/config.mk $(FLOW_DIR)/mms_port/eco.mk \
+	    $(FLOW_BUILD)/mms_port/scan_chains.txt $(call FLOW_SCRIPTS,common.tcl eco_registers.tcl),\
+	  $(call ECO_RESULTS,mms_port)/6_final.odb,\
+	  mkdir -p $(call ECO_RESULTS,mms_port) && \
+	  $(call ECO_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,eco_registers.tcl) RUN_LOG_NAME_STEM=eco \
+	    ECO_START=$(call ORFS_RESULTS,mms_port)/6_final.odb ECO_START_CHAINS=$(FLOW_BUILD)/mms_port/scan_chains.txt \
+	    ECO_REGISTERS='$(ECO_REGISTERS)' ECO_BUFFER=$(ECO_BUFFER) ECO_INVERTER=$(ECO_INVERTER))
+
+mms_port-eco-gds: mms_port-eco
+	$(call flow_stage,eco/mms_port,gds,\
+	  $(call STAMPS,eco/mms_port)/eco $(call FLOW_SCRIPTS,gds_rewrite.py),\
+	  $(call ECO_RESULTS,mms_port)/6_final.gds,\
+	  $(call ECO_ORFS,mms_port) do-gds; \
+	  $(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) \
+	    $(call ECO_RESULTS,mms_port)/6_1_merged.gds $(call ECO_RESULTS,mms_port)/6_final.gds)
+
+mms_port-eco-views: mms_port-eco
+	$(call flow_stage,eco/mms_port,views,\
+	  $(call STAMPS,eco/mms_port)/eco $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
+	  $(call ECO_RESULTS,mms_port)/mms_port_fast.lib,\
+	  for pair in $(VIEW_CORNERS); do \
+	    $(call ECO_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=final || exit 1; \
+	  done)
+
+# The top holds the partition by its abstract, which the ECO must leave as it was.
+mms_top-eco: mms_top-final mms_port-eco-views
+	cmp $(call ORFS_RESULTS,mms_port)/mms_port.lef $(call ECO_RESULTS,mms_port)/mms_port.lef
+	$(call flow_stage,eco/mms_top,copy,\
+	  $(call STAMPS,mms_top)/final $(FLOW_BUILD)/mms_top/scan_chains.txt,\
+	  $(call ECO_RESULTS,mms_top)/6_final.odb,\
+	  mkdir -p $(call ECO_RESULTS,mms_top) && \
+	  cp $(addprefix $(call ORFS_RESULTS,mms_top)/,$(ECO_TOP_FILES)) $(call ECO_RESULTS,mms_top)/ && \
+	  cp $(FLOW_BUILD)/mms_top/scan_chains.txt $(ECO_BUILD)/mms_top/)
+
+mms_top-eco-gds: mms_top-eco mms_port-eco-gds
+	$(call flow_stage,eco/mms_top,gds,\
+	  $(call STAMPS,eco/mms_top)/copy $(call FLOW_SCRIPTS,gds_rewrite.py) $(call ECO_RESULTS,mms_port)/6_final.gds,\
+	  $(call ECO_RESULTS,mms_top)/6_final.gds,\
+	  mkdir -p $(ECO_BUILD)/mms_top/logs/asap7/mms_top/base && \
+	  $(call ECO_ORFS,mms_top) do-gds; \
+	  $(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) \
+	    $(call ECO_RESULTS,mms_top)/6_1_merged.gds $(call ECO_RESULTS,mms_top)/6_final.gds)
+
+mms_top-eco-views: mms_top-eco
+	$(call flow_stage,eco/mms_top,views,\
+	  $(call STAMPS,eco/mms_top)/copy $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_top_func.sdc \
+	    $(addprefix $(call ECO_RESULTS,mms_port)/,mms_port_slow.lib mms_port_typical.lib mms_port_fast.lib),\
+	  $(call ECO_RESULTS,mms_top)/mms_top_fast.lib,\
+	  for pair in $(VIEW_CORNERS); do \
+	    $(call ECO_ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=final \
+	      VIEW_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)" || exit 1; \
+	  done)

@@ -35,8 +35,8 @@ switch -- $corner {
     error "MODEL_CORNER is $corner, not SS or FF"
   }
 }
-set top_results [file join $root build $top results asap7 $top base]
-set partition_results [file join $root build $partition_master results asap7 $partition_master base]
+set top_results [setting MODEL_TOP_RESULTS [file join $root build $top results asap7 $top base]]
+set partition_results [setting MODEL_PORT_RESULTS [file join $root build $partition_master results asap7 $partition_master base]]
 set partition_view [absolute [setting MODEL_PORT_LIB [file join $partition_results ${partition_master}_$view.lib]]]
 set top_netlist [absolute [setting MODEL_TOP_NETLIST [file join $top_results 6_final.v]]]
 set top_spef [absolute [setting MODEL_TOP_SPEF [file join $top_results 6_final.spef]]]
