@@ -153,6 +153,50 @@ $(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
 	$(EQUIV) mms_port $(PORT_PLACED_DEF) $(PORT_SYNTH)/stages $(PORT_EQUIV) CDC_DEPTH=$(CDC_DEPTH) -- $(PORT_RTL)
 	@touch $@
 
+# ECO
+# Release 1.1 drops seven flops of u_rx_parse that repeat other registers or a constant. rtl/ stays
+# as released, so the change is a patch, applied to a copy of rtl/ that the 1.1 configurations read.
+ECO_DIR   := $(BUILD)/eco
+ECO_PATCH := eco/mms_rx_parse.patch
+
+.PHONY: eco-rtl eco-synth eco-bench
+
+$(ECO_DIR)/rtl.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(wildcard rtl/*)
+
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.sha
+	@rm -rf $(ECO_DIR)/rtl $@
+	cp -r rtl $(ECO_DIR)/rtl
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) -i $(abspath $(ECO_PATCH)) \
+	  || { echo "$(ECO_PATCH) does not apply to rtl/"; rm -rf $(ECO_DIR)/rtl; exit 1; }
+	@touch $@
+
+eco-rtl: $(ECO_DIR)/rtl.done
+
+# The partition's reference for the layout ECO, synthesized as synth-port does from the patched copy
+ECO_PORT_RTL        := $(shell scripts/design_files.py designs/mms_port_eco.json files)
+ECO_PORT_SYNTH      := $(ECO_DIR)/mms_port/synth
+ECO_PORT_SYNTH_ARGS := $(filter-out out=% record=%,$(PORT_SYNTH_ARGS)) out=$(ECO_PORT_SYNTH) record=$(ECO_DIR)/cell_counts.txt
+
+$(ECO_PORT_SYNTH)/inputs.sha: $(ECO_DIR)/rtl.done FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_port_func.sdc $(ECO_PORT_RTL) -- $(ECO_PORT_SYNTH_ARGS) "$(SYNTH_VERSION)"
+
+$(ECO_PORT_SYNTH)/mms_port.v: $(ECO_PORT_SYNTH)/inputs.sha
+	@rm -f $@
+	$(SYNTH) $(ECO_PORT_SYNTH_ARGS) $(ECO_PORT_RTL) > $(ECO_PORT_SYNTH)/synth.log 2>&1 || { tail -40 $(ECO_PORT_SYNTH)/synth.log; exit 1; }
+	@tail -1 $(ECO_DIR)/cell_counts.txt
+
+eco-synth: $(ECO_PORT_SYNTH)/mms_port.v
+
+# The 1.1 configurations include the released limits, so their stamps name those files
+ECO_TOP_RTL      := $(shell scripts/design_files.py designs/mms_top_eco.json files)
+ECO_BENCH_INPUTS  = signoff/$(1)_eco.toml signoff/$(1).limits.toml signoff/pending designs/$(1)_eco.json $(ECO_TOP_RTL) $(BENCH_FILES)
+
+$(BENCH_OUT)/mms_port_eco.sha $(BENCH_OUT)/mms_top_eco.sha: $(BENCH_OUT)/%_eco.sha: $(ECO_DIR)/rtl.done FORCE
+	@$(STAMP) $@ $(call ECO_BENCH_INPUTS,$*) -- "$(SIGNOFF_VERSION)"
+
+eco-bench: $(BENCH_OUT)/mms_top_eco.pass $(BENCH_OUT)/mms_port_eco.pass
+
 # OWN SIMULATIONS
 # No control output unknown after reset, at both levels, and a shift through every chain of both
 # routed levels, the top with the partition's netlist under each of its four instances.
