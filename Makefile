@@ -218,7 +218,7 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 .PHONY: own-checks
 own-checks: mms_port-final mms_top-final
 	@status=0; \
-	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test \
+	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test views-test \
 	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \

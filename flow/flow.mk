@@ -311,14 +311,27 @@ figures-test: mms_port-final
 # since with several corners loaded every view takes the slow clock-to-output.
 VIEW_CORNERS := WC:slow TC:typical BC:fast
 
+# Release 1.0 leaves VIEW_INPUT_DRIVERS empty, and the views are the model as written. Given the
+# cells that drive the partition's inputs at the top (mms_top-input-drivers lists them), the setup
+# and hold tables of the data inputs are measured again and corrected for the wire behind each pin.
+# The list and the scripts that use it then join the stamp, so that a new list writes new views.
+VIEW_INPUT_DRIVERS ?=
+VIEW_DRIVER_LIST   := $(FLOW_BUILD)/mms_port/view_input_drivers.txt
+VIEW_SCRIPT         = $(if $(VIEW_INPUT_DRIVERS),input_checks.tcl,partition_views.tcl)
+VIEW_INPUTS         = $(if $(VIEW_INPUT_DRIVERS),$(call FLOW_SCRIPTS,input_checks.tcl) $(VIEW_DRIVER_LIST))
+
 # $(1) stage the views come from (place or final)
 define write_views
+	@mkdir -p $(FLOW_BUILD)/mms_port
+	$(if $(VIEW_INPUT_DRIVERS),@printf '%s\n' $(VIEW_INPUT_DRIVERS) > $(VIEW_DRIVER_LIST))
 	$(call flow_stage,mms_port,abstract,\
-	  $(call STAMPS,mms_port)/$(1) $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
+	  $(call STAMPS,mms_port)/$(1) $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc \
+	    $(VIEW_INPUTS),\
 	  $(call ORFS_RESULTS,mms_port)/mms_port_fast.lib,\
 	  for pair in $(VIEW_CORNERS); do \
-	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
-	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=$(1) || exit 1; \
+	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,$(VIEW_SCRIPT)) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=$(1) \
+	      VIEW_INPUT_DRIVERS="$(VIEW_INPUT_DRIVERS)" || exit 1; \
 	  done)
 endef
 
@@ -371,12 +384,25 @@ handoff: mms_port-gds mms_port-views mms_top-gds mms_top-views mms_port-schedule
 	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py $(HANDOFF) --root $(FLOW_ROOT) \
 	  $(foreach level,$(FLOW_LEVELS),--run $(level)=$(RUN_$(level))) --extraction-rules $(EXTRACTION_RULES) --levels $(FLOW_LEVELS) --sram-levels $(SRAM_LEVELS)
 
-.PHONY: mms_port-abstract mms_port-views
+.PHONY: mms_port-abstract mms_port-views mms_top-input-drivers views-test
 mms_port-abstract: mms_port-place
 	$(call write_views,place)
 
 mms_port-views: mms_port-final
 	$(call write_views,final)
+
+# The masters that drive the partition's data inputs in the routed top, on one line, for
+# VIEW_INPUT_DRIVERS, as in make mms_port-views VIEW_INPUT_DRIVERS="$(cat build/mms_top/input_drivers.txt)".
+mms_top-input-drivers: mms_top-final
+	$(call ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,input_drivers.tcl) RUN_LOG_NAME_STEM=input_drivers \
+	  INPUT_DRIVERS_FILE=$(FLOW_BUILD)/mms_top/input_drivers.txt
+
+# The input checks with one written hold value spoiled: the session must stop. It writes a view of
+# its own name, so the partition's views stay as they are.
+views-test: mms_port-final
+	! $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,input_checks.tcl) CORNERS= RUN_LOG_NAME_STEM=views_test \
+	  CORNER=BC VIEW_NAME=checks_test VIEW_STAGE=final VIEW_INPUT_DRIVERS=BUFx2_ASAP7_75t_R VIEW_CHECKS_TEST=1
+	rm -f $(call ORFS_RESULTS,mms_port)/mms_port_checks_test.lib
 
 .PHONY: flow-place flow-check
 flow-place: $(addsuffix -place,$(FLOW_LEVELS))
