@@ -222,6 +222,15 @@ no check on them. The flow times the top with the slow view. The top's
 placement (r05) used the views from placement, so every top figure that
 rests on them is an estimate.
 
+``VIEW_INPUT_DRIVERS``, empty for release 1.0, names the cells that drive the
+partition's data inputs at the top, as ``make mms_top-input-drivers`` finds
+them in the routed top. When it is set, ``make mms_port-views`` runs
+``flow/scripts/input_checks.tcl``, which writes the same views and then
+measures the setup and hold tables of every data input again, corrected for
+the wire between the pin and its first cell (run r35). The list joins the
+stamp of the views, so a new list writes them again. ``make views-test``
+spoils one written value and must fail.
+
 Checks
 ------
 

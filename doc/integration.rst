@@ -246,34 +246,49 @@ maximum delay into synchronizers rather than by a check against a clock. The
 partition inputs that a mode holds constant have no timed path (24 in func,
 8 in shift).
 
-============ ====== ====== ============ ============ ================ ==========
-mode, corner check  points worst slack, worst slack, error, most      error,
-                           model (ps)   flat (ps)    optimistic (ps)  median
-                                                                      (ps)
-============ ====== ====== ============ ============ ================ ==========
-func, SS     setup  6,108  82.4         82.9         +2.4             -0.5
-func, FF     hold   6,108  31.9         29.8         +6.7             0.0
-shift, SS    setup  6,140  6,063.8      6,065.0      +2.4             -0.5
-shift, FF    hold   6,140  21.3         23.2         +6.7             0.0
-============ ====== ====== ============ ============ ================ ==========
+The views of release 1.0 are the timing model as written, and they err at
+the partition's data inputs, whose wires run up to 94 um from the pin to the
+first buffer. The top's driver charges such a wire as a lump at the pin,
+where in flat timing the wire's resistance hides part of it, so hold at the
+inputs reads up to 6.7 ps optimistic (r34). The model's setup tables also take
+less delay along the wire than the partition's own timing, by up to 11.3 ps,
+which the lump's pessimism hides. ``make mms_port-views`` with
+``VIEW_INPUT_DRIVERS`` set to the cells that drive the partition's inputs at
+the top (``make mms_top-input-drivers`` lists them) writes views whose input
+checks are measured again and corrected for the wire. Hold then takes the
+largest excess of the lump over those cells, and setup keeps its pessimism.
 
-The error is the model's slack less the flat slack of the same point, over
-every point that both methods time. Both methods found the same points in
-every run. The most optimistic error is the largest one where the model gives
-more slack than flat timing. The figures are from the routed netlists and
-parasitics of release run r34 (partition r25, top r33), and the flat
-sessions gave the same worst boundary slack as the flat timing of those runs.
+The error below is the model's slack less the flat slack of the same point,
+over every point that both methods time, given as the most optimistic, the
+median and the most pessimistic. Both methods found the same points in every
+run.
 
-The worst boundary slack of the two methods agrees within 2.1 ps. Paths out
-of a partition are read closely, with a median error of 0.0 to -0.4 ps and
-at most +2.4 ps optimistic. Paths into a partition are read less well: setup
-is pessimistic by 3.8 to 3.9 ps at the median (down to -13.3 ps), and hold is
-optimistic by 2.7 to 2.8 ps at the median and by up to 6.7 ps, worst at
-``u_port3/tx_exp_data[39]``. The cause of this offset has not been traced.
-When the block is timed on the partition's views, hold at the partition
-inputs should therefore be read with 8 ps in hand. The lowest flat hold
-slack at the boundary is 23.2 ps (shift, FF, r34), so no boundary path that
-the model passes fails in flat timing.
+============ ====== ====== ======== ======== ==================== ==================== ====================
+mode, corner check  points worst,   worst,   inputs, 1.0 views    inputs, corrected    outputs, both
+                           model    flat     (ps)                 (ps)                 (ps)
+                           (ps)     (ps)
+============ ====== ====== ======== ======== ==================== ==================== ====================
+func, SS     setup  6,108  82.4     82.9     +0.6, -3.9, -13.3    +0.5, -7.6, -21.6    +2.4, -0.4, -2.9
+func, FF     hold   6,108  29.7     29.8     +6.7, +2.8, -0.8     +0.2, -0.8, -8.0     +0.9, 0.0, -5.2
+shift, SS    setup  6,140  6,063.8  6,065.0  +0.8, -3.8, -13.3    +0.5, -7.5, -21.6    +2.4, -0.4, -2.9
+shift, FF    hold   6,140  16.7     23.2     +6.7, +2.7, -1.9     +0.2, -0.8, -8.3     +0.9, 0.0, -5.2
+============ ====== ====== ======== ======== ==================== ==================== ====================
+
+The corrected figures are from run r35 on the routed netlists and parasitics
+of release 1.0 (partition r25, top r33, as r34 rebuilt them), and the 1.0
+figures from r34 on the same databases. The worst model slack is that of the
+corrected views, and was 31.9 ps (func) and 21.3 ps (shift) at FF with the
+1.0 views. Figures for the views of release 1.1 will come from its release
+run.
+
+Paths out of a partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
+hold with either views, since the model's clock-to-output arc drives the
+top's wire with the slew of a lumped load. When the block is timed on the
+corrected views, boundary paths should therefore be read with 3 ps in hand
+for setup and 1 ps for hold. With the 1.0 views, hold at the partition inputs
+needs 8 ps in hand. The lowest flat hold slack at the boundary is 23.2 ps
+(shift, FF, r34), so no boundary path that the model passes fails in flat
+timing.
 
 SRAM figures
 ------------

@@ -399,3 +399,14 @@ something are in this folder.
      - 42,165 / 44,760
      - 7,082 / 6,766
      - :doc:`signoff`
+   * - r35
+     - mms_port
+     - timing views with the input checks corrected, on the 1.0 databases; model against flat timing at most +2.4 ps optimistic in setup and +0.9 ps in hold (1.0 views: +6.7 ps in hold)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r35_partition_model`
