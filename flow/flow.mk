@@ -397,12 +397,14 @@ mms_top-input-drivers: mms_top-final
 	$(call ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,input_drivers.tcl) RUN_LOG_NAME_STEM=input_drivers \
 	  INPUT_DRIVERS_FILE=$(FLOW_BUILD)/mms_top/input_drivers.txt
 
-# The input checks with one written hold value spoiled: the session must stop. It writes a view of
-# its own name, so the partition's views stay as they are.
+# The input checks with one written hold value spoiled: the session must stop, and at that
+# comparison, not for another reason. It writes a view of its own name, so the partition's views
+# stay as they are.
 views-test: mms_port-final
 	! $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,input_checks.tcl) CORNERS= RUN_LOG_NAME_STEM=views_test \
 	  CORNER=BC VIEW_NAME=checks_test VIEW_STAGE=final VIEW_INPUT_DRIVERS=BUFx2_ASAP7_75t_R VIEW_CHECKS_TEST=1
 	rm -f $(call ORFS_RESULTS,mms_port)/mms_port_checks_test.lib
+	grep "input checks: hold of" $(FLOW_BUILD)/mms_port/logs/asap7/mms_port/base/views_test.log
 
 .PHONY: flow-place flow-check
 flow-place: $(addsuffix -place,$(FLOW_LEVELS))
