@@ -468,13 +468,19 @@ mms_port-eco-gds: mms_port-eco
 	  $(PYTHON_EXE) $(call FLOW_SCRIPTS,gds_rewrite.py) \
 	    $(call ECO_RESULTS,mms_port)/6_1_merged.gds $(call ECO_RESULTS,mms_port)/6_final.gds)
 
-mms_port-eco-views: mms_port-eco
+# The 1.1 views carry the input checks corrected for the cells that drive the partition at the top
+# (run r35), measured on the routed top, whose layout 1.1 keeps.
+ECO_DRIVERS := $(FLOW_BUILD)/mms_top/input_drivers.txt
+
+mms_port-eco-views: mms_port-eco mms_top-input-drivers
 	$(call flow_stage,eco/mms_port,views,\
-	  $(call STAMPS,eco/mms_port)/eco $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc,\
+	  $(call STAMPS,eco/mms_port)/eco $(call FLOW_SCRIPTS,partition_views.tcl input_checks.tcl) \
+	    $(FLOW_ROOT)/constraints/mms_port_func.sdc $(ECO_DRIVERS),\
 	  $(call ECO_RESULTS,mms_port)/mms_port_fast.lib,\
 	  for pair in $(VIEW_CORNERS); do \
-	    $(call ECO_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,partition_views.tcl) CORNERS= \
-	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=final || exit 1; \
+	    $(call ECO_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,input_checks.tcl) CORNERS= \
+	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=final \
+	      VIEW_INPUT_DRIVERS="$$(cat $(ECO_DRIVERS))" || exit 1; \
 	  done)
 
 # The top holds the partition by its abstract, which the ECO must leave as it was.

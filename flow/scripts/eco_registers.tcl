@@ -248,6 +248,9 @@ check_placement -verbose
 set cells_before [llength [$block getInsts]]
 filler_placement [required_setting FILL_CELLS]
 set fill_added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# The new cells' supply pins join the grid by the database's own connection rules.
+global_connect
 check_placement -verbose
 
 # ROUTING
@@ -293,7 +296,7 @@ close $chains_out
 set results [required_setting RESULTS_DIR]
 write_db [file join $results 6_final.odb]
 write_def [file join $results 6_final.def]
-write_verilog [file join $results 6_final.v]
+write_verilog [file join $results 6_final.v] -remove_cells [find_physical_only_masters]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [required_setting RCX_RULES]
 write_spef [file join $results 6_final.spef]
