@@ -197,13 +197,36 @@ $(BENCH_OUT)/mms_port_eco.sha $(BENCH_OUT)/mms_top_eco.sha: $(BENCH_OUT)/%_eco.s
 
 eco-bench: $(BENCH_OUT)/mms_top_eco.pass $(BENCH_OUT)/mms_port_eco.pass
 
+# The ECO'd partition, scan chains included, against the patched copy. Sign-off's equivalence
+# check leaves 64 registers of the CRC units undecided on 1.1 (runs/r37_eco_registers.rst), so
+# this one stands in for it.
+ECO_EQUIV    := $(ECO_DIR)/mms_port/equiv
+ECO_PORT_DEF := $(ECO_DIR)/mms_port/results/asap7/mms_port/base/6_final.def
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV)/pass
+
+$(ECO_EQUIV)/inputs.sha: mms_port-eco $(ECO_DIR)/rtl.done FORCE
+	@$(STAMP) $@ $(ECO_PORT_DEF) $(ECO_PORT_RTL) $(EQUIV) scripts/def_netlist.tcl -- CDC_DEPTH=$(CDC_DEPTH) "$(EQUIV_VERSION)"
+
+$(ECO_EQUIV)/pass: $(ECO_EQUIV)/inputs.sha $(ECO_PORT_SYNTH)/mms_port.v
+	@rm -f $@
+	$(EQUIV) mms_port $(ECO_PORT_DEF) $(ECO_PORT_SYNTH)/stages $(ECO_EQUIV) CDC_DEPTH=$(CDC_DEPTH) -- $(ECO_PORT_RTL)
+	@touch $@
+
 # OWN SIMULATIONS
 # No control output unknown after reset, at both levels, and a shift through every chain of both
 # routed levels, the top with the partition's netlist under each of its four instances.
 .PHONY: reset-sim scan-sim scan-sim-test
 
-reset-sim:
-	@status=0; for top in mms_port mms_top; do tools/reset_sim.sh $$top $(BUILD)/reset_sim/$$top || status=1; done; exit $$status
+# Release 1.1 runs the patched copy of the RTL.
+RESET_RTL_1.0 := rtl
+RESET_RTL_1.1 := $(ECO_DIR)/rtl
+
+reset-sim: $(if $(filter 1.1,$(RELEASE)),eco-rtl)
+	@status=0; for top in mms_port mms_top; do \
+	  tools/reset_sim.sh $$top $(LAYOUT_HOME)/reset_sim/$$top $(RESET_RTL_$(RELEASE)) || status=1; \
+	done; exit $$status
 
 PORT_ROUTED_V := $(call LAYOUT_RESULTS,mms_port)/6_final.v
 TOP_ROUTED_V  := $(call LAYOUT_RESULTS,mms_top)/6_final.v
@@ -250,12 +273,19 @@ model:
 	scripts/run_models.sh $(BUILD)/model model/*.m
 
 # SIGN-OFF
-# Every check at both levels, the partition first since the top takes its views. The partition is
-# judged routed, with its views written from the routed database.
-signoff: all mms_port-gds mms_port-views mms_top-gds
+# Every check at both levels, the partition first since the top takes its views. make signoff judges
+# release 1.1: the 1.0 layouts are built, the ECO is applied to the partition, and the 1.1
+# configurations and own checks run on the result. signoff-1.0 judges the 1.0 layouts.
+.PHONY: signoff-1.0
+signoff: all mms_port-gds mms_top-gds eco-synth mms_port-eco-gds mms_port-eco-views mms_top-eco-gds mms_top-eco-views
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_port_eco.toml
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_top_eco.toml
+	$(MAKE) own-checks RELEASE=1.1
+
+signoff-1.0: all mms_port-gds mms_port-views mms_top-gds
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_port.toml
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_top.toml
-	$(MAKE) own-checks
+	$(MAKE) own-checks RELEASE=1.0
 
 # The project's own layout checks on both routed levels. Each goes on after a failure, so that
 # every figure is measured, and the target fails if any of them failed.
@@ -263,7 +293,8 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 own-checks: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test views-test \
-	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof; do \
+	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof \
+	    $(if $(filter 1.1,$(RELEASE)),eco-equiv); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
