@@ -98,3 +98,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ECO
+# Release 1.1 is the routed 1.0 partition with the seven registers without function taken out
+# (flow/scripts/eco_registers.tcl). Everything else of the 1.0 layout stays. The inverter and the
+# tie cell that fed only those registers go with them. Logic is not kept: the loads of each
+# register take the twin's value through a new cell, which equiv and rtl prove.
+[frozen]
+start = "build/mms_port/results/asap7/mms_port/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_rx_parse.in_near_end_q[0]$_DFF_P_", "u_rx_parse.in_near_end_q[1]$_DFF_P_", "u_rx_parse.in_near_end_q[2]$_DFF_P_", "u_rx_parse.in_near_end_q[3]$_DFF_P_", "u_rx_parse.in_near_end_q[4]$_DFF_P_", "u_rx_parse.dec_term_end_q[4]$_DFF_P_", "u_rx_parse.in_near_at_q[0]$_DFF_P_", "rebuffer3459", "_63088_"]
+reason = "the seven registers of u_rx_parse without function leave the layout, with the inverter (rebuffer3459) and the tie cell (_63088_) that fed only them"
+
+# Seven registers, one inverter and one tie cell out; four buffers, two inverters and one tie
+# cell in, in the freed sites. The 30 nets whose pins change are routed again, and the router may
+# move a few wires of their neighbours (two in run r37).
+[[goal]]
+figure = "cells_removed"
+min = 9
+max = 9
+
+[[goal]]
+figure = "cells_added"
+min = 7
+max = 7
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+

@@ -43,6 +43,7 @@ name = "mms_port"
 lef = "build/eco/mms_port/results/asap7/mms_port/base/mms_port.lef"
 gds = "build/eco/mms_port/results/asap7/mms_port/base/6_final.gds"
 lib = { slow = "build/eco/mms_port/results/asap7/mms_port/base/mms_port_slow.lib", typical = "build/eco/mms_port/results/asap7/mms_port/base/mms_port_typical.lib", fast = "build/eco/mms_port/results/asap7/mms_port/base/mms_port_fast.lib" }
+report = "build/signoff/mms_port_eco/report.json"
 
 # STRUCTURE
 [[allow]]
@@ -82,3 +83,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ECO
+# The top's own layout is that of 1.0: its 1.1 database is a copy, byte for byte. Sign-off refuses
+# a start that equals the final layout, so the start is the 1.0 routed netlist, which can hold the
+# netlist kinds only.
+[frozen]
+start = "build/mms_top/results/asap7/mms_top/base/6_final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+
