@@ -572,9 +572,10 @@ The plan estimated about 26,000 synthesized cells for ``mms_port`` and
 15,000 for the top's own logic. With ``CDC_DEPTH`` at 6, its smallest
 accepted value, synthesis gives 35,849 cells for the partition and 36,614
 for the top's own logic, its 12 SRAMs and 4 partition instances included.
-The routed layouts hold 42,046 and 45,411 cells without taps (runs r13 and
-r23), 213,595 for the whole block. These measured figures replace the
-estimates.
+The routed layouts of release 1.0 hold 42,165 and 44,760 cells without taps
+(release run r34), 213,420 for the whole block. The partition of release 1.1
+holds 42,163 (run r37), 213,412 for the block. These measured figures replace
+the estimates.
 
 The tables below come from ``make size-report``. It runs the synthesis
 script a second time with every module kept apart but optimised over its
@@ -678,8 +679,12 @@ the bench at both levels and the equivalence check, but the flat partition
 netlist it gives is 375 cells and 42 um2 larger, all outside
 ``u_rx_parse``, because synthesis meets the clock with about 1 ps to spare
 and maps the transmit side differently on any change. At 54% that area
-would push the partition past its die-area goal, so the RTL keeps the seven
-flops (about 2 um2 in each partition) and they are listed as an open item.
+would push the partition past its die-area goal, so release 1.0 keeps the
+seven flops (about 2 um2 in each partition). Release 1.1 takes them out of
+the routed 1.0 partition by an ECO (run r37). The RTL change is
+``eco/mms_rx_parse.patch`` on a copy of ``rtl/``, and the layout keeps
+every other cell in place, so the 1.1 partition holds 42,163 cells without
+taps, 7,079.8 um2 of cells, on the 1.0 die.
 Four more flops of ``u_rx_parse`` (``cmd_delimiter[1]``, ``[5]``, ``[6]``
 and ``end_check_q[2]``) are tied to other bits or to 0 and could only go
 with a new register coding. The nine flops of ``word_rotate`` are four

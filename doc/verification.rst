@@ -527,6 +527,37 @@ wrong partition chain, a flop left off the list) and each run fails on
 exactly the chains that it touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
 clock at the root of the tree and the clock select bypasses it in test mode.
 
+Release 1.1
+-----------
+
+Release 1.1 removes seven registers of ``u_rx_parse`` that serve no function
+(see :doc:`specification`, Size). The RTL change is
+``eco/mms_rx_parse.patch``. ``make eco-rtl`` applies it to a copy of
+``rtl/``, and ``make eco-bench`` runs sign-off's design and bench checks on
+that copy at both levels, with the same bench. CI runs both, so the patched
+RTL is tested on every change.
+
+The layout change is an ECO on the routed 1.0 partition
+(``runs/r37_eco_registers.rst``). Sign-off's checks of the 1.1 partition
+judge the ECO'd layout against the patched copy. In run r37 they gave:
+
+* rtl: the routed netlist against the patched RTL, 438 of 438 outputs
+  proved, 9,313 of 9,478 registers proved, and the other 165 compare points,
+  all in CRC units, with no difference in 64 random runs of 20,000 cycles.
+* gatesim 16 of 16, coverage 97.5% of lines and 97.0% of branches, and
+  30 of 30 and 20 of 20 mutants caught.
+* equiv: the routed netlist against the synthesis of the patched copy left
+  the next states of 65 ``term_q`` registers of two CRC units undecided, and
+  64 at ``patience = 4``. The layout keeps the 1.0 mapping of those XOR
+  trees, and the new synthesis maps them differently.
+
+``make eco-equiv`` stands in for that check. It proves the ECO'd DEF, scan
+chains included with ``scan_en`` at 0, equal to the patched RTL from reset
+with the project's equivalence check, which does not pair registers one to
+one (EQUIVALENT in 64 s, run r37). Given a copy of the DEF in which the new
+inverter of ``in_near_end_q[2]`` is a buffer, it did not pass (INCONCLUSIVE
+after its search budget, exit 2). It runs among the own checks of 1.1.
+
 Coverage
 --------
 
