@@ -224,6 +224,13 @@ scan-sim-test: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 rx-fifo-proof:
 	tests/rx_fifo_proof/run.sh $(BUILD)/rx_fifo_proof
 
+# RECEIVE ALIGNER PROOF
+# The mutant that inverts the check-entry test of the receive aligner's squash changes no pin. A
+# mutant that keeps the squash through an SMD-S must give a counterexample.
+.PHONY: rx-align-proof
+rx-align-proof:
+	tests/rx_align_proof/run.sh $(BUILD)/rx_align_proof
+
 # OWN CHECKS ON BAD INPUTS
 # The judges of the layout figures, flat timing, model timing, skew schedule and loop paths, each on
 # inputs that must fail.
@@ -263,7 +270,7 @@ signoff: all mms_port-gds mms_port-views mms_top-gds
 own-checks: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test views-test \
-	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof; do \
+	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof rx-align-proof; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
