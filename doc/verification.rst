@@ -262,10 +262,8 @@ The bench with the partition's cases below gives the same last result.
 Besides the receive FIFO mutant below, the last check left one in
 ``mms_rx_align`` of port 3, the test of a check entry that ends the squash
 of a discarded packet, inverted.
-``squash_q`` is only read together with ``frame_open_q``, every path that
-sets ``squash_q`` also clears ``frame_open_q``, and only an SMD-S sets
-``frame_open_q``, which clears ``squash_q`` at the same time. So
-``squash_q`` is 0 wherever it matters, with or without the mutant. That
+``squash_q`` is only read together with ``frame_open_q``, and the receive
+aligner proof below shows that the mutant changes no pin. That
 mutant is not among the survivors of run r23 and the mutant run of
 ec8f003, and it survives runs r29, r30 and r34 (below).
 
@@ -316,7 +314,7 @@ draw and 2 of the second equivalent before simulation and did not count
 them. With the change, sign-off's lock, design and bench checks pass at both
 levels (top 20 of 20 items, partition 13 of 13, line rate 100 Gb/s in both).
 Run r30 leaves two survivors, the check-entry test of
-``mms_rx_align`` of port 3 inverted (in control logic, argued above) and
+``mms_rx_align`` of port 3 inverted (in control logic, proved below) and
 the receive FIFO bit of the runs before it::
 
    rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
@@ -381,6 +379,78 @@ the mutant's, so the rule on the reset pulse was added to
 
 The proof does not cover a synchronizer flop that resolves a cycle late,
 which RTL simulation cannot show either, test mode, or depths other than 6.
+
+Receive aligner proof
+~~~~~~~~~~~~~~~~~~~~~
+
+``make rx-align-proof`` runs ``tests/rx_align_proof`` with SymbiYosys. The
+model holds two copies of ``mms_rx_align`` with its CRC units, express
+buffer and clock gates. One is the unchanged RTL, read in place. The other
+is a copy made at run time, in which ``sed`` turns the test
+``t_entry.kind == KIND_CHECK`` of line 548 into
+``!(t_entry.kind == KIND_CHECK)``, and the script fails unless exactly that
+one line changed. Both copies take the same inputs, and every input is free,
+``test_mode`` and ``exp_ready`` included, so any word stream of
+``mms_rx_parse`` is covered. The clock gates are modelled as clock enables.
+The two assertions in the RTL, on the express remainder and on the express
+buffer's fill, are removed, so the free inputs need not keep them, and they
+are not checked here.
+
+The model has two rules:
+
+* The reset is low in the first cycle. After it the reset is free like every
+  other input.
+* Both copies power up with the same contents in every register, whatever
+  those are. They stand for one chip, and a register without reset (the
+  entries of the delay line, for example) would otherwise show different
+  contents at the pins of the two copies before it is first written.
+
+In every cycle all 284 output bits of the two copies must be equal. For
+k-induction the model also asserts, and so proves, two invariants:
+
+* Every register of the module but ``squash_q`` holds the same value in both
+  copies, and ``squash_q`` does too in the first cycle. The list (126
+  registers, 3,540 bits) is taken at run time from the module's netlist, so
+  a register added later is compared as well.
+* From the second cycle on, neither ``squash_q`` nor ``resync_q`` is set in
+  a copy while ``frame_open_q`` is.
+
+Outside its own next value, ``squash_q`` is only read in ``live``, together
+with ``frame_open_q``, so under the second invariant both copies compute the same next value for every
+register but ``squash_q``, and induction closes after one step. The script
+compares each task with its expected outcome and fails otherwise. It gave
+(commit 1c8a82c, run by ``make rx-align-proof`` with Yosys 0.69,
+SymbiYosys 0.68 and z3 4.13.3, 3 min 39 s in all):
+
+============== ============================================ ======== ====== =====
+task           change                                       expected result time
+============== ============================================ ======== ====== =====
+proof          none, any equal power-up state, invariants   pass     pass    17 s
+direct         none, zero power-up state, no invariants     pass     pass    60 s
+squash_differs ``squash_q`` of both copies asserted equal   fail     fail    66 s
+first_squashes an SMD-S sets ``squash_q`` (line 590)        fail     fail    69 s
+============== ============================================ ======== ====== =====
+
+The proof task is unbounded (k-induction with z3, 4 s for the induction
+step). Yices did not finish the same induction step within 10 minutes, so
+the task uses z3. The direct task checks the bare miter without
+invariants by IC3 in ABC, after ABC's register correspondence has merged the
+registers that are equal in both copies. That needs the same known power-up
+state in both copies, so it starts them from zero and holds for that state
+only. IC3 on the miter from any equal power-up state, without the
+correspondence step, had not converged after 3 minutes and is not used.
+
+The two tasks that must fail also start from zero and search with ABC's
+BMC. In ``squash_differs`` an SMD-C arrives with no frame open, so both
+copies set ``squash_q``, and at the next check entry the original clears it
+while the mutant keeps it (step 10). The mutant does change the state, then,
+and only the pins stay the same. In ``first_squashes`` the SMD-S of a new
+frame leaves ``squash_q`` set, so the frame's check entry gives no verdict,
+and at step 10 ``frag_done`` and ``frag_error`` differ.
+
+The mutant is in the module, so the proof holds for every port. It does not
+cover the netlist, the timing of the clock gates' latches, unknown (X)
+values, or the two assertions removed from the RTL.
 
 Partition
 ~~~~~~~~~

@@ -134,10 +134,11 @@ Other items to know:
 - Two top mutants survive. Bit 0 of port 0's synchronized receive read
   pointer is answered by a proof (`make rx-fifo-proof`, in
   `doc/verification.rst`): it cannot change what the pins show under the
-  interface rules. The check-entry test of port 3's receive aligner (control
-  logic) is argued there to change nothing at the pins; no test kills it. The proof needed a minimum reset pulse of five receive
+  interface rules. The proof needed a minimum reset pulse of five receive
   clock cycles, now in the specification; with shorter pulses the unmutated
-  receive FIFO can read stale entries.
+  receive FIFO can read stale entries. The check-entry test of port 3's
+  receive aligner (control logic) is proved the same way to change nothing
+  at the pins (`make rx-align-proof`).
 - The two clock-path rows of the skew schedule (the divider flop at the
   root, 385.9 ps, and the clock select's shift input, 256.1 ps, r34) are
   exempt from the 120 ps bound, a judgement stated in `doc/clocking.rst`.
@@ -156,7 +157,7 @@ Other items to know:
 The project needs the `signoff` command (the project's sign-off), the tools
 listed in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ASAP7 platform, Verilator, rumur, SymbiYosys (`sby`, for the receive FIFO
-proof) and ImageMagick (`convert`, for the pictures in `doc/images`).
+and aligner proofs, with z3 for the latter) and ImageMagick (`convert`, for the pictures in `doc/images`).
 
 | command | what it does |
 |---|---|
@@ -164,7 +165,7 @@ proof) and ImageMagick (`convert`, for the pictures in `doc/images`).
 | `make mms_top-gds`, `make handoff` | the top to GDS; the hand-off views of both levels with their manifest in `build/handoff` (`RUN=` names the run for the manifest) |
 | `make bench` | the sign-off command's design and bench checks at both levels |
 | `make early` | early constraint checks of both levels |
-| `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, the partition model against flat timing, loop paths, scan shift and reset simulations on both routed levels, and the receive FIFO proof |
+| `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, the partition model against flat timing, loop paths, scan shift and reset simulations on both routed levels, and the receive FIFO and aligner proofs |
 | `make size-report` | cells, registers and area by unit at both levels, into the specification's Size section |
 | `make doc-images` | the routed pictures in `doc/images` |
 | `make checks-test` | the own checks' judges on bad inputs (in CI) |
