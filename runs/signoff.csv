@@ -13,6 +13,20 @@ mms_port,setup_slack_ns,0.044632
 mms_port,synth_cells,35849
 mms_port,timed_endpoints,38755
 mms_port,wire_length_um,288249
+mms_port_eco,bench_line_gbps,100
+mms_port_eco,cell_area_um2,7079.81
+mms_port_eco,core_area_um2,13272.9
+mms_port_eco,die_area_um2,13898.2
+mms_port_eco,excepted_endpoints,1460
+mms_port_eco,exceptions,44
+mms_port_eco,hold_slack_ns,0.008672
+mms_port_eco,max_delays_ns,12.08
+mms_port_eco,period_ns,0.8
+mms_port_eco,power_mw,21.8828
+mms_port_eco,setup_slack_ns,0.044627
+mms_port_eco,synth_cells,36224
+mms_port_eco,timed_endpoints,38729
+mms_port_eco,wire_length_um,288273
 mms_top,bench_line_gbps,100
 mms_top,cell_area_um2,6766.33
 mms_top,core_area_um2,88902.4
@@ -27,3 +41,17 @@ mms_top,setup_slack_ns,0.046704
 mms_top,synth_cells,36579
 mms_top,timed_endpoints,46417
 mms_top,wire_length_um,527493
+mms_top_eco,bench_line_gbps,100
+mms_top_eco,cell_area_um2,6766.33
+mms_top_eco,core_area_um2,88902.4
+mms_top_eco,die_area_um2,90209.4
+mms_top_eco,excepted_endpoints,91
+mms_top_eco,exceptions,18
+mms_top_eco,hold_slack_ns,0.006478
+mms_top_eco,max_delays_ns,14.8
+mms_top_eco,period_ns,0.8
+mms_top_eco,power_mw,209.372
+mms_top_eco,setup_slack_ns,0.046704
+mms_top_eco,synth_cells,36579
+mms_top_eco,timed_endpoints,46417
+mms_top_eco,wire_length_um,527493
