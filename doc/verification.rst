@@ -628,6 +628,12 @@ one (EQUIVALENT in 64 s, run r37). Given a copy of the DEF in which the new
 inverter of ``in_near_end_q[2]`` is a buffer, it did not pass (INCONCLUSIVE
 after its search budget, exit 2). It runs among the own checks of 1.1.
 
+In release run r38 the top's mutant check on the patched copy drew the
+check-entry mutant of port 3's aligner again (number 109) and proved it
+equivalent before simulation, so it was not counted (29 of 30 and 20 of 20
+caught, the receive FIFO bit the one survivor). The receive aligner proof above does not depend on
+that result.
+
 Coverage
 --------
 

@@ -139,3 +139,7 @@ Not run
 - The seven registers of the other three partitions are the same cells,
   since all four instances are one hardened block.
 - No resynthesis of the partition was laid out for comparison.
+
+Release run r38 rebuilt the ECO from a clean clone and gave the same sha256
+for the partition's DEF, netlist, SPEF, GDS, LEF and Liberty views, and the
+same sign-off results, with the record row written (``runs/signoff.rst``).

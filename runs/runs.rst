@@ -421,3 +421,25 @@ something are in this folder.
      - 36,246
      - 5,758
      - :doc:`r36_keep_policy`
+   * - r37
+     - mms_port
+     - ECO on the routed 1.0 partition: 7 registers, 1 inverter and 1 tie cell out, 7 cells in their sites, 30 nets routed again, no cell moved; sign-off 27 checks pass, equiv undecided on 65 CRC registers (listed, own equivalence check passes)
+     - +44.6 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 42,163
+     - 7,080
+     - :doc:`r37_eco_registers`
+   * - r38
+     - both
+     - release run of 1.1: make signoff in a clean clone of 7f9c529; ECO'd partition and 1.1 top byte for byte those of r37; sign-off OPEN on the listed equiv row (partition) and on the placement tool row and levels (top), own checks passed
+     - +44.6 / +46.7 (sign-off)
+     - 0
+     - +8.7 / +6.5 (sign-off)
+     - 0
+     - 0
+     - 42,163 / 44,760
+     - 7,080 / 6,766
+     - :doc:`signoff`

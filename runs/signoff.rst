@@ -362,3 +362,70 @@ row alone: the release bars allow no open item, and the row is the listed
 fault of sign-off's own placement check (``tool:``), for which the router's
 check stands in. Every other check of the top passes, and the record check
 finds the recorded figures of the whole run.
+
+
+Release run r38: make signoff on commit 7f9c529
+-----------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 7f9c529 with an empty build folder: both 1.0 layouts from synthesis
+on, the ECO of the partition, the 1.1 top, both whole runs of the 1.1
+configurations and the own checks of 1.1, in 2 hours 33 minutes (11:23 to
+13:56 UTC, exit 0). The ECO'd partition's DEF, netlist, SPEF, GDS, LEF and
+three Liberty views, and the 1.1 top's DEF, GDS and fast view, had the same
+sha256 as those of the step-by-step build of run r37.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 353 s
+   PASS  frozen       7 of 7 items passed, 395 s
+   PASS  bench        13 of 13 items passed, 1803 s
+   PASS  gatesim      16 of 16 items passed, 1957 s
+   OPEN  equiv        4 of 5 items passed, 1983 s
+           error registers: 65 of 9479 registers' next states are undecided: u_rx_align.u_crc_exp.term_q[0], ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2029 s
+   PASS  mutants      2 of 2 items passed, 2051 s
+   PASS  rtl          6 of 6 items passed, 2070 s
+   PASS  ir           2 of 2 items passed, 2083 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_gbps=100 synth_cells=36224 die_area_um2=13898 core_area_um2=13273 cell_area_um2=7079.8 wire_length_um=2.8827e+05 power_mw=21.883 period_ns=0.8 setup_slack_ns=0.044627 hold_slack_ns=0.008672 timed_endpoints=38729 exceptions=44 excepted_endpoints=1460 max_delays_ns=12.08
+   SIGNOFF OPEN mms_port_eco (not signed off): 27 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+   OPEN  placement    3 of 4 items passed, 52 s
+           error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+   PASS  frozen       4 of 4 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 431 s
+   PASS  slack        42 of 42 items passed, 467 s
+   PASS  gatesim      18 of 18 items passed, 1108 s
+   PASS  ir           2 of 2 items passed, 1494 s
+   PASS  mutants      2 of 2 items passed, 4731 s
+           note: survivor 12 (all): .../eco/rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+   PASS  drc          3 of 3 items passed, 5018 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail mms_port: build/signoff/mms_port_eco/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_line_gbps=100 synth_cells=36579 die_area_um2=90209 core_area_um2=88902 cell_area_um2=6766.3 wire_length_um=5.2749e+05 power_mw=209.37 period_ns=0.8 setup_slack_ns=0.046704 hold_slack_ns=0.006478 timed_endpoints=46417 exceptions=18 excepted_endpoints=91 max_delays_ns=14.8
+   SIGNOFF OPEN mms_top_eco (not signed off): 28 passed; open: placement, levels; not applicable: antenna, rebuilt, faults, record
+
+The partition is open on the listed equivalence row only. Every other check
+passes. Slack, IR drop, coverage and mutants give the figures of 1.0 (r34),
+the cell area is 7,079.8 against 7,082.0 um2 and the power 21.88 against
+21.90 mW. ``synth_cells`` is that of the patched copy's synthesis. The top is open on the
+listed placement row (the same vector range error, index 1271 of 409 rows)
+and on its levels check, which takes the partition's OPEN verdict as open at
+the block's level. Its setup slack is that of 1.0, +46.7 ps. Its hold slack
+is +6.5 ps, in shift at SS from ``scan_in[8]`` into ``u_port2/scan_in[0]``,
+against +10.8 ps in 1.0, because the partition's 1.1 views carry the
+corrected hold checks at the inputs (run r35). The top's mutant check proved
+the aligner's check-entry mutant equivalent before simulation this time, so
+the receive FIFO bit is its one survivor.
+
+The own checks of 1.1 that followed passed, each one: layout figures of both
+levels, the skew schedule read-back (14 of 14), the router's placement check
+and its test, the views test, flat timing (setup +34.8 ps, hold +4.6 ps func
+and +2.6 ps shift at FF), the partition model against flat timing (error
++2.4 to -21.6 ps, the figures of run r35), loop paths (12 loop registers, no
+problem), scan shift through every chain (9,416 and 46,842 flops) with its
+test, reset simulation on the patched copy, both proofs with their expected
+failures, and ``eco-equiv`` (EQUIVALENT).
