@@ -4,7 +4,15 @@ Hand-off views
 The chip takes ``mms_top`` as one hard macro, and ``mms_port`` as the macro
 placed four times inside it. ``make handoff`` reads the routed databases of
 both levels and writes every view that chip integration takes into
-``build/handoff/``, with a manifest. It depends on the GDS, view and
+``build/handoff/``, with a manifest. It hands off release 1.1 unless make is
+given ``RELEASE=1.0``.
+
+In release 1.1 the partition's database is the ECO'd one
+(``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
+GDS holds the ECO'd partition and whose timing views are written with the
+partition's 1.1 views. The partition's LEF, and so the top's abstract and
+layout, are those of 1.0. The partition's views of 1.1 carry the input
+checks corrected for the wire behind each pin (see :doc:`integration`). It depends on the GDS, view and
 skew-schedule steps, and through them on the layout stages, each of which
 runs only where its inputs have changed.
 
@@ -47,7 +55,7 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN_mms_port=r34 RUN_mms_top=r34
+   make handoff RUN=r38
 
 How the views are made
 ----------------------
@@ -95,3 +103,10 @@ included, and the same netlists, DEF and SPEF of both levels. The release
 run r34 rebuilt both levels in a clean clone of commit b807ab9, and its
 hand-off gave the same sha256 for all 20 files as the hand-off of the build
 that had made the top of run r33 step by step.
+
+Release run r38 built release 1.1 in a clean clone of commit 7f9c529. Its
+hand-off manifest, written by ``make handoff RUN=r38``, is kept as
+``runs/r38_handoff_manifest.csv`` so that a later build can be compared
+with it file by file. The ECO'd partition's DEF, netlist, SPEF, GDS, LEF
+and Liberty views had the same sha256 as those of the step-by-step build of
+run r37.

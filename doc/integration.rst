@@ -278,8 +278,10 @@ The corrected figures are from run r35 on the routed netlists and parasitics
 of release 1.0 (partition r25, top r33, as r34 rebuilt them), and the 1.0
 figures from r34 on the same databases. The worst model slack is that of the
 corrected views, and was 31.9 ps (func) and 21.3 ps (shift) at FF with the
-1.0 views. Figures for the views of release 1.1 will come from its release
-run.
+1.0 views. Release 1.1 hands off the corrected views, written from the ECO'd
+partition. On the 1.1 databases ``make model-timing`` gave the corrected
+figures of the table again (run r37 and release run
+r38).
 
 Paths out of a partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
 hold with either views, since the model's clock-to-output arc drives the

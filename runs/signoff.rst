@@ -429,3 +429,42 @@ and +2.6 ps shift at FF), the partition model against flat timing (error
 problem), scan shift through every chain (9,416 and 46,842 flops) with its
 test, reset simulation on the patched copy, both proofs with their expected
 failures, and ``eco-equiv`` (EQUIVALENT).
+
+Release run r38: signoff run --release
+--------------------------------------
+
+In the same clone, each 1.1 configuration with the release bars in a folder
+of its own (``--out``): the partition on 4 jobs after its whole run, the top
+on 6 jobs alongside the top's whole run, whose record row was written before
+the release run reached its record check.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 315 s
+   PASS  slack        36 of 36 items passed, 1684 s
+   ERROR equiv        4 of 5 items passed, 2233 s
+           error registers: 65 of 9479 registers' next states are undecided: u_rx_align.u_crc_exp.term_q[0], ... [open: tool: ...]
+   PASS  rtl          6 of 6 items passed, 2799 s
+   PASS  mutants      2 of 2 items passed, 3576 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mms_port_eco (not signed off): 28 passed; failed: equiv; not applicable: macros, antenna, rebuilt, levels, faults
+
+   ERROR placement    3 of 4 items passed, 57 s
+           error legal: check_placement gave no verdict; see .../signoff_release/mms_top_eco/placement/legal.log [open: tool: ...]
+   PASS  slack        42 of 42 items passed, 841 s
+   PASS  mutants      2 of 2 items passed, 6162 s
+   PASS  drc          3 of 3 items passed, 6266 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mms_port: build/signoff/mms_port_eco/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mms_top_eco (not signed off): 29 passed; failed: placement, levels; not applicable: antenna, rebuilt, faults
+
+Both levels fail the release bars on the listed items alone: the
+partition's undecided CRC points and the top's placement fault, both
+``tool:`` rows, and the top's levels check, which follows the partition's
+verdict. Every other check passes at both levels, and the record check finds
+the recorded figures of the whole runs. ``make handoff RUN=r38`` then wrote
+the 20 files of the hand-off, with a manifest that names commit 7f9c529 with
+no local change (``r38_handoff_manifest.csv`` beside this file).
