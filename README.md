@@ -48,7 +48,7 @@ records and `signoff/pending` only.
 | SLVT share | at most 32% of cells | 2.60% / 6.95% | r38 |
 | partition utilization | 54% routed | 53.90% | r38 |
 | die area (goals of the locked limits) | 13,900 / 90,250 um2 | 13,898 / 90,209 um2 | r38 |
-| top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r34 (top layout unchanged) |
+| top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | r34, r38 |
 | routing: overflow, router violations | none | no router violation at either level; the ECO's 30 nets routed with 0 violations | r37, r38 |
 | static IR drop | 1% partition, 2% top | 0.31% / 1.88% (the top with each partition a 22.0 mW load) | r38 |
 | DRC, LVS | a stock block's classes only | both pass at both levels | r38 |
@@ -73,7 +73,7 @@ Size section.
 
 ## Release 1.1
 
-Release 1.1 changes the released block in four ways:
+Release 1.1 holds four items:
 
 - The seven registers of the receive parser that serve no function leave
   the routed 1.0 partition by a scripted ECO (`make mms_port-eco`,
@@ -105,7 +105,7 @@ Release 1.1 changes the released block in four ways:
 |---|---|---|---|
 | mms_port_eco | r38 (release run), commit 7f9c529 | SIGNOFF OPEN (27 checks pass, open: equiv); `--release`: SIGNOFF FAIL, 28 checks pass, failed: equiv | equiv: 64 to 65 registers of two CRC units undecided (listed, `tool:`; `make eco-equiv` stands in and passes) |
 | mms_top_eco | r38 (release run), commit 7f9c529 | SIGNOFF OPEN (28 checks pass, open: placement, and levels since the partition's own run is OPEN); `--release`: SIGNOFF FAIL, 29 checks pass, failed: placement, levels | placement: sign-off's check_placement stops with a vector range error on this top (listed, `tool:`; `make mms_top-legal` stands in) |
-| mms_port_eco | r37, commit ae907e9 before the record row | SIGNOFF FAIL, 27 checks pass, failed: equiv, record | equiv as above; record had no row yet |
+| mms_port_eco | r37, the working tree that became commit ae907e9 | SIGNOFF FAIL, 27 checks pass, failed: equiv, record | equiv as above; record had no row yet |
 | mms_port | r34 (release 1.0), commit b807ab9 | SIGNOFF PASS, 27 checks; `--release`: SIGNOFF PASS, 28 checks | nothing |
 | mms_top | r34 (release 1.0), commit b807ab9 | SIGNOFF OPEN, 28 checks pass; `--release`: SIGNOFF FAIL, 29 checks pass, failed: placement | placement (as above) |
 
@@ -114,8 +114,8 @@ too, and `runs/r37_eco_registers.rst` the ECO.
 
 ## Release 1.0
 
-Version 1.0 is commit b807ab9, signed off by release run r34 (`make
-signoff-1.0` repeats it on the current checkout). Its partition gave SIGNOFF
+Version 1.0 is commit b807ab9, judged by release run r34 (`make
+signoff-1.0` repeats that run's steps on the current checkout). Its partition gave SIGNOFF
 PASS, also under `--release`. Its top gave SIGNOFF OPEN on the placement
 row, and SIGNOFF FAIL under `--release` on that row alone. Its hand-off of 20
 files had the same sha256 as the step-by-step build of run r33. Release 1.0
@@ -140,8 +140,9 @@ Coverage and mutants run in CI.
 Open, as listed in `signoff/pending`:
 
 - `mms_top*:placement`, a fault of sign-off's placement check on this top
-  (a vector range error, index 1271 of 409 rows in run r34, the same error
-  in every top run). The router's `check_placement` passes on the same
+  (a vector range error, index 1271 of 409 rows in runs r34 and r38, the
+  same error in every top run). It also leaves the top's levels check open
+  while the partition's own run is OPEN. The router's `check_placement` passes on the same
   database (`make mms_top-legal`) and stands in.
 - `mms_port_eco:equiv`, sign-off's equivalence check of the 1.1 partition
   against the synthesis of the patched RTL. It leaves the next states of 64
@@ -157,7 +158,7 @@ Other items to know:
   optimistic in setup and 0.9 ps in hold, since its clock-to-output arc
   drives the top's wire with the slew of a lumped load. `doc/integration.rst`
   asks for 3 ps of setup and 1 ps of hold in hand at the boundary.
-- Both surviving top mutants are answered by proofs: bit 0 of port 0's
+- The two top mutants that survived 1.0 are answered by proofs: bit 0 of port 0's
   synchronized receive read pointer (`make rx-fifo-proof`) and the
   check-entry test of port 3's receive aligner (`make rx-align-proof`), in
   `doc/verification.rst`. The first proof needed a minimum reset pulse of
@@ -168,6 +169,13 @@ Other items to know:
   exempt from the 120 ps bound, a judgement stated in `doc/clocking.rst`.
 - Hold in flat timing at FF is +4.6 ps in func and +2.6 ps in shift (r38).
   The flow repairs hold in functional mode only.
+- The top's 1.1 sign-off configuration freezes the 1.0 routed netlist
+  (ports, netlist, logic, clock tree), since sign-off refuses a start
+  layout equal to the final one, and the 1.1 top is a byte copy of 1.0.
+  Placement and wiring of the top are therefore not compared by sign-off.
+- Release 1.0's layouts were rebuilt in run r38 as the ECO's start and not
+  compared byte for byte with r34's files, which were not kept. The 1.1
+  top, a copy of the 1.0 top, gave r34's sign-off figures.
 - The top's power analysis loads each partition at 22.0 mW (run r13); run
   r38 gives 21.9 mW.
 - The register keep policy costs the top 2,371 cells (r24). It stays, since
