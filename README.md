@@ -175,7 +175,8 @@ Other items to know:
   Placement and wiring of the top are therefore not compared by sign-off.
 - Release 1.0's layouts were rebuilt in run r38 as the ECO's start and not
   compared byte for byte with r34's files, which were not kept. The 1.1
-  top, a copy of the 1.0 top, gave r34's sign-off figures.
+  top, a copy of the 1.0 top, gave r34's setup slack, wire length and cell
+  area in sign-off.
 - The top's power analysis loads each partition at 22.0 mW (run r13); run
   r38 gives 21.9 mW.
 - The register keep policy costs the top 2,371 cells (r24). It stays, since
