@@ -1,6 +1,6 @@
 set top ""
 set out_dir ""
-set sdc ""
+set sdc {}
 set parameters {}
 set blackboxes {}
 set resets {}
@@ -8,25 +8,31 @@ set rtl_files {}
 set record ""
 set units 0
 set keep 1
+set gating 0
+set gating_banks ""
+set gating_enable ""
 foreach word $argv {
-  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units|keep)=(.+)$} $word -> key value]} {
+  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units|keep|gating|gating_banks|gating_enable)=(.+)$} $word -> key value]} {
     switch $key {
       top       { set top $value }
       out       { set out_dir $value }
-      sdc       { set sdc $value }
+      sdc       { lappend sdc $value }
       parameter { lappend parameters $value }
       blackbox  { lappend blackboxes $value }
       reset     { lappend resets $value }
       record    { set record $value }
       units     { set units $value }
       keep      { set keep $value }
+      gating    { set gating $value }
+      gating_banks { set gating_banks $value }
+      gating_enable { set gating_enable $value }
     }
   } else {
     lappend rtl_files $word
   }
 }
-if {$top eq "" || $out_dir eq "" || $sdc eq "" || ![llength $rtl_files]} {
-  error "usage: synth.tcl top=T out=DIR sdc=FILE \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] \[keep=0\] FILES.."
+if {$top eq "" || $out_dir eq "" || ![llength $sdc] || ![llength $rtl_files]} {
+  error "usage: synth.tcl top=T out=DIR sdc=FILE.. \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] \[keep=0\] \[gating=BITS gating_enable=PORT \[gating_banks=FILE\]\] FILES.."
 }
 file mkdir $out_dir
 
@@ -82,17 +88,65 @@ if {$keep} {
 }
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc
+foreach file $sdc {
+  read_sdc -read_dir /opt/signoff $file
+}
 
 # Port budgets count from the registers' mean clock arrival, which is what ideal clocks give.
 # Without a latency synthesis would take the tree's estimated depth off every output budget.
 set_clock_latency 0 [all_clocks]
+
+# CLOCK GATES
+# Banks of at least $gating bits that share an enable get an ICGx1, never behind the RTL's own gates,
+# and with gating_banks only the registers that its lines name. Synthesis ties the test pin of the
+# gates it adds to test_mode, which would load a bank in capture while the RTL holds it, so the
+# netlist is rewritten below to give them the scan enable instead.
+set gate_cell ICGx1_ASAP7_75t_R
+if {$gating > 0} {
+  if {$gating_enable eq ""} {
+    error "gating=$gating needs gating_enable=PORT for the test pin of the inferred gates"
+  }
+  set gating_options [list -cells $gate_cell -min_bits $gating -not_behind_gates]
+  set banks {}
+  if {$gating_banks ne ""} {
+    set handle [open $gating_banks]
+    foreach line [split [read $handle] \n] {
+      set line [string trim [lindex [split $line #] 0]]
+      if {$line ne ""} {
+        lappend banks [lindex [split $line ,] 0]
+      }
+    }
+    close $handle
+    if {![llength $banks]} {
+      error "$gating_banks names no register"
+    }
+  }
+  set_clock_gating {*}$gating_options {*}$banks
+}
 
 # BUILD
 synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
+if {$gating > 0} {
+  set handle [open $out_dir/$top.v]
+  set netlist [read $handle]
+  close $handle
+  set pattern "($gate_cell \\\\?clockgate\\\$_\\d+ +\\(\[^;\]*\\.SE\\()(\[^)\]*)\\)"
+  set inferred [regsub -all $pattern $netlist "\\1$gating_enable)" netlist]
+  set gates [regexp -all "\n *$gate_cell " $netlist]
+  set own [regexp -all "\n *$gate_cell \[^(\]*\\.u_icg +\\(" $netlist]
+  if {$inferred == 0 || $inferred + $own != $gates} {
+    error "test pin moved to $gating_enable on $inferred inferred clock gates, with $own of the RTL among $gates"
+  }
+  set handle [open $out_dir/$top.v w]
+  puts -nonewline $handle $netlist
+  close $handle
+  set handle [open $out_dir/clock_gates.txt w]
+  puts $handle "clock gates $gates: $own of the RTL, $inferred inferred with the test pin on $gating_enable"
+  close $handle
+}
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
