@@ -1,7 +1,11 @@
 include tools/tools.mk
 
 # SETTINGS
-BUILD     := $(abspath build)
+# make builds and judges release 2.0. RELEASE=1.1 or 1.0 takes the earlier releases' steps, which
+# keep their build folders apart from those of 2.0 under build/lp.
+RELEASE    ?= 2.0
+BUILD_ROOT := $(abspath build)
+BUILD      := $(if $(filter 2.0,$(RELEASE)),$(BUILD_ROOT)/lp,$(BUILD_ROOT))
 # The sizing parameter follows the partition's RTL default unless make is given another
 CDC_DEPTH ?= $(shell sed -n 's/^ *parameter int CDC_DEPTH *= *\([0-9]*\).*/\1/p' rtl/mms_port.sv)
 SIGNOFF   ?= signoff
@@ -13,11 +17,16 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
-PORT_RTL    := $(shell scripts/design_files.py designs/mms_port.json files)
-PORT_RESETS := $(shell scripts/design_files.py designs/mms_port.json resets)
-TOP_RTL     := $(shell scripts/design_files.py designs/mms_top.json files)
-TOP_RESETS  := $(shell scripts/design_files.py designs/mms_top.json resets)
-BENCH_FILES := $(shell scripts/design_files.py designs/mms_top.json bench)
+# Release 2.0 reads the patched copy of the RTL that 1.1 made, and its synthesis infers clock gates.
+DESIGN      := $(if $(filter 2.0,$(RELEASE)),_lp)
+PORT_RTL    := $(shell scripts/design_files.py designs/mms_port$(DESIGN).json files)
+PORT_RESETS := $(shell scripts/design_files.py designs/mms_port$(DESIGN).json resets)
+TOP_RTL     := $(shell scripts/design_files.py designs/mms_top$(DESIGN).json files)
+TOP_RESETS  := $(shell scripts/design_files.py designs/mms_top$(DESIGN).json resets)
+BENCH_FILES := $(shell scripts/design_files.py designs/mms_top$(DESIGN).json bench)
+PORT_CONFIG := mms_port$(DESIGN)
+TOP_CONFIG  := mms_top$(DESIGN)
+RTL_READY   := $(if $(filter 2.0,$(RELEASE)),eco-rtl)
 
 # Every stage reads a stamp that holds the sum of its inputs. stamp.sh rewrites a stamp only when
 # the sum changes, so a stage reruns on a change of content and never on the dates of a new checkout.
@@ -29,12 +38,19 @@ FORCE:
 all: synth-port synth-top flow-place flow-check
 
 # SYNTHESIS
+# In 2.0 the banks that flow/<level>/clock_gates.txt names get clock gates whose test pin is scan_en.
+GATING_ARGS      = $(if $(filter 2.0,$(RELEASE)),sdc=constraints/$(1)_gating.sdc gating=8 gating_enable=scan_en \
+  gating_banks=flow/$(1)/clock_gates.txt)
+GATING_INPUTS    = $(if $(filter 2.0,$(RELEASE)),constraints/$(1)_gating.sdc flow/$(1)/clock_gates.txt)
+
 PORT_SYNTH      := $(BUILD)/mms_port/synth
 PORT_SYNTH_ARGS := top=mms_port out=$(PORT_SYNTH) sdc=constraints/mms_port_func.sdc \
-  parameter=CDC_DEPTH=$(CDC_DEPTH) $(addprefix reset=,$(PORT_RESETS)) record=$(BUILD)/cell_counts.txt
+  parameter=CDC_DEPTH=$(CDC_DEPTH) $(addprefix reset=,$(PORT_RESETS)) record=$(BUILD)/cell_counts.txt \
+  $(call GATING_ARGS,mms_port)
 
-$(PORT_SYNTH)/inputs.sha: FORCE
-	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_port_func.sdc $(PORT_RTL) -- $(PORT_SYNTH_ARGS) "$(SYNTH_VERSION)"
+$(PORT_SYNTH)/inputs.sha: $(RTL_READY) FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_port_func.sdc $(PORT_RTL) $(call GATING_INPUTS,mms_port) \
+	  -- $(PORT_SYNTH_ARGS) "$(SYNTH_VERSION)"
 
 $(PORT_SYNTH)/mms_port.v: $(PORT_SYNTH)/inputs.sha
 	@rm -f $@
@@ -46,10 +62,11 @@ synth-port: $(PORT_SYNTH)/mms_port.v
 # The partition is a black box here: it is hardened on its own and enters the top as a macro.
 TOP_SYNTH      := $(BUILD)/mms_top/synth
 TOP_SYNTH_ARGS := top=mms_top out=$(TOP_SYNTH) sdc=constraints/mms_top_func.sdc blackbox=mms_port \
-  $(addprefix reset=,$(TOP_RESETS)) record=$(BUILD)/cell_counts.txt
+  $(addprefix reset=,$(TOP_RESETS)) record=$(BUILD)/cell_counts.txt $(call GATING_ARGS,mms_top)
 
-$(TOP_SYNTH)/inputs.sha: FORCE
-	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_top_func.sdc $(TOP_RTL) -- $(TOP_SYNTH_ARGS) "$(SYNTH_VERSION)"
+$(TOP_SYNTH)/inputs.sha: $(RTL_READY) FORCE
+	@$(STAMP) $@ $(SYNTH_SCRIPT) constraints/mms_top_func.sdc $(TOP_RTL) $(call GATING_INPUTS,mms_top) \
+	  -- $(TOP_SYNTH_ARGS) "$(SYNTH_VERSION)"
 
 $(TOP_SYNTH)/mms_top.v: $(TOP_SYNTH)/inputs.sha
 	@rm -f $@
@@ -98,7 +115,7 @@ PORT_PLACED_DEF := $(call ORFS_RESULTS,mms_port)/3_place.def
 BENCH_OUT    := $(BUILD)/signoff_bench
 BENCH_INPUTS  = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json $(TOP_RTL) $(BENCH_FILES)
 
-bench: $(BENCH_OUT)/mms_top.pass $(BENCH_OUT)/mms_port.pass
+bench: $(BENCH_OUT)/$(TOP_CONFIG).pass $(BENCH_OUT)/$(PORT_CONFIG).pass
 .PRECIOUS: $(BENCH_OUT)/%.sha
 
 $(BENCH_OUT)/%.sha: FORCE
@@ -116,27 +133,27 @@ EARLY_OUT  := $(BUILD)/signoff_early
 PORT_VIEWS := $(addprefix $(call ORFS_RESULTS,mms_port)/,mms_port.lef mms_port_slow.lib mms_port_typical.lib mms_port_fast.lib)
 
 early: early-port early-top
-early-port: $(EARLY_OUT)/mms_port.pass
-early-top: $(EARLY_OUT)/mms_top.pass
+early-port: $(EARLY_OUT)/$(PORT_CONFIG).pass
+early-top: $(EARLY_OUT)/$(TOP_CONFIG).pass
 
-$(EARLY_OUT)/mms_port.sha: mms_port-def FORCE
+$(EARLY_OUT)/$(PORT_CONFIG).sha: mms_port-def FORCE
 	@$(STAMP) $@ $(PORT_PLACED_DEF) constraints/mms_port_func.sdc constraints/mms_port_shift.sdc \
-	  signoff/mms_port.toml signoff/mms_port.limits.toml signoff/pending designs/mms_port.json $(PORT_RTL) \
-	  -- "$(SIGNOFF_VERSION)"
+	  $(wildcard signoff/$(PORT_CONFIG).toml signoff/$(PORT_CONFIG).limits.toml signoff/mms_port.limits.toml) \
+	  signoff/pending designs/$(PORT_CONFIG).json $(PORT_RTL) -- "$(SIGNOFF_VERSION)"
 
-$(EARLY_OUT)/mms_top.sha: $(TOP_SYNTH)/mms_top.v mms_port-abstract FORCE
+$(EARLY_OUT)/$(TOP_CONFIG).sha: $(TOP_SYNTH)/mms_top.v mms_port-abstract FORCE
 	@$(STAMP) $@ $(TOP_SYNTH)/mms_top.v $(PORT_VIEWS) constraints/mms_top_func.sdc constraints/mms_top_shift.sdc \
-	  signoff/mms_top.toml signoff/mms_top.limits.toml signoff/pending designs/mms_top.json $(TOP_RTL) \
-	  -- "$(SIGNOFF_VERSION)"
+	  $(wildcard signoff/$(TOP_CONFIG).toml signoff/$(TOP_CONFIG).limits.toml signoff/mms_top.limits.toml) \
+	  signoff/pending designs/$(TOP_CONFIG).json $(TOP_RTL) -- "$(SIGNOFF_VERSION)"
 
-$(EARLY_OUT)/mms_port.pass: $(EARLY_OUT)/mms_port.sha
+$(EARLY_OUT)/$(PORT_CONFIG).pass: $(EARLY_OUT)/$(PORT_CONFIG).sha
 	@rm -f $@
-	$(SIGNOFF_RUN) signoff/mms_port.toml --early $(PORT_PLACED_DEF) --out $(EARLY_OUT)/mms_port
+	$(SIGNOFF_RUN) signoff/$(PORT_CONFIG).toml --early $(PORT_PLACED_DEF) --out $(EARLY_OUT)/$(PORT_CONFIG)
 	@touch $@
 
-$(EARLY_OUT)/mms_top.pass: $(EARLY_OUT)/mms_top.sha
+$(EARLY_OUT)/$(TOP_CONFIG).pass: $(EARLY_OUT)/$(TOP_CONFIG).sha
 	@rm -f $@
-	$(SIGNOFF_RUN) signoff/mms_top.toml --early $(TOP_SYNTH)/mms_top.v --out $(EARLY_OUT)/mms_top
+	$(SIGNOFF_RUN) signoff/$(TOP_CONFIG).toml --early $(TOP_SYNTH)/mms_top.v --out $(EARLY_OUT)/$(TOP_CONFIG)
 	@touch $@
 
 # EQUIVALENCE
@@ -156,7 +173,7 @@ $(PORT_EQUIV)/pass: $(PORT_EQUIV)/inputs.sha $(PORT_SYNTH)/mms_port.v
 # ECO
 # Release 1.1 drops seven flops of u_rx_parse that repeat other registers or a constant. rtl/ stays
 # as released, so the change is a patch, applied to a copy of rtl/ that the 1.1 configurations read.
-ECO_DIR   := $(BUILD)/eco
+ECO_DIR   := $(BUILD_ROOT)/eco
 ECO_PATCH := eco/mms_rx_parse.patch
 
 .PHONY: eco-rtl eco-synth eco-bench

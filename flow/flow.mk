@@ -1,35 +1,40 @@
 # LOCATIONS
 FLOW_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT   := $(abspath $(FLOW_DIR)/..)
-FLOW_BUILD  := $(FLOW_ROOT)/build
+FLOW_BUILD  := $(BUILD)
 FLOW_LEVELS := mms_port mms_top
 IMAGE_EXE   ?= openroad
 
 ORFS_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 STAMPS       = $(FLOW_BUILD)/$(1)/stamps
 
+# Release 2.0 lays out its own synthesis with the settings of lp.mk, which includes those of 1.x.
+LEVEL_CONFIG       = $(FLOW_DIR)/$(1)/$(if $(filter 2.0,$(RELEASE)),lp.mk,config.mk)
+LEVEL_CONFIG_FILES = $(FLOW_DIR)/$(1)/config.mk $(if $(filter 2.0,$(RELEASE)),$(FLOW_DIR)/$(1)/lp.mk)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(abspath $(call LEVEL_CONFIG,$(1))) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=4
 
 # RELEASE UNDER CHECK
-# The own checks and the hand-off read the routed databases of one release: 1.1, the ECO'd
-# partition and the top that holds it, unless make is given RELEASE=1.0.
-RELEASE          ?= 1.1
+# The own checks and the hand-off read the routed databases of one release (RELEASE in the
+# Makefile): 2.0 from its own build, 1.1 the ECO'd 1.0 partition and the top that holds it.
 LAYOUT_HOME_1.0  := $(FLOW_BUILD)
 LAYOUT_HOME_1.1  := $(FLOW_BUILD)/eco
+LAYOUT_HOME_2.0  := $(FLOW_BUILD)
 LAYOUT_STAGE_1.0 := final
 LAYOUT_STAGE_1.1 := eco
+LAYOUT_STAGE_2.0 := final
 LAYOUT_HOME      := $(LAYOUT_HOME_$(RELEASE))
 ifeq ($(LAYOUT_HOME),)
-$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 2.0)
 endif
 LAYOUT          = $(1)-$(LAYOUT_STAGE_$(RELEASE))
 LAYOUT_RESULTS  = $(LAYOUT_HOME)/$(1)/results/asap7/$(1)/base
 LAYOUT_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(abspath $(call LEVEL_CONFIG,$(1))) \
   WORK_HOME=$(LAYOUT_HOME)/$(1) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=4
@@ -68,7 +73,7 @@ define level_rules
 
 $(1)-import: $(FLOW_BUILD)/$(1)/synth/$(1).v $(2)
 	$$(call flow_stage,$(1),import,\
-	  $(FLOW_BUILD)/$(1)/synth/$(1).v $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_DIR)/$(1)/config.mk $(3),\
+	  $(FLOW_BUILD)/$(1)/synth/$(1).v $(FLOW_ROOT)/constraints/$(1)_func.sdc $(call LEVEL_CONFIG_FILES,$(1)) $(3),\
 	  $(call ORFS_RESULTS,$(1))/1_synth.odb,\
 	  mkdir -p $(call ORFS_RESULTS,$(1)) && \
 	  cp $(FLOW_BUILD)/$(1)/synth/$(1).v $(call ORFS_RESULTS,$(1))/1_2_yosys.v && \
@@ -77,13 +82,13 @@ $(1)-import: $(FLOW_BUILD)/$(1)/synth/$(1).v $(2)
 
 $(1)-floorplan: $(1)-import
 	$$(call flow_stage,$(1),floorplan,\
-	  $(call STAMPS,$(1))/import $(FLOW_DIR)/$(1)/config.mk $(FLOOR_SCRIPTS),\
+	  $(call STAMPS,$(1))/import $(call LEVEL_CONFIG_FILES,$(1)) $(FLOOR_SCRIPTS),\
 	  $(call ORFS_RESULTS,$(1))/2_floorplan.odb,\
 	  $(call ORFS,$(1)) do-floorplan)
 
 $(1)-place: $(1)-floorplan
 	$$(call flow_stage,$(1),place,\
-	  $(call STAMPS,$(1))/floorplan $(FLOW_DIR)/$(1)/config.mk $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1)),\
+	  $(call STAMPS,$(1))/floorplan $(call LEVEL_CONFIG_FILES,$(1)) $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1)),\
 	  $(call ORFS_RESULTS,$(1))/3_place.odb,\
 	  $(call ORFS,$(1)) do-place)
 
@@ -138,7 +143,7 @@ $(1)-cts: $(1)-place
 	@cmp -s $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv || \
 	  mv $(FLOW_BUILD)/$(1)/schedule_rows.new $(FLOW_BUILD)/$(1)/schedule_rows.csv
 	$$(call flow_stage,$(1),cts,\
-	  $(call STAMPS,$(1))/place $(FLOW_DIR)/$(1)/config.mk $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) \
+	  $(call STAMPS,$(1))/place $(call LEVEL_CONFIG_FILES,$(1)) $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) \
 	    $(FLOW_BUILD)/$(1)/schedule_rows.csv \
 	    $(wildcard $(FLOW_ROOT)/constraints/$(1)_layout.sdc),\
 	  $(call ORFS_RESULTS,$(1))/4_cts.odb,\
@@ -146,19 +151,19 @@ $(1)-cts: $(1)-place
 
 $(1)-grt: $(1)-cts
 	$$(call flow_stage,$(1),grt,\
-	  $(call STAMPS,$(1))/cts $(FLOW_DIR)/$(1)/config.mk $(ROUTE_SCRIPTS),\
+	  $(call STAMPS,$(1))/cts $(call LEVEL_CONFIG_FILES,$(1)) $(ROUTE_SCRIPTS),\
 	  $(call ORFS_RESULTS,$(1))/5_1_grt.odb,\
 	  $(call ORFS,$(1)) do-grt)
 
 $(1)-route: $(1)-grt
 	$$(call flow_stage,$(1),route,\
-	  $(call STAMPS,$(1))/grt $(FLOW_DIR)/$(1)/config.mk,\
+	  $(call STAMPS,$(1))/grt $(call LEVEL_CONFIG_FILES,$(1)),\
 	  $(call ORFS_RESULTS,$(1))/5_route.odb,\
 	  $(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(1)-final: $(1)-route
 	$$(call flow_stage,$(1),final,\
-	  $(call STAMPS,$(1))/route $(FLOW_DIR)/$(1)/config.mk $(FINAL_SCRIPTS),\
+	  $(call STAMPS,$(1))/route $(call LEVEL_CONFIG_FILES,$(1)) $(FINAL_SCRIPTS),\
 	  $(call ORFS_RESULTS,$(1))/6_final.def,\
 	  $(call ORFS,$(1)) do-finish)
 
@@ -336,7 +341,11 @@ VIEW_CORNERS := WC:slow TC:typical BC:fast
 # cells that drive the partition's inputs at the top (mms_top-input-drivers lists them), the setup
 # and hold tables of the data inputs are measured again and corrected for the wire behind each pin.
 # The list and the scripts that use it then join the stamp, so that a new list writes new views.
-VIEW_INPUT_DRIVERS ?=
+# Release 2.0 corrects its views for the drivers that the routed 1.1 top puts at the partition inputs.
+VIEW_INPUT_DRIVERS_2.0 := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R \
+  BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+VIEW_INPUT_DRIVERS ?= $(VIEW_INPUT_DRIVERS_$(RELEASE))
 VIEW_DRIVER_LIST   := $(FLOW_BUILD)/mms_port/view_input_drivers.txt
 VIEW_SCRIPT         = $(if $(VIEW_INPUT_DRIVERS),input_checks.tcl,partition_views.tcl)
 VIEW_INPUTS         = $(if $(VIEW_INPUT_DRIVERS),$(call FLOW_SCRIPTS,input_checks.tcl) $(VIEW_DRIVER_LIST))
@@ -385,6 +394,7 @@ SRAM_LEVELS      := mms_top
 .PHONY: handoff
 HANDOFF_VIEWS_1.0 := mms_port-gds mms_port-views mms_top-gds mms_top-views
 HANDOFF_VIEWS_1.1 := mms_port-eco-gds mms_port-eco-views mms_top-eco-gds mms_top-eco-views
+HANDOFF_VIEWS_2.0 := $(HANDOFF_VIEWS_1.0)
 
 handoff: $(HANDOFF_VIEWS_$(RELEASE)) mms_port-schedule mms_top-schedule
 	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(FLOW_LEVELS))

@@ -27,6 +27,10 @@ set die_width [snap_down [required_setting OUTLINE_WIDTH] $site_width]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$scan_area * $growth / $utilization / $core_width}]
 set core_height [snap_up $core_height [expr {2 * $row_height}]]
+# A later revision of the same block keeps the outline that integration already holds.
+if {[setting OUTLINE_DIE_HEIGHT] ne ""} {
+  set core_height [expr {[setting OUTLINE_DIE_HEIGHT] - 2 * $margin}]
+}
 set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -174,6 +174,31 @@ foreach chain [lsort -integer -index 0 [required_setting SCAN_CHAINS]] {
     lappend loads [$inst findITerm SE]
   }
 }
+# Clock gates that synthesis added take scan_en on their test pin, so that shift clocks every flop.
+# Timing-driven placement has buffered that net already. The gates join the scan_en tree in rows
+# from south to north, and the placement buffers that fed them go.
+set gate_pins {}
+set old_buffers {}
+foreach inst [$block getInsts] {
+  if {![clock_gate_master [$inst getMaster]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![driven_from_port $net scan_en]} {
+    continue
+  }
+  while {[set driver [net_driver $net]] ne ""} {
+    lappend old_buffers [$driver getInst]
+    set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+  }
+  $iterm disconnect
+  lassign [center $inst] x y
+  lappend gate_pins [list $iterm $y $x]
+}
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $gate_pins]] {
+  lappend loads [lindex $entry 0]
+}
 set fanout [required_setting SCAN_EN_FANOUT]
 set level 0
 set buffers 0
@@ -206,7 +231,29 @@ set enable [port_net scan_en]
 foreach load $loads {
   $load connect $enable
 }
+set removed 0
+set old_buffers [lsort -unique $old_buffers]
+while {[llength $old_buffers]} {
+  set kept {}
+  foreach buffer $old_buffers {
+    set net [[pin_of $buffer OUTPUT] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    } else {
+      lappend kept $buffer
+    }
+  }
+  if {[llength $kept] == [llength $old_buffers]} {
+    break
+  }
+  set old_buffers $kept
+}
 global_connect
 
 puts "Scan stitch: $flop_count flops in [llength [required_setting SCAN_CHAINS]] chains,\
- scan_en through $buffers buffers on $level levels"
+ scan_en to them and [llength $gate_pins] clock gates through $buffers buffers on $level levels,\
+ $removed placement buffers removed"

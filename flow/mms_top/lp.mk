@@ -1,0 +1,5 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# NETLIST
+# Release 2.0 synthesizes the 1.1 RTL again, with clock gates on the banks of clock_gates.txt.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/mms_top.v
