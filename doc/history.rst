@@ -1,0 +1,310 @@
+Release history
+===============
+
+The block is handed off as the routed ``mms_port`` partition and the routed
+``mms_top`` that holds it four times, with their views. Release 1.0 was the
+first full layout of both levels. Release 1.1 is the same layout with seven
+registers without function taken out of the partition by an ECO. Release 2.0
+is in progress. We judge each release by a release run of ``make signoff``
+in a clean clone with an empty build folder, and every figure below names
+the run that made it. The excerpts of each whole run are in
+``runs/signoff.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit b807ab9, judged by release run r34. ``make
+signoff-1.0`` repeats that run's steps on the current checkout.
+
+* The partition gave SIGNOFF PASS with 27 checks, and SIGNOFF PASS with 28
+  under ``--release``.
+* The top gave SIGNOFF OPEN on the placement row (28 checks pass), and
+  SIGNOFF FAIL under ``--release`` on that row alone (29 checks pass).
+* The hand-off of 20 files had the same sha256 as the step-by-step build of
+  run r33.
+
+Release 1.0 kept the seven registers of the receive parser that serve no
+function. Its partition views read hold at the inputs up to 6.7 ps
+optimistic (r34). With those views the top's worst hold in sign-off was
++10.8 ps (r34).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 7f9c529, judged by release run r38. It holds four
+items:
+
+* The seven registers of the receive parser that serve no function leave
+  the routed 1.0 partition by a scripted ECO (``make mms_port-eco``,
+  ``flow/scripts/eco_registers.tcl``, run r37). Each register's loads take
+  its twin's value through a cell in the freed site, the 30 touched nets
+  are routed again, and no other cell moves. The RTL change is
+  ``eco/mms_rx_parse.patch``, applied to a copy of ``rtl/``. The synthesis
+  of that copy is the reference for equivalence, and its bench runs in CI.
+* The partition's timing views take input checks corrected for the wire
+  behind each pin (run r35), so hold at the inputs is no longer read
+  optimistically by more than 0.2 ps.
+* The surviving mutant of port 3's receive aligner is answered by an
+  unbounded proof (``make rx-align-proof``).
+* Run r36 settled the register keep policy. Sign-off's RTL check fails on a
+  partition synthesized without it, so the policy stays.
+
+The RTL under ``rtl/`` is still that of 1.0, and the change of 1.1 is the
+patch in ``eco/``. The top's own layout is that of 1.0. Commits after
+7f9c529 change documents, run records and ``signoff/pending`` only.
+
+Release run r38
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - result
+   * - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a clean
+       clone, empty build folder
+     - exit 0 in 2 hours 33 minutes. Both 1.0 layouts were rebuilt as the
+       ECO's start, and the ECO and the 1.1 top came out byte for byte
+       those of run r37. Both whole runs ran, and every own check of 1.1
+       passed.
+   * - ``signoff run signoff/mms_port_eco.toml``
+     - SIGNOFF OPEN, 27 checks pass, open: equiv (``tool:`` row)
+   * - ``signoff run signoff/mms_top_eco.toml``
+     - SIGNOFF OPEN, 28 checks pass, open: placement (``tool:`` row) and
+       levels (the partition's run is OPEN)
+   * - ``signoff run signoff/mms_port_eco.toml --release``
+     - SIGNOFF FAIL, 28 checks pass (the record check among them), failed:
+       equiv
+   * - ``signoff run signoff/mms_top_eco.toml --release``
+     - SIGNOFF FAIL, 29 checks pass (the record check among them), failed:
+       placement (the ``tool:`` fault) and levels (the partition is not
+       PASS)
+   * - ``make handoff RUN=r38``
+     - 20 files with their manifest, which names commit 7f9c529 with no
+       local change (``runs/r38_handoff_manifest.csv``). The ECO'd
+       partition's files have the same sha256 as in run r37.
+
+Neither level of 1.1 is signed off. Both die-area goals pass. The top's
+worst hold in sign-off is +6.5 ps, in shift at SS from ``scan_in[8]`` into
+port 2, against +10.8 ps in 1.0, because the partition's 1.1 views carry
+the corrected input checks (r38). The top's mutant check proved the
+aligner's check-entry mutant equivalent before simulation in r38, so the
+receive FIFO bit is its one survivor (29 of 30 and 20 of 20 caught), and
+that survivor is answered by a proof.
+
+Release 2.0
+-----------
+
+Release 2.0 is in progress. Its goals are on power, as sign-off reports it
+(``power_mw``, TT corner, sustained workload). The top's figure counts
+each partition at a fixed 22.0 mW (run r13) and the SRAMs at estimates.
+
+============ ================ ====================
+level        2.0 goal         1.1, release run r38
+============ ================ ====================
+``mms_port`` at most 19.0 mW  21.88 mW
+``mms_top``  at most 195.0 mW 209.37 mW
+============ ================ ====================
+
+Both goals are open.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - level
+     - run
+     - verdict
+     - what failed or stays open
+   * - mms_port_eco
+     - r38 (release run), commit 7f9c529
+     - SIGNOFF OPEN (27 checks pass, open: equiv). ``--release``: SIGNOFF
+       FAIL, 28 checks pass, failed: equiv
+     - equiv: 64 to 65 registers of two CRC units undecided (listed,
+       ``tool:``, and ``make eco-equiv`` stands in and passes)
+   * - mms_top_eco
+     - r38 (release run), commit 7f9c529
+     - SIGNOFF OPEN (28 checks pass, open: placement, and levels since the
+       partition's own run is OPEN). ``--release``: SIGNOFF FAIL, 29 checks
+       pass, failed: placement, levels
+     - placement: sign-off's check_placement stops with a vector range
+       error on this top (listed, ``tool:``, and ``make mms_top-legal``
+       stands in)
+   * - mms_port_eco
+     - r37, the working tree that became commit ae907e9
+     - SIGNOFF FAIL, 27 checks pass, failed: equiv, record
+     - equiv as above. record had no row yet.
+   * - mms_port
+     - r34 (release 1.0), commit b807ab9
+     - SIGNOFF PASS, 27 checks. ``--release``: SIGNOFF PASS, 28 checks
+     - nothing
+   * - mms_top
+     - r34 (release 1.0), commit b807ab9
+     - SIGNOFF OPEN, 28 checks pass. ``--release``: SIGNOFF FAIL, 29 checks
+       pass, failed: placement
+     - placement (as above)
+
+``runs/signoff.rst`` holds short excerpts of each whole run, the failed ones
+too, and ``runs/r37_eco_registers.rst`` the ECO.
+
+Equivalence of the ECO'd partition
+----------------------------------
+
+Three checks compare the ECO'd partition with the patched RTL, and only one
+of them is a full proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - check
+     - compares
+     - result
+   * - sign-off's equiv
+     - routed netlist against the synthesis of the patched copy
+     - open. The next states of 65 of 9,479 registers are undecided in
+       runs r37 and r38, and 64 at ``patience = 4`` (r37).
+   * - sign-off's rtl
+     - routed netlist against the patched RTL
+     - passes, but not as a proof. 438 of 438 outputs and 9,313 of 9,478
+       registers are proved. The other 165 compare points rest on 64
+       random runs of 20,000 cycles, with no difference (r38).
+   * - ``make eco-equiv``
+     - ECO'd DEF against the patched RTL, from reset, ``scan_en`` at 0
+     - EQUIVALENT in 64 s (r37), and again in r38 (45 s of the checker's
+       wall time)
+
+The equiv check compares two unlike structures. The layout keeps the 1.0
+synthesis of the XOR trees of the CRC units' ``term_q`` registers
+(``u_rx_align.u_crc_exp``, ``u_tx_merge.u_pre_crc``), and the synthesis of
+the patched copy maps them differently. More time does not decide them. The
+row ``mms_port_eco:equiv`` in ``signoff/pending`` lists it as a fault of the
+tool.
+
+The rtl check gives PASS, and its note in the r38 report
+(``build/signoff/mms_port_eco/report.json``) says what that rests on:
+
+.. code-block:: text
+
+   not a full proof: 165 of 28872 compare points rest on 20000 random cycles (u_rx_align.u_crc_exp.back_crc_q[16], u_rx_align.u_crc_exp.back_crc_q[1], u_rx_align.u_crc_exp.back_crc_q[20] and 162 more)
+
+The check's list of points (``rtl/points.txt`` in the same folder) names
+165 registers, all in the four CRC units:
+
+======================== ========== ==============
+unit                     ``term_q`` ``back_crc_q``
+======================== ========== ==============
+``u_rx_align.u_crc_exp`` 32         10
+``u_rx_align.u_crc_pre`` 32         11
+``u_tx_merge.u_exp_crc`` 32         9
+``u_tx_merge.u_pre_crc`` 32         7
+======================== ========== ==============
+
+For these registers the rtl check is a simulation result. The number is not
+fixed from run to run. Run r37 left the same 165 points to random cycles
+(:doc:`verification`, Release 1.1), but the ``--release`` run of r38 on the
+same layout proved 9,087 of 9,478 registers and left 391 of 28,872 compare
+points to them. The excerpts of release run r34 do not keep the check's
+notes, so we cannot say whether the 1.0 partition's rtl pass rested on
+random cycles too.
+
+The full proof is ``make eco-equiv``. It runs the project's equivalence
+check on the ECO'd DEF, scan chains included with ``scan_en`` at 0,
+against the patched RTL from reset, and does not pair registers one to one.
+Given a copy of the DEF in which the new inverter of ``in_near_end_q[2]`` is
+a buffer, it did not pass (INCONCLUSIVE after its 960 s search budget, exit
+2, r37). It runs among the own checks of 1.1.
+
+Closed and open
+---------------
+
+Closed: the specification and review table, both Murphi models, the full
+RTL, the self-checking testbench, constraints for both modes, synthesis,
+placement, clock trees, routing and GDS of both levels on the 54% outline,
+the ECO of 1.1, the skew schedule and its read-back, and the hand-off views
+with their manifest (``make handoff``, GDS that repeats byte for byte from
+the same layout). Also closed are flat timing of the hierarchy with
+insertion and spread of every clock, the partition model against flat
+timing (``make model-timing``), the loop paths, and the own checks:
+
+* layout figures, channel widths, skew and insertion per domain, hold-buffer
+  and SLVT shares
+* scan shift through every chain of both routed levels, and the four-state
+  reset simulation
+* the receive FIFO and aligner proofs, and the equivalence of the ECO'd
+  partition
+
+Coverage and mutants run in CI.
+
+Open, as listed in ``signoff/pending``:
+
+* ``mms_top*:placement``, a fault of sign-off's placement check on this top.
+  It stops with a vector range error, index 1271 of 409 rows in runs r34
+  and r38, and the same error comes in every top run (index 1270 in run
+  r29). It also leaves the top's levels check open while the partition's
+  own run is OPEN. The router's ``check_placement`` passes on the same
+  database (``make mms_top-legal``) and stands in.
+* ``mms_port_eco:equiv``, sign-off's equivalence check of the 1.1 partition
+  against the synthesis of the patched RTL, described above. ``make
+  eco-equiv`` stands in.
+
+Items to know
+-------------
+
+* The partition model reads paths out of a partition up to 2.4 ps
+  optimistic in setup and 0.9 ps in hold, since its clock-to-output arc
+  drives the top's wire with the slew of a lumped load. At the inputs it is
+  at most 0.5 ps optimistic in setup and 0.2 ps in hold, and it is down to
+  21.6 ps pessimistic elsewhere (r38, the figures of run r35).
+  :doc:`integration` asks for 3 ps of setup and 1 ps of hold in hand at
+  the boundary.
+* The two top mutants that survived 1.0 are answered by proofs: bit 0 of
+  port 0's synchronized receive read pointer (``make rx-fifo-proof``) and
+  the check-entry test of port 3's receive aligner (``make
+  rx-align-proof``), both in :doc:`verification`. The first proof needed a
+  minimum reset pulse of five receive clock cycles, now in the
+  specification. With shorter pulses the unmutated receive FIFO can read
+  stale entries.
+* The two clock-path rows of the skew schedule (the divider flop at the
+  root, 385.9 ps, and the clock select's shift input, 256.1 ps, r34) are
+  exempt from the 120 ps bound, a judgement stated in :doc:`clocking`.
+* Hold in flat timing at FF is +4.6 ps in func and +2.6 ps in shift (r38).
+  The flow repairs hold in functional mode only.
+* The top's 1.1 sign-off configuration freezes the 1.0 routed netlist
+  (ports, netlist, logic, clock tree), since sign-off refuses a start
+  layout equal to the final one, and the 1.1 top is a byte copy of 1.0.
+  Placement and wiring of the top are therefore not compared by sign-off.
+* Release 1.0's layouts were rebuilt in run r38 as the ECO's start and not
+  compared byte for byte with r34's files, which were not kept. The 1.1
+  top, a copy of the 1.0 top, gave r34's setup slack, wire length and cell
+  area in sign-off.
+* The top's power analysis loads each partition at 22.0 mW (run
+  r13). Run r38 gives 21.88 mW.
+* The register keep policy costs the top 2,371 cells (r24). It stays, since
+  sign-off's RTL check fails without it on the partition (r36). The top was
+  not tried without it.
+
+Sizes and areas
+---------------
+
+The routed ``mms_port`` die is 59.994 x 231.66 um (13,898 um2), with
+7,079.8 um2 of cells in 1.1 and 7,082.0 um2 in 1.0. The routed ``mms_top``
+die is 259.2 x 348.03 um (90,209 um2), with 6,766 um2 of its own cells
+beside the four partitions and twelve SRAMs (r38).
+
+The cell estimates in the targets table (26,000 for the partition, 15,000
+for the top's own logic, 119,000 placed for the block) are the plan's. The
+locked limits set the specification's cell bars at twice them (52,000 and
+30,000), so sign-off's size check does not hold the estimates. Both levels
+are above the estimates because they carry full function at the smallest
+FIFO depth. The routed block holds 213,412 cells without taps (4 x 42,163 +
+44,760, r37). The measured sizes and their breakdown by unit are in
+:doc:`specification`, Size.
+
+SRAM timing and power rest on typical-only Liberty views and abstracts, so
+every figure that depends on them is an estimate, marked so in the hand-off
+manifest.
