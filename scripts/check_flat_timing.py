@@ -6,7 +6,8 @@ import sys
 CHECK_OF_CORNER = {"SS": "setup", "FF": "hold"}
 DOMAIN_CLOCKS = [f"p{port}_{side}_clk" for port in range(4) for side in ("rx", "tx")]
 REQUIRED = ["mode", "corner", "check", "worst_slack", "failing_endpoints", "boundary_paths",
-            "boundary_worst_slack", "sinks", "arrival_min", "arrival_max", "spread", "insertion"]
+            "boundary_worst_slack", "sinks", "arrival_min", "arrival_max", "spread", "insertion",
+            "register_clock_pins", "clocked_register_pins"]
 
 
 def read_figures(path):
@@ -102,6 +103,14 @@ def judge(figures, max_skew, max_insertion, domain_clocks, max_domain_skew, max_
     if insertion is not None and insertion > max_insertion:
         problems.append(f"insertion {insertion:g} ps is over {max_insertion:g} ps")
 
+    # CLOCKED REGISTERS
+    registers = number(figures, "register_clock_pins", problems, whole=True)
+    clocked = number(figures, "clocked_register_pins", problems, whole=True)
+    if registers == 0:
+        problems.append("the design has no register clock pin")
+    if registers is not None and clocked is not None and clocked > registers:
+        problems.append(f"clocked_register_pins {clocked} is over register_clock_pins {registers}")
+
     # RECEIVE AND TRANSMIT CLOCKS
     listed = figures.get("domain_clocks")
     if listed is None:
@@ -128,8 +137,7 @@ def main():
                         help="latest arrival at a receive or transmit sink, ps")
     arguments = parser.parse_args()
 
-    passed = 0
-    failed = 0
+    runs = []
     for path in arguments.figures:
         try:
             figures, problems = read_figures(path)
@@ -139,6 +147,30 @@ def main():
             problems += judge(figures, arguments.max_skew, arguments.max_insertion,
                               [clock for clock in arguments.domain_clocks.split(",") if clock],
                               arguments.max_domain_skew, arguments.max_domain_insertion)
+        runs.append((path, figures, problems))
+
+    # A shift run must clock as many registers as the functional run of its corner. Fewer means
+    # that the case analysis of shift stopped the clock at a gate and left its registers untimed.
+    for path, figures, problems in runs:
+        if figures.get("mode") != "shift":
+            continue
+        corner = figures.get("corner")
+        references = [other for _, other, _ in runs if other.get("mode") == "func" and other.get("corner") == corner]
+        if not references:
+            problems.append(f"no func run of corner {corner} is given to compare clocked register pins with")
+            continue
+        clocked = number(figures, "clocked_register_pins", [], whole=True)
+        for reference in references:
+            expected = number(reference, "clocked_register_pins", [], whole=True)
+            if clocked is None or expected is None:
+                problems.append(f"clocked register pins of shift and func {corner} cannot be compared")
+            elif clocked < expected:
+                problems.append(f"shift clocks {clocked} register clock pins and func {expected}, "
+                                f"so {expected - clocked} are left untimed in shift")
+
+    passed = 0
+    failed = 0
+    for path, figures, problems in runs:
         label = f"{figures.get('mode', '?')} {figures.get('corner', '?')}"
         if problems:
             failed += 1
@@ -148,7 +180,8 @@ def main():
         else:
             passed += 1
             print(f"PASS {path} ({label}): worst {figures['check']} slack {figures['worst_slack']} ps, "
-                  f"spread {figures['spread']} ps, insertion {figures['insertion']} ps")
+                  f"spread {figures['spread']} ps, insertion {figures['insertion']} ps, "
+                  f"{figures['clocked_register_pins']} of {figures['register_clock_pins']} register clock pins clocked")
             for clock in arguments.domain_clocks.split(","):
                 if clock:
                     print(f"  {clock}: spread {figures[f'spread_{clock}']} ps, "

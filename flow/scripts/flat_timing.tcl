@@ -322,6 +322,100 @@ foreach instance $partition_names {
 close $handle
 read_sdc $exceptions_sdc
 
+# CLOCK GATES IN SHIFT
+# The timer can stop the rising clock edge at a clock gate whose SE or ENA is held at 1 by case
+# analysis, which leaves every register behind the gate untimed in shift. The shift sessions
+# therefore move the case analysis of scan_en and test_mode from the ports to their loads past
+# buffers and inverters, and leave it off the test enable of every clock gate.
+proc case_loads {port value} {
+  set loads {}
+  set nets [list [list [get_nets -of_objects [get_ports $port]] $value]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      # A partition input carries the net on under the same name inside the instance.
+      if {[get_property $pin is_hierarchical]} {
+        lappend nets [list [get_nets [get_full_name $pin]] $level]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set library_cell [get_lib_cells -of_objects $cell]
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[get_property $library_cell is_buffer]} {
+        lappend nets [list $output $level]
+      } elseif {[get_property $library_cell is_inverter]} {
+        lappend nets [list $output [expr {1 - $level}]]
+      } else {
+        lappend loads [list $pin $level]
+      }
+    }
+  }
+  return $loads
+}
+
+set gate_test_pin [setting FLAT_GATE_TEST_PIN SE]
+set moved_case_loads 0
+set freed_gate_pins 0
+if {$mode eq "shift"} {
+  foreach port {scan_en test_mode} {
+    with_output_to_variable constant {report_constant [get_ports $port]}
+    if {![regexp {case=([01])} $constant -> value]} {
+      error "$port has no case analysis in $mode"
+    }
+    set held {0 {} 1 {}}
+    foreach entry [case_loads $port $value] {
+      lassign $entry pin level
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_clock_gate] && [get_property $pin name] eq $gate_test_pin} {
+        incr freed_gate_pins
+      } else {
+        dict lappend held $level $pin
+      }
+    }
+    unset_case_analysis [get_ports $port]
+    dict for {level pins} $held {
+      if {[llength $pins]} {
+        set_case_analysis $level $pins
+        incr moved_case_loads [llength $pins]
+      }
+    }
+  }
+  puts "Flat timing $mode: case analysis of scan_en and test_mode moved to $moved_case_loads loads,\
+    $freed_gate_pins clock gate $gate_test_pin pins left free"
+}
+
+# CLOCKED REGISTERS
+# A register clock pin counts as clocked when a clock arrives at it with the transition that
+# triggers the register, read from the register's own check arcs once for each library cell.
+proc active_transition {pin} {
+  with_output_to_variable text {report_edges -from $pin}
+  set role {}
+  foreach line [split $text \n] {
+    if {[regexp {^\S.* -> \S+ (.+)$} $line -> role]} continue
+    if {$role ne "width" && [regexp {^\s+(\^|v) -> } $line -> mark]} {
+      return [expr {$mark eq "^" ? "rise" : "fall"}]
+    }
+  }
+  error "[get_full_name $pin] has no check or clock-to-output arc"
+}
+
+set transitions {}
+set register_pins 0
+set clocked_pins 0
+foreach pin [all_registers -clock_pins] {
+  incr register_pins
+  set library_cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![dict exists $transitions $library_cell]} {
+    dict set transitions $library_cell [active_transition $pin]
+  }
+  set arrival [get_property $pin arrival_max_[dict get $transitions $library_cell]]
+  if {[string is double -strict $arrival] && ![string match -nocase *inf* $arrival]} {
+    incr clocked_pins
+  }
+}
+puts "Flat timing $mode $corner: $clocked_pins of $register_pins register clock pins are clocked"
+
 proc level_of {pin partition_names} {
   set name [get_full_name $pin]
   foreach partition $partition_names {
@@ -717,6 +811,8 @@ dict for {clock domain} $domains {
     spread_$clock [format %.1f [dict get $domain spread]] \
     insertion_$clock [format %.1f [dict get $domain insertion]]
 }
+lappend figures register_clock_pins $register_pins clocked_register_pins $clocked_pins
+lappend figures case_loads_moved $moved_case_loads gate_test_pins_freed $freed_gate_pins
 lappend figures elapsed_s [expr {[clock seconds] - $started}]
 
 set figures_file [file join $out figures.txt]
