@@ -597,6 +597,45 @@ wrong partition chain, a flop left off the list) and each run fails on
 exactly the chains that it touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
 clock at the root of the tree and the clock select bypasses it in test mode.
 
+Own checks on bad inputs
+------------------------
+
+``make checks-test`` runs the judges of the layout figures, flat timing, the
+partition model against flat timing, the skew schedule read-back and the loop
+paths on inputs that must pass and on bad inputs that must each fail for their
+own reason. CI runs it. Each check's script stays in ``tests/<check>/``. The
+inputs that the project writes lie in ``tests/cases/<check>/``, and files
+taken from a build or cut from a tool's output in ``tests/fixtures/<check>/``:
+
+============= ======================================= ==========================================
+check         cases                                   fixtures
+============= ======================================= ==========================================
+figures       case table, limit files of both levels  partition outline LEF, top DEF with the
+                                                      macros placed and with ``u_port1`` moved
+flat_timing   figures of func and shift at SS, good   none
+              and bad
+model_timing  none                                    figures and boundary tables of a model and
+                                                      a flat session
+skew_schedule schedule table, report pairs            none
+loop_paths    group list                              reports of partition run r13 and edited
+                                                      copies
+scan_sim      case table                              none
+============= ======================================= ==========================================
+
+The cell and SRAM models of the reset simulation stay in ``tests/models/``.
+
+Flat timing writes in every session the number of register clock pins of the
+design and the number that a clock reaches with the edge that triggers the
+register. A shift run that clocks fewer registers than the func run of its
+corner fails, and so does a shift run judged without that func run. The
+timer can stop the rising clock edge at a clock gate whose ``SE`` or ``ENA``
+is held at 1 by case analysis, which would leave the registers behind it
+untimed. Flat timing's shift sessions therefore move the case analysis of
+``scan_en`` and ``test_mode`` from the ports to their loads past buffers and
+inverters, and leave the ``SE`` pins of the clock gates free. The shift
+constraints stay as sign-off reads them. On the 1.1 databases the edge passed
+the partition's gates even with the case analysis on them (run r40).
+
 Release 1.1
 -----------
 

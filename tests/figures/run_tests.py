@@ -7,6 +7,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
+CASES = ROOT / "tests" / "cases" / "figures"
+FIXTURES = ROOT / "tests" / "fixtures" / "figures"
 CHECK = ROOT / "scripts" / "check_figures.py"
 TARGETS = ROOT / "scripts" / "figure_targets.toml"
 PORT_RESULTS = ROOT / "build" / "mms_port" / "results" / "asap7" / "mms_port" / "base"
@@ -42,7 +44,7 @@ def edited(lines, change, key, value):
 def figure_cases(out):
     failures = 0
     for level in ("mms_port", "mms_top"):
-        status, failed, lines = check(HERE / f"{level}_limits.txt")
+        status, failed, lines = check(CASES / f"{level}_limits.txt")
         if status != 0 or failed:
             print(f"FAIL {level}_limits: figures at the limits do not pass")
             print("\n".join(lines))
@@ -58,11 +60,11 @@ def figure_cases(out):
         print("FAIL absent_file: a missing figures file was not failed")
         failures += 1
 
-    for row in (HERE / "cases.txt").read_text().splitlines():
+    for row in (CASES / "cases.txt").read_text().splitlines():
         if not row.strip() or row.startswith("#"):
             continue
         name, level, change, key, *value = row.split()
-        base = (HERE / f"{level}_limits.txt").read_text().splitlines()
+        base = (CASES / f"{level}_limits.txt").read_text().splitlines()
         figures = out / f"{name}.txt"
         figures.write_text("\n".join(edited(base, change, key, " ".join(value))) + "\n")
         status, failed, lines = check(figures)
@@ -134,9 +136,9 @@ def layout_cases(out):
     # stands in for the partition's abstract, and timing is not run, so only the channels are judged.
     lefs = f"{os.environ['FLOW_HOME']}/platforms/asap7/lef"
     extra = ["FIGURES_TIMING=0",
-             f"ADDITIONAL_LEFS={lefs}/fakeram_256x128.lef {lefs}/fakeram7_64x21.lef {HERE}/mms_port_outline.lef"]
+             f"ADDITIONAL_LEFS={lefs}/fakeram_256x128.lef {lefs}/fakeram7_64x21.lef {FIXTURES}/mms_port_outline.lef"]
     for name, verdict in (("top_macros", "PASS"), ("top_port_moved", "FAIL")):
-        figures = run_figures(out, name, "mms_top", [f"FIGURES_LAYOUT={HERE}/{name}.def"] + extra)
+        figures = run_figures(out, name, "mms_top", [f"FIGURES_LAYOUT={FIXTURES}/{name}.def"] + extra)
         failures += expect(name, figures, "channel_max_um", verdict)[0]
     return failures
 

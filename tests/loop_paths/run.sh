@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # The loop path check on the reports of partition run r13 (make loop-paths) and on edited copies,
 # each of which must fail.
-cd "$(dirname "$0")"
-judge=../../scripts/check_loop_paths.py
-groups=$(cat groups.txt)
+cd "$(dirname "$0")"/../fixtures/loop_paths
+judge=../../../scripts/check_loop_paths.py
+groups=$(cat ../../cases/loop_paths/groups.txt)
 passed=0
 failed=0
 

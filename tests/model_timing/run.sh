@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-cd "$(dirname "$0")"
-judge=../../scripts/compare_model_timing.py
+cd "$(dirname "$0")"/../fixtures/model_timing
+judge=../../../scripts/compare_model_timing.py
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0

@@ -138,7 +138,7 @@ def main():
 
     passed = 0
     failed = 0
-    for line in (HERE / "cases.txt").read_text().splitlines():
+    for line in (ROOT / "tests" / "cases" / "scan_sim" / "cases.txt").read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         case, level, edited, edit, where, refused = line.split()

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The skew schedule check on a good report pair and on bad ones, each of which must fail.
-cd "$(dirname "$0")"
-judge=../../scripts/check_skew_schedule.py
+cd "$(dirname "$0")"/../cases/skew_schedule
+judge=../../../scripts/check_skew_schedule.py
 passed=0
 failed=0
 
