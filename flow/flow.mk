@@ -230,6 +230,32 @@ loop-paths: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	python3 $(FLOW_ROOT)/scripts/check_loop_paths.py $(LOOP_OUT)/loop_paths_WC.csv $(LOOP_OUT)/loop_paths_BC.csv \
 	  --groups "$(LOOP_REGISTERS)" --table $(LOOP_OUT)/loop_paths.rst
 
+# REGISTER BANKS FOR CLOCK GATING
+# Sign-off's power results of the release, per instance, broken down by unit, clock, kind and
+# register bank, with each bank's worst setup slack at its D pins measured at SS on the routed
+# level. SIGNOFF_RESULTS is the folder of sign-off's results, one subfolder per configuration.
+# The target reads the routed results that the build holds and never starts a layout stage.
+SIGNOFF_RESULTS  ?= $(FLOW_BUILD)/signoff
+SIGNOFF_CFG_1.0  := mms_port mms_top
+SIGNOFF_CFG_1.1  := mms_port_eco mms_top_eco
+POWER_OUT        := $(LAYOUT_HOME)/power_banks
+POWER_INPUTS      = $(foreach level,$(FLOW_LEVELS),$(addprefix $(call LAYOUT_RESULTS,$(level))/,6_final.odb 6_final.spef)) \
+  $(call LAYOUT_RESULTS,mms_port)/mms_port_slow.lib \
+  $(foreach cfg,$(SIGNOFF_CFG_$(RELEASE)),$(SIGNOFF_RESULTS)/$(cfg)/power/instances.tsv \
+    $(SIGNOFF_RESULTS)/$(cfg)/activity/activity.tcl)
+
+.PHONY: power-banks
+power-banks:
+	@for file in $(POWER_INPUTS); do [ -f $$file ] || { echo "power-banks: $$file is missing"; exit 1; }; done
+	$(call LAYOUT_ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,power_banks.tcl) RUN_LOG_NAME_STEM=power_banks \
+	  CORNERS= CORNER=WC BANK_SLACK_FILE=$(POWER_OUT)/mms_port_slack.csv
+	$(call LAYOUT_ORFS,mms_top) run RUN_SCRIPT=$(call FLOW_SCRIPTS,power_banks.tcl) RUN_LOG_NAME_STEM=power_banks \
+	  CORNERS= CORNER=WC BANK_SLACK_FILE=$(POWER_OUT)/mms_top_slack.csv
+	python3 $(FLOW_ROOT)/scripts/power_banks.py --release $(RELEASE) \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(SIGNOFF_RESULTS)/$(firstword $(filter $(level)%,$(SIGNOFF_CFG_$(RELEASE)))) \
+	    $(POWER_OUT)/$(level)_slack.csv) \
+	  --enables $(FLOW_ROOT)/scripts/gating_enables.csv --out $(POWER_OUT)
+
 # LAYOUT FIGURES
 # Utilization, channels, skew and insertion per domain, hold-buffer and SLVT shares of a routed
 # level, measured at SS in one session and held to scripts/figure_targets.toml.
