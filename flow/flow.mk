@@ -243,6 +243,7 @@ loop-paths: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 SIGNOFF_RESULTS  ?= $(FLOW_BUILD)/signoff
 SIGNOFF_CFG_1.0  := mms_port mms_top
 SIGNOFF_CFG_1.1  := mms_port_eco mms_top_eco
+SIGNOFF_CFG_2.0  := mms_port_lp mms_top_lp
 POWER_OUT        := $(LAYOUT_HOME)/power_banks
 POWER_INPUTS      = $(foreach level,$(FLOW_LEVELS),$(addprefix $(call LAYOUT_RESULTS,$(level))/,6_final.odb 6_final.spef)) \
   $(call LAYOUT_RESULTS,mms_port)/mms_port_slow.lib \

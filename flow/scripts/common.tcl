@@ -275,6 +275,10 @@ proc top_geometry {} {
   set width [expr {$columns * $pitch}]
   set strip_height [expr {$strip_area / ([required_setting TOP_STRIP_UTILIZATION] / 100.0) / $width}]
   set strip_height [snap_up [expr {max($strip_height, [required_setting TOP_STRIP_MIN])}] $row]
+  # A later revision of the same top keeps the outline that integration already holds.
+  if {[setting TOP_STRIP_HEIGHT] ne ""} {
+    set strip_height [setting TOP_STRIP_HEIGHT]
+  }
   set margin [required_setting OUTLINE_MARGIN]
   set height [snap_up [expr {$strip_y + $strip_height + $margin}] $row]
 
