@@ -272,8 +272,8 @@ rx-align-proof:
 	tests/rx_align_proof/run.sh $(BUILD)/rx_align_proof
 
 # OWN CHECKS ON BAD INPUTS
-# The judges of the layout figures, flat timing, model timing, skew schedule and loop paths, each on
-# inputs that must fail.
+# The judges of the layout figures, flat timing, model timing, skew schedule, gated branches and loop
+# paths, each on inputs that must fail.
 # They need no tools, so CI runs them.
 .PHONY: checks-test
 checks-test:
@@ -281,6 +281,7 @@ checks-test:
 	bash tests/flat_timing/run.sh
 	bash tests/model_timing/run.sh
 	bash tests/skew_schedule/run.sh
+	bash tests/gate_branches/run.sh
 	bash tests/loop_paths/run.sh
 
 # PICTURES FOR THE DOCUMENTS

@@ -167,6 +167,35 @@ and ``scripts/check_skew_schedule.py`` holds every row to the table:
 
 The report also gives each level's hold-buffer area.
 
+Gated branches
+--------------
+
+In release 2.0 synthesis puts a clock gate (``clockgate$_N``, eight bits a
+gate) in front of the banks that ``flow/<level>/clock_gates.txt`` names,
+beside the RTL's own gates (``*.u_icg``). The tree builder balances each
+gated branch against the free registers of its domain, and the gates are
+cells of the tree, not sinks.
+
+``make mms_port-gates`` (and ``mms_top-gates``) times the routed database
+once at SS and once at FF, each corner in a session of its own
+(``flow/scripts/gate_branches.tcl``). For every gate it reports the domain,
+the registers and banks behind it, the arrival at its ``CLK`` pin and the
+earliest and latest arrival at its registers, and the slack of the Liberty
+check at ``ENA``. The free registers of each domain are reported as one row.
+``scripts/check_gate_branches.py`` fails when:
+
+- a gate that the register list of synthesis names has no line, or has a
+  different number of registers behind it, or a line cannot be read,
+- the setup slack at ``ENA`` at SS or the hold slack at FF is negative, or
+  ``ENA`` has no check,
+- a branch arrives outside the window that keeps its skew against every free
+  register of the domain within the 80 ps budget (from the latest free
+  arrival less 80 ps to the earliest free arrival plus 80 ps).
+
+The layout figures also give, per domain, the number of gates and the
+earliest and latest gated branch against the free registers
+(``clock.<domain>.gated_early_ps`` and ``gated_late_ps``).
+
 Loop paths
 ----------
 

@@ -208,6 +208,31 @@ endef
 $(eval $(call schedule_rules,mms_port))
 $(eval $(call schedule_rules,mms_top))
 
+# GATED BRANCHES
+# Every clock gate of a routed level, inferred or the RTL's own, with the registers behind it, the
+# arrival at its CLK pin and at its branch against the free registers of the domain, and the
+# Liberty check at ENA: setup at SS and hold at FF, each corner in a session of its own. The
+# register list of the level's synthesis says which gate each register must be behind. The check
+# always runs. GATE_BASELINE, the power-banks folder of an earlier release, adds a table of each
+# gated bank's D-pin slack at SS before gating.
+GATE_BASELINE ?=
+
+# $(1) level
+define gate_rules
+.PHONY: $(1)-gates
+$(1)-gates: $(call LAYOUT,$(1))
+	for corner in WC BC; do \
+	  $(call LAYOUT_ORFS,$(1)) run RUN_SCRIPT=$(call FLOW_SCRIPTS,gate_branches.tcl) CORNERS= CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=gates_$$$$corner GATE_REPORT=$(LAYOUT_HOME)/$(1)/gate_branches_$$$$corner.csv || exit 1; \
+	done
+	python3 $(FLOW_ROOT)/scripts/check_gate_branches.py $(LAYOUT_HOME)/$(1)/synth/registers.tsv \
+	  $(LAYOUT_HOME)/$(1)/gate_branches_WC.csv $(LAYOUT_HOME)/$(1)/gate_branches_BC.csv --level $(1) \
+	  $(if $(GATE_BASELINE),--baseline $(GATE_BASELINE)/$(1)_slack.csv)
+endef
+
+$(eval $(call gate_rules,mms_port))
+$(eval $(call gate_rules,mms_top))
+
 # LOOP PATHS
 # The worst path from each register that feeds back on itself to its own bits: setup at SS and hold
 # at FF, each corner in a session of its own on the routed netlist and SPEF of the partition, which

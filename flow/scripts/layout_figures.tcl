@@ -236,38 +236,7 @@ if {$timed} {
 # here. SRAM clock pins are sinks. The registers of a clock include those of the clocks generated
 # from it (cfg_clk under core_clk), which the clock itself never reaches: they are counted in the
 # generated clock's domain only.
-proc edge_arrivals {pin clock_name edge} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  set early ""
-  set late ""
-  foreach {-> name mark values} [regexp -all -inline {\((\S+) ([\^v])\) ([^\n]*)} $text] {
-    if {$name ne $clock_name || $mark ne $edge} {
-      continue
-    }
-    foreach {-> min max} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $values] {
-      set early [expr {$early eq "" ? $min : min($early, $min)}]
-      set late [expr {$late eq "" ? $max : max($late, $max)}]
-    }
-  }
-  if {$early ne ""} {
-    return [list $early $late]
-  }
-  if {![regexp {\(\S+ [\^v]\)} $text]} {
-    error "no clock arrives at [get_full_name $pin]"
-  }
-  return {}
-}
-
-proc clock_sink {pin} {
-  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-  if {$inst eq "NULL"} {
-    error "register [get_full_name [$pin instance]] is not in the layout"
-  }
-  if {[clock_gate_master [$inst getMaster]]} {
-    return 0
-  }
-  return [expr {![is_macro $inst] || [string match fakeram* [[$inst getMaster] getName]]}]
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 if {$timed} {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -283,7 +252,7 @@ if {$timed} {
         }
         set arrival [edge_arrivals $pin $clock $edge]
         if {[llength $arrival]} {
-          lappend arrivals [list [get_full_name $pin] $edge {*}$arrival]
+          lappend arrivals [list [get_full_name $pin] $edge {*}$arrival [clock_gate_of $pin]]
         }
       }
     }
@@ -298,9 +267,9 @@ if {$timed} {
     }
     set sinks {}
     foreach arrival $arrivals {
-      lassign $arrival name edge early late
+      lassign $arrival name edge early late gate
       set time [lindex $waveform [expr {$edge eq "v"}]]
-      lappend sinks [list $name [expr {$early - $time}] [expr {$late - $time}]]
+      lappend sinks [list $name [expr {$early - $time}] [expr {$late - $time}] $gate]
     }
 
     # Scheduled sinks count in the insertion but not in the skew.
@@ -341,6 +310,31 @@ if {$timed} {
     puts [format "Clock %s: %d sinks, %d scheduled, skew %.1f ps, insertion %.1f ps" $clock \
       [llength $balanced] [expr {[llength $sinks] - [llength $balanced]}] \
       [expr {[lindex $latest 2] - [lindex $earliest 1]}] [lindex $inserted 2]]
+
+    # Gated branches against the free registers of the domain: the earliest early arrival behind
+    # any gate less that of the free registers, and the latest late arrival likewise.
+    set free {}
+    set gated {}
+    set gates {}
+    foreach sink $balanced {
+      set gate [lindex $sink 3]
+      if {$gate eq ""} {
+        lappend free $sink
+      } else {
+        lappend gated $sink
+        dict incr gates $gate
+      }
+    }
+    figure clock.$clock.gates [dict size $gates]
+    figure clock.$clock.gated_sinks [llength $gated]
+    if {[llength $gated] && [llength $free]} {
+      set early_offset [expr {[lindex [lsort -real -index 1 $gated] 0 1] - [lindex [lsort -real -index 1 $free] 0 1]}]
+      set late_offset [expr {[lindex [lsort -real -index 2 $gated] end 2] - [lindex [lsort -real -index 2 $free] end 2]}]
+      figure clock.$clock.gated_early_ps [format %.1f $early_offset]
+      figure clock.$clock.gated_late_ps [format %.1f $late_offset]
+      puts [format "Clock %s: %d gated branches with %d sinks, earliest %+.1f ps and latest %+.1f ps against %d free sinks" \
+        $clock [dict size $gates] [llength $gated] $early_offset $late_offset [llength $free]]
+    }
   }
 
   # Rows that name a point inside the tree, such as a clock select input, are no register sinks.

@@ -107,6 +107,7 @@ ImageMagick (`convert`, for the pictures in `doc/images`).
 | `make bench` | the sign-off command's design and bench checks at both levels |
 | `make early` | early constraint checks of both levels |
 | `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, the partition model against flat timing, loop paths, scan shift and reset simulations on both routed levels, the receive FIFO and aligner proofs, and for 1.1 `eco-equiv` (`RELEASE=1.0` judges the 1.0 layouts) |
+| `make mms_port-gates`, `make mms_top-gates` | the clock gates of a routed 2.0 level: registers behind each, branch arrivals against the free registers, ENA setup at SS and hold at FF (`GATE_BASELINE=` adds each bank's D-pin slack before gating) |
 | `make size-report` | cells, registers and area by unit at both levels, into the specification's Size section |
 | `make doc-images` | the routed pictures in `doc/images` |
 | `make checks-test` | the own checks' judges on bad inputs (in CI) |
