@@ -1,36 +1,68 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+usage() {
   echo "usage: tools/reset_sim.sh TOP OUT [RTL_DIR]" >&2
+  echo "       tools/reset_sim.sh TOP OUT --netlist NETLIST.v [PARTITION.v]" >&2
   exit 2
-fi
+}
 
+if [ $# -lt 2 ]; then
+  usage
+fi
 top=$1
 out=$2
-rtl_dir=${3:-rtl}
+shift 2
 mkdir -p "$out"
 rm -f "$out/reset_tb.sv" "$out/sim.log"
 
 # SOURCES
-# RTL_DIR stands in for rtl/, so that a changed copy of the RTL can be run.
-sources=()
-for file in $(scripts/design_files.py "designs/$top.json" files); do
-  sources+=("$rtl_dir/${file#rtl/}")
-done
-models=(tests/models/*.sv)
+# RTL_DIR stands in for rtl/, so that a changed copy of the RTL can be run. A netlist runs on the
+# kit's cell models, and the SRAM macros on the project's models, as the RTL does.
+if [ "${1:-}" = --netlist ]; then
+  if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+    usage
+  fi
+  source tools/cell_models.sh
+  cell_models "$out"
+  models+=(tests/cases/models/fakeram*.sv)
+  sources=("${@:2}")
+  ports_from=netlist
+  header=$2
+  options=(-nospecify)
+else
+  if [ $# -gt 1 ]; then
+    usage
+  fi
+  rtl_dir=${1:-rtl}
+  models=(tests/cases/models/*.sv)
+  sources=()
+  for file in $(scripts/design_files.py "designs/$top.json" files); do
+    sources+=("$rtl_dir/${file#rtl/}")
+  done
+  ports_from=rtl
+  header=$rtl_dir/$top.sv
+  options=()
+fi
 
 # HARNESS
-python3 - "$rtl_dir/$top.sv" "$top" "$out/reset_tb.sv" <<'PYTHON'
+python3 - "$ports_from" "$header" "$top" "$out/reset_tb.sv" <<'PYTHON'
 import re
 import sys
 
-source, top, target = sys.argv[1:4]
+ports_from, source, top, target = sys.argv[1:5]
 text = open(source).read()
-header = re.search(r"module\s+" + top + r"\b.*?\((.*?)\);", text, re.S)
+
+# The RTL declares its ports in the module header, a netlist in the module body
+if ports_from == "rtl":
+    header = re.search(r"module\s+" + top + r"\b.*?\((.*?)\);", text, re.S)
+    pattern = r"^\s*(input|output)\s+logic\s*(\[(\d+):0\])?\s*(\w+)"
+else:
+    header = re.search(r"module\s+" + top + r"\s*\(.*?\);(.*?)endmodule", text, re.S)
+    pattern = r"^\s*(input|output)\s*(\[(\d+):0\])?\s*(\w+)\s*;"
 if not header:
     sys.exit(f"reset_sim.sh: no module {top} in {source}")
-ports = re.findall(r"^\s*(input|output)\s+logic\s*(\[(\d+):0\])?\s*(\w+)", header.group(1), re.M)
+ports = re.findall(pattern, header.group(1), re.M)
 declared = re.findall(r"^\s*(input|output)\b", header.group(1), re.M)
 if not ports or len(ports) != len(declared):
     sys.exit(f"reset_sim.sh: {len(declared)} ports declared in {source}, {len(ports)} read")
@@ -38,8 +70,9 @@ if not ports or len(ports) != len(declared):
 clocks = [name for direction, _, _, name in ports if direction == "input" and name.endswith("_clk")]
 resets = [name for direction, _, _, name in ports if direction == "input" and name.endswith("_rst_n")]
 
-# Receive and transmit clocks get the 1.28 ns period and phases of their own
-lines = ["module reset_tb;", "", "  // CLOCKS"]
+# The harness sets its own time unit, since the kit's cell models set one for the files after them.
+# Receive and transmit clocks get the 1.28 ns period and phases of their own.
+lines = ["module reset_tb;", "", "  timeunit 1ps;", "  timeprecision 1ps;", "", "  // CLOCKS"]
 for index, clock in enumerate(clocks):
     half = 400 if clock == "core_clk" else 640
     phase = 0 if clock == "core_clk" else 97 + 131 * index
@@ -61,8 +94,9 @@ for direction, vector, msb, name in ports:
         value = "'0"
     lines.append(f"  logic {width}{name} = {value};")
 
-# Data buses are left out, since they may hold x while their valid is 0. Every other output must be
-# known once its domain has left reset, 4 edges of its clock after release, or 14 core edges for AXI.
+# Data buses are left out, since they may hold x while their valid is 0, and so is a netlist's
+# scan_out, which shows the last flop of each chain. Every other output must be known once its
+# domain has left reset, 4 edges of its clock after release, or 14 core edges for AXI.
 checks = {}
 lines += ["", "  // OUTPUTS"]
 for direction, vector, msb, name in ports:
@@ -71,6 +105,8 @@ for direction, vector, msb, name in ports:
     width = f"[{msb}:0] " if vector else ""
     lines.append(f"  logic {width}{name};")
     if re.search(r"_r?data$", name) and not name.endswith("pcs_tx_data"):
+        continue
+    if ports_from == "netlist" and name == "scan_out":
         continue
     if "pcs_tx_" in name:
         domain = (name.split("pcs_tx_")[0] + "tx_clk", 4)
@@ -112,9 +148,16 @@ for (clock, edges), outputs in sorted(checks.items()):
 
 count = sum(len(outputs) for outputs in checks.values())
 bits = sum(width for outputs in checks.values() for _, width in outputs)
-# Every pin is released together, between clock edges, after 64 core cycles of reset
+# Every pin is released together, between clock edges, after 64 core cycles of reset. In a netlist
+# the cfg_clk divider starts at x and stays so until the configuration reset ends, so the cfg flops
+# take no reset before that, where the chip's divider runs from any power-up state. cfg_rst_n is
+# then released 32 core cycles (20 line cycles) ahead of the other pins, since a core domain
+# released with it would take x from the cfg flops.
+early = [reset for reset in resets if ports_from == "netlist" and reset == "cfg_rst_n"]
 lines += ["", "  // SEQUENCE", "  initial begin", "    #51_323;"]
-lines += [f"    {reset} = 1'b1;" for reset in resets]
+if early:
+    lines += [f"    {reset} = 1'b1;" for reset in early] + ["    #25_600;"]
+lines += [f"    {reset} = 1'b1;" for reset in resets if reset not in early]
 lines += [
     "    released = 1'b1;",
     "    repeat (400) @(posedge core_clk);",
@@ -137,7 +180,7 @@ PYTHON
 
 # RUN
 status=0
-timeout 900 poppy sim --threads 4 --build-threads 4 --timescale 1ps/1ps --top reset_tb \
+timeout 900 poppy sim --threads 4 --build-threads 4 "${options[@]}" --timescale 1ps/1ps --top reset_tb \
   "${models[@]}" "${sources[@]}" "$out/reset_tb.sv" > "$out/sim.log" 2>&1 || status=$?
 grep -E "^reset_sim:|RESET_SIM" "$out/sim.log" || true
 if [ $status -ne 0 ] || ! grep -q "^RESET_SIM PASS $top:" "$out/sim.log"; then

@@ -31,17 +31,8 @@ else
 fi
 
 # CELL MODELS
-# The kit models its RVT cells only. LVT and SLVT cells have the same function, so a copy in
-# the build folder renames the modules and leaves out the primitives, which the RVT files define.
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=("$cells"/asap7sc7p5t_*_RVT_*.v)
-for vt in L SL; do
-  for model in "$cells"/asap7sc7p5t_*_RVT_*.v; do
-    copy=$work/$(basename "$model" .v)_$vt.v
-    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$copy"
-    models+=("$copy")
-  done
-done
+source "$root/tools/cell_models.sh"
+cell_models "$work"
 
 # HARNESS
 python3 - "$work/scan_tb.sv" "$work/macros.v" "$netlist" "$chains" "${partition[@]}" <<'PYTHON'
