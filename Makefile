@@ -233,9 +233,20 @@ $(ECO_EQUIV)/pass: $(ECO_EQUIV)/inputs.sha $(ECO_PORT_SYNTH)/mms_port.v
 
 # OWN SIMULATIONS
 # No control output unknown after reset, at both levels, and a shift through every chain of both
-# routed levels, the top with the partition's netlist under each of its four instances.
-.PHONY: reset-sim scan-sim scan-sim-test
+# routed levels, the top with the partition's netlist under each of its four instances. Release 2.0
+# runs the reset simulation on the routed netlists too, 1.0 and 1.1 on their RTL.
+.PHONY: reset-sim reset-sim-test scan-sim scan-sim-test bench-netlist bench-netlist-test
 
+PORT_ROUTED_V := $(call LAYOUT_RESULTS,mms_port)/6_final.v
+TOP_ROUTED_V  := $(call LAYOUT_RESULTS,mms_top)/6_final.v
+
+ifeq ($(RELEASE),2.0)
+reset-sim: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
+	@status=0; \
+	tools/reset_sim.sh mms_port $(LAYOUT_HOME)/reset_sim/mms_port --netlist $(PORT_ROUTED_V) || status=1; \
+	tools/reset_sim.sh mms_top $(LAYOUT_HOME)/reset_sim/mms_top --netlist $(TOP_ROUTED_V) $(PORT_ROUTED_V) || status=1; \
+	exit $$status
+else
 # Release 1.1 runs the patched copy of the RTL.
 RESET_RTL_1.0 := rtl
 RESET_RTL_1.1 := $(ECO_DIR)/rtl
@@ -244,9 +255,11 @@ reset-sim: $(if $(filter 1.1,$(RELEASE)),eco-rtl)
 	@status=0; for top in mms_port mms_top; do \
 	  tools/reset_sim.sh $$top $(LAYOUT_HOME)/reset_sim/$$top $(RESET_RTL_$(RELEASE)) || status=1; \
 	done; exit $$status
+endif
 
-PORT_ROUTED_V := $(call LAYOUT_RESULTS,mms_port)/6_final.v
-TOP_ROUTED_V  := $(call LAYOUT_RESULTS,mms_top)/6_final.v
+# The reset simulation on routed netlists with a reset pin cut, each of which must fail
+reset-sim-test: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
+	python3 tests/reset_sim/run.py --build $(LAYOUT_HOME) --out $(LAYOUT_HOME)/reset_sim/tests
 
 scan-sim: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	tools/scan_sim.sh $(PORT_ROUTED_V) $(LAYOUT_HOME)/mms_port/scan_chains.txt $(LAYOUT_HOME)/scan_sim/mms_port
@@ -256,6 +269,21 @@ scan-sim: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 # The scan shift simulation on edited netlists, each of which must fail on its own chains.
 scan-sim-test: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	python3 tests/scan_sim/run.py --build $(LAYOUT_HOME) --out $(LAYOUT_HOME)/scan_sim/tests
+
+# BENCH ON THE PARTITION NETLIST
+# One test of the top's bench (BENCH_TEST, by default the resets of each domain alone) with the
+# routed partition netlist under the four instances of the top's RTL. The test must fail on copies
+# of the netlist with a reset pin cut.
+BENCH_TEST        ?= resets
+BENCH_NETLIST_RTL := $(if $(filter 1.1,$(RELEASE)),$(ECO_TOP_RTL),$(TOP_RTL)) $(BENCH_FILES)
+BENCH_NETLIST_OUT := $(LAYOUT_HOME)/bench_netlist
+
+bench-netlist: $(if $(filter 1.0,$(RELEASE)),,eco-rtl) $(call LAYOUT,mms_port)
+	tools/bench_netlist.sh $(BENCH_TEST) $(BENCH_NETLIST_OUT)/$(BENCH_TEST) $(PORT_ROUTED_V) -- $(BENCH_NETLIST_RTL)
+
+bench-netlist-test: $(if $(filter 1.0,$(RELEASE)),,eco-rtl) $(call LAYOUT,mms_port)
+	python3 tests/bench_netlist/run.py --test $(BENCH_TEST) --partition $(PORT_ROUTED_V) \
+	  --out $(BENCH_NETLIST_OUT)/tests $(BENCH_NETLIST_RTL)
 
 # RECEIVE FIFO PROOF
 # The mutant that inverts bit 0 of the receive FIFO's synchronized read code cannot reach the pins
@@ -318,7 +346,7 @@ own-checks: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test views-test \
 	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof rx-align-proof \
-	    $(if $(filter 1.1,$(RELEASE)),eco-equiv); do \
+	    $(if $(filter 1.1,$(RELEASE)),eco-equiv) $(if $(filter 2.0,$(RELEASE)),reset-sim-test bench-netlist bench-netlist-test); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -517,7 +517,7 @@ idles.
 
 The SRAM macros and the two library cells that the RTL instantiates (the
 clock gate and the AND-OR cell of the divider) run on small models of our
-own in ``tests/models/``. The SRAM models are read-first, store every write
+own in ``tests/cases/models/``. The SRAM models are read-first, store every write
 and return x until a written word is read.
 
 The last run, in release run r34 (commit b807ab9), passes at both levels:
@@ -549,6 +549,52 @@ added ``stat_tx_abort``, x in 395 samples, to these failures. Note that an
 so an unknown state can stay hidden behind it. When the reset assignments of
 the partition's RTL were removed one at a time (106 runs), 18 of them made a
 further control output unknown.
+
+In release 2.0 the same harness runs on the routed netlists (``6_final.v``),
+the top with the partition's netlist under its four instances. The cells run
+on the PDK's models without timing, as in the scan shift simulation below,
+and the SRAM macros on our own models. Every flop and latch starts at x.
+``scan_out`` is left out, since it shows the last flop of each chain, and
+``test_mode`` and ``scan_en`` are 0, so the inferred clock gates follow their
+functional enables.
+
+At the top, ``cfg_rst_n`` is released 32 core cycles before the other reset
+pins. The ``cfg_clk`` divider runs through the configuration reset and starts
+at x in the netlist, so it stays x until that reset ends and the cfg flops take
+no reset before then. With every pin released together, the core domain took
+x from the configuration registers (``cfg_pre_enable`` of each partition),
+and the transmit logic of every partition kept it, so ``pcs_tx_data`` and
+``pcs_tx_ctrl`` stayed x. On the chip the divider runs from any power-up
+state. The RTL runs hide this, since an ``if`` on x takes its ``else`` branch.
+
+``make reset-sim-test`` runs the netlist harness on copies with one reset pin
+cut from every cell that it reaches (the core and transmit resets of the
+partition, the transmit reset of the partition under the top, and
+``cfg_rst_n`` of the top). Each must fail with the outputs that its case
+table names among the unknown ones. A partition without its receive reset
+passes, because the idles on the receive lines settle the receive logic
+within the reset. The bench test on the netlist below fails on it.
+
+Bench on the partition netlist
+------------------------------
+
+``make bench-netlist`` runs one test of the bench, by default ``resets``
+(the reset of each domain alone while the others run), with the routed
+partition netlist in place of the RTL under ``u_port0`` to ``u_port3`` of the
+top's RTL. It runs in the simulator from ``tools/bench_netlist.sh``, with the
+PDK's cell models, our SRAM models and no timing, and passes only on the
+bench's own pass line. ``BENCH_TEST`` names another test.
+
+The netlist's flops and latches start at x, and the registers of the top's
+RTL at 0. The divider of ``cfg_clk`` runs through the configuration reset.
+With its run register at x as well, the divider never leaves x in the first
+configuration reset, the cfg flops take no reset, and the bench fails on the
+AXI4-Lite outputs and ``cfg_phase`` from its first checks on. Sign-off's
+bench runs two-state and never sees x.
+
+``make bench-netlist-test`` runs the same test on copies of the netlist with
+the transmit or the receive reset pin cut, and each must end with the bench's
+fail line.
 
 Scan shift simulation
 ---------------------
@@ -590,11 +636,16 @@ top 18        ``cfg_clk``                524   true
 
 The partition has 9,423 scan flops and the top 46,870 over 19 chains, of
 which 9,178 are the top's own. ``make scan-sim-test`` edits the netlists
-and lists eleven ways (two flops' scan inputs swapped between chains, a
+and lists fourteen ways (two flops' scan inputs swapped between chains, a
 chain cut inside a partition or at the top, two partition scan inputs
 crossed, an inverter added before a scan output, a chain pointed at the
-wrong partition chain, a flop left off the list) and each run fails on
-exactly the chains that it touches. The divider flop of ``cfg_clk`` is on no chain, since it takes its
+wrong partition chain, a flop left off the list, a clock gate on
+``scan_en`` with its ``SE`` tied low) and each run fails on exactly the
+chains that it touches. The gate is the first along the chain whose test pin
+is reached from ``scan_en`` through buffers and whose flops all lie on that
+chain. ``test_mode`` and ``scan_en`` are both 1 in the shift, so every clock
+gate is open, those that synthesis infers (test pin on ``scan_en``) and those
+of the RTL (test pin on ``test_mode``). The divider flop of ``cfg_clk`` is on no chain, since it takes its
 clock at the root of the tree and the clock select bypasses it in test mode.
 
 Own checks on bad inputs
@@ -620,9 +671,10 @@ skew_schedule schedule table, report pairs            none
 loop_paths    group list                              reports of partition run r13 and edited
                                                       copies
 scan_sim      case table                              none
+reset_sim     case table                              none
 ============= ======================================= ==========================================
 
-The cell and SRAM models of the reset simulation stay in ``tests/models/``.
+The cell and SRAM models of the reset simulation lie in ``tests/cases/models/``.
 
 Flat timing writes in every session the number of register clock pins of the
 design and the number that a clock reaches with the edge that triggers the

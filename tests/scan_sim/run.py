@@ -91,6 +91,68 @@ def invert_output(text, chains, port):
     return text[:first_wire] + cell + text[first_wire:]
 
 
+# Cells with their pins, the cell and pin that drive each net, and the loads of each net
+def read_cells(text):
+    cells = {}
+    drivers = {}
+    loads = {}
+    for match in re.finditer(r"^\s*(\w+)\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin in ("Y", "GCLK"):
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    return cells, drivers, loads
+
+
+def through_buffers(cells, drivers, net):
+    inverted = False
+    while net in drivers:
+        name, _ = drivers[net]
+        master = cells[name][0]
+        if not master.startswith(("BUF", "INV", "HB")):
+            break
+        inverted ^= master.startswith("INV")
+        net = cells[name][1]["A"]
+    return net, inverted
+
+
+def clocked_flops(cells, loads, net):
+    flops = []
+    for name, pin in loads.get(net, []):
+        master = cells[name][0]
+        if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+            flops += clocked_flops(cells, loads, cells[name][1]["Y"])
+        elif pin == "CLK" and not master.startswith("ICG"):
+            flops.append(name)
+    return flops
+
+
+# The first clock gate along the chain whose test pin takes scan_en and whose flops all lie on
+# that chain. Tying its SE low leaves its flops to the functional enable, so they stop shifting.
+def tie_se(text, chains, where):
+    chain = int(where)
+    on_chain = {instance for _, instance, _ in chains[chain]}
+    cells, drivers, loads = read_cells(text)
+    for _, instance, _ in chains[chain]:
+        gate, _ = drivers.get(through_buffers(cells, drivers, cells[instance][1]["CLK"])[0], (None, None))
+        if gate is None or not cells[gate][0].startswith("ICG"):
+            continue
+        if through_buffers(cells, drivers, cells[gate][1]["SE"]) != ("scan_en", False):
+            continue
+        flops = clocked_flops(cells, loads, cells[gate][1]["GCLK"])
+        if set(flops) <= on_chain:
+            print(f"tie-se: SE of {gate} tied low, {len(flops)} flops behind it")
+            match = connection(text, gate, "SE")
+            return text[:match.start(1)] + "1'b0" + text[match.end(1):]
+    sys.exit(f"run.py: no clock gate on scan_en clocks chain {chain} alone")
+
+
 # CHAIN LIST EDITS
 def list_line(lines, chains, place):
     chain, position = (int(word) for word in place.split(":"))
@@ -116,7 +178,7 @@ def relabel(text, chains, where):
     return "\n".join(lines) + "\n"
 
 
-EDITS = {"swap-si": swap_si, "tie-si": tie_si, "swap-bits": swap_bits,
+EDITS = {"swap-si": swap_si, "tie-si": tie_si, "tie-se": tie_se, "swap-bits": swap_bits,
          "invert-output": invert_output, "drop": drop, "relabel": relabel}
 
 
@@ -148,7 +210,13 @@ def main():
         if edited != "-":
             chains = read_chains(inputs[edited.split(".")[0] + ".chains"])
             files[edited] = out / edited.replace(".chains", "_chains.txt")
-            files[edited].write_text(EDITS[edit](inputs[edited].read_text(), chains, where))
+            # An edit that finds nothing to change fails its case, and the other cases still run
+            try:
+                files[edited].write_text(EDITS[edit](inputs[edited].read_text(), chains, where))
+            except SystemExit as error:
+                print(f"FAIL {case} was not made: {error}")
+                failed += 1
+                continue
 
         command = [str(ROOT / "tools" / "scan_sim.sh")]
         if level == "mms_port":

@@ -106,7 +106,8 @@ ImageMagick (`convert`, for the pictures in `doc/images`).
 | `make eco-equiv` | the ECO'd partition against the patched RTL with the project's equivalence check |
 | `make bench` | the sign-off command's design and bench checks at both levels |
 | `make early` | early constraint checks of both levels |
-| `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, the partition model against flat timing, loop paths, scan shift and reset simulations on both routed levels, the receive FIFO and aligner proofs, and for 1.1 `eco-equiv` (`RELEASE=1.0` judges the 1.0 layouts) |
+| `make own-checks` | layout figures, skew schedule read-back, legal placement, flat timing, the partition model against flat timing, loop paths, scan shift and reset simulations on both routed levels, the receive FIFO and aligner proofs, for 1.1 `eco-equiv`, and for 2.0 the bench's resets test on the partition netlist (`RELEASE=1.0` judges the 1.0 layouts) |
+| `make bench-netlist` | one test of the bench (`BENCH_TEST`, `resets` by default) with the routed partition netlist in the top's RTL |
 | `make size-report` | cells, registers and area by unit at both levels, into the specification's Size section |
 | `make doc-images` | the routed pictures in `doc/images` |
 | `make checks-test` | the own checks' judges on bad inputs (in CI) |
