@@ -327,18 +327,33 @@ model:
 
 # SIGN-OFF
 # Every check at both levels, the partition first since the top takes its views. make signoff judges
-# release 1.1: the 1.0 layouts are built, the ECO is applied to the partition, and the 1.1
-# configurations and own checks run on the result. signoff-1.0 judges the 1.0 layouts.
-.PHONY: signoff-1.0
-signoff: all mms_port-gds mms_top-gds eco-synth mms_port-eco-gds mms_port-eco-views mms_top-eco-gds mms_top-eco-views
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_port_eco.toml
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_top_eco.toml
-	$(MAKE) own-checks RELEASE=1.1
+# release 2.0 from its own synthesis; the [frozen] tables of its configurations read the 1.1
+# partition DEF and the 1.0 top DEF that 1.1 kept, so those layouts are built first in their own
+# folders. signoff-1.1 and signoff-1.0 judge the earlier releases with their own steps.
+.PHONY: signoff-release signoff-1.1 signoff-1.0 frozen-starts
+SIGNOFF_STEPS_2.0   := frozen-starts all mms_port-gds mms_port-views mms_top-gds mms_top-views
+SIGNOFF_STEPS_1.1   := all mms_port-gds mms_top-gds eco-synth mms_port-eco-gds mms_port-eco-views mms_top-eco-gds \
+  mms_top-eco-views
+SIGNOFF_STEPS_1.0   := all mms_port-gds mms_port-views mms_top-gds
+SIGNOFF_CONFIGS_2.0 := mms_port_lp mms_top_lp
+SIGNOFF_CONFIGS_1.1 := mms_port_eco mms_top_eco
+SIGNOFF_CONFIGS_1.0 := mms_port mms_top
 
-signoff-1.0: all mms_port-gds mms_port-views mms_top-gds
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_port.toml
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/mms_top.toml
-	$(MAKE) own-checks RELEASE=1.0
+signoff:
+	$(MAKE) RELEASE=2.0 signoff-release
+signoff-1.1:
+	$(MAKE) RELEASE=1.1 signoff-release
+signoff-1.0:
+	$(MAKE) RELEASE=1.0 signoff-release
+
+signoff-release: $(SIGNOFF_STEPS_$(RELEASE))
+	for config in $(SIGNOFF_CONFIGS_$(RELEASE)); do \
+	  $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$$config.toml || exit 1; \
+	done
+	$(MAKE) own-checks
+
+frozen-starts:
+	$(MAKE) RELEASE=1.1 mms_port-eco mms_top-final
 
 # The project's own layout checks on both routed levels. Each goes on after a failure, so that
 # every figure is measured, and the target fails if any of them failed.
@@ -347,7 +362,8 @@ own-checks: $(call LAYOUT,mms_port) $(call LAYOUT,mms_top)
 	@status=0; \
 	for target in mms_port-figures mms_top-figures mms_port-schedule mms_top-schedule mms_top-legal legal-test views-test \
 	    flat-timing model-timing loop-paths scan-sim scan-sim-test reset-sim rx-fifo-proof rx-align-proof \
-	    $(if $(filter 1.1,$(RELEASE)),eco-equiv) $(if $(filter 2.0,$(RELEASE)),reset-sim-test bench-netlist bench-netlist-test); do \
+	    $(if $(filter 1.1,$(RELEASE)),eco-equiv) \
+	    $(if $(filter 2.0,$(RELEASE)),mms_port-gates mms_top-gates equiv reset-sim-test bench-netlist bench-netlist-test); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
