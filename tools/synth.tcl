@@ -11,8 +11,9 @@ set keep 1
 set gating 0
 set gating_banks ""
 set gating_enable ""
+set power 0
 foreach word $argv {
-  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units|keep|gating|gating_banks|gating_enable)=(.+)$} $word -> key value]} {
+  if {[regexp {^(top|out|sdc|parameter|blackbox|reset|record|units|keep|gating|gating_banks|gating_enable|power)=(.+)$} $word -> key value]} {
     switch $key {
       top       { set top $value }
       out       { set out_dir $value }
@@ -26,13 +27,14 @@ foreach word $argv {
       gating    { set gating $value }
       gating_banks { set gating_banks $value }
       gating_enable { set gating_enable $value }
+      power     { set power $value }
     }
   } else {
     lappend rtl_files $word
   }
 }
 if {$top eq "" || $out_dir eq "" || ![llength $sdc] || ![llength $rtl_files]} {
-  error "usage: synth.tcl top=T out=DIR sdc=FILE.. \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] \[keep=0\] \[gating=BITS gating_enable=PORT \[gating_banks=FILE\]\] FILES.."
+  error "usage: synth.tcl top=T out=DIR sdc=FILE.. \[parameter=NAME=VALUE\] \[blackbox=MODULE\] \[reset=PORT\] \[record=FILE\] \[units=1\] \[keep=0\] \[gating=BITS gating_enable=PORT \[gating_banks=FILE\]\] \[power=WEIGHT\] FILES.."
 }
 file mkdir $out_dir
 
@@ -125,7 +127,13 @@ if {$gating > 0} {
 }
 
 # BUILD
-synthesize -stages $out_dir/stages
+# power=WEIGHT prices switching against area. Beside gating_banks it also groups a bank behind fewer
+# gates, each with a tree of its own, where the flat run gives every eight bits a gate.
+set build_options [list -stages $out_dir/stages]
+if {$power > 0} {
+  lappend build_options -power $power
+}
+synthesize {*}$build_options
 
 # RESULTS
 write_netlist $out_dir/$top.v
@@ -147,7 +155,7 @@ if {$gating > 0} {
   puts $handle "clock gates $gates: $own of the RTL, $inferred inferred with the test pin on $gating_enable"
   close $handle
 }
-report_results > $out_dir/results.txt
+report_results -power > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt
