@@ -69,6 +69,27 @@ golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
   golden_x=dont_care
 fi
+# Keys that the synthesis hints ask for, such as the clock gates taken as enables. A comment line of
+# hints.lec that is not read here stops the run, so that no demand of the hints is dropped.
+hint_keys=()
+while IFS= read -r line; do
+  case $line in
+    "# generated-by: "*) ;;
+    "# the job needs "*)
+      key=${line#\# the job needs }
+      if [[ ! $key =~ ^[a-z_]+:\ [a-z_]+$ ]]; then
+        echo "equiv.sh: unread key in $stages/hints.lec: $line" >&2
+        exit 1
+      fi
+      hint_keys+=("$key")
+      ;;
+    "#"*)
+      echo "equiv.sh: unread line in $stages/hints.lec: $line" >&2
+      exit 1
+      ;;
+  esac
+done < "$work/in/stages/hints.lec"
+
 resets=$("$root/scripts/design_files.py" "$root/designs/$top.json" resets | sed 's/\([a-z0-9_]*\)/\1: 0/g; s/ \([a-z]\)/, \1/g')
 clocks=$("$root/scripts/design_files.py" "$root/designs/$top.json" clocks | tr ' ' ',')
 {
@@ -87,6 +108,9 @@ clocks=$("$root/scripts/design_files.py" "$root/designs/$top.json" clocks | tr '
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
+  for key in "${hint_keys[@]}"; do
+    echo "$key"
+  done
   echo "threads: 4"
   echo "budget_wall_s: 1200"
   echo "report_json: report.json"

@@ -127,6 +127,12 @@ if {$gating > 0} {
 # BUILD
 synthesize -stages $out_dir/stages
 
+# With gating the hints are written over the stages, and their hints.lec asks the job to take each
+# inferred gate as the enable of its registers. The netlist is the same as without them.
+if {$gating > 0} {
+  write_hints $out_dir/stages
+}
+
 # RESULTS
 write_netlist $out_dir/$top.v
 if {$gating > 0} {
