@@ -39,7 +39,9 @@ all: synth-port synth-top flow-place flow-check
 
 # SYNTHESIS
 # In 2.0 the banks that flow/<level>/clock_gates.txt names get clock gates whose test pin is scan_en.
-GATING_ARGS      = $(if $(filter 2.0,$(RELEASE)),sdc=constraints/$(1)_gating.sdc gating=8 gating_enable=scan_en \
+# A weight of 5 on power groups each bank behind few gates with a tree each (18.22 mW against 19.30
+# with a gate on every eight bits, runs r42).
+GATING_ARGS      = $(if $(filter 2.0,$(RELEASE)),sdc=constraints/$(1)_gating.sdc gating=8 gating_enable=scan_en power=5 \
   gating_banks=flow/$(1)/clock_gates.txt)
 GATING_INPUTS    = $(if $(filter 2.0,$(RELEASE)),constraints/$(1)_gating.sdc flow/$(1)/clock_gates.txt)
 
@@ -80,9 +82,11 @@ synth-top: $(TOP_SYNTH)/mms_top.v
 # module apart, beside the register counts of the flat netlists that are laid out. The tables go
 # into the size section of the specification.
 PORT_UNITS      := $(BUILD)/mms_port/units
-PORT_UNITS_ARGS := $(filter-out out=% record=%,$(PORT_SYNTH_ARGS)) out=$(PORT_UNITS) units=1
+# With every module kept apart synthesis infers no clock gates, so the size report runs without them.
+UNITS_FILTER    := out=% record=% gating=% gating_enable=% gating_banks=% power=%
+PORT_UNITS_ARGS := $(filter-out $(UNITS_FILTER),$(PORT_SYNTH_ARGS)) out=$(PORT_UNITS) units=1
 TOP_UNITS       := $(BUILD)/mms_top/units
-TOP_UNITS_ARGS  := $(filter-out out=% record=%,$(TOP_SYNTH_ARGS)) out=$(TOP_UNITS) units=1
+TOP_UNITS_ARGS  := $(filter-out $(UNITS_FILTER),$(TOP_SYNTH_ARGS)) out=$(TOP_UNITS) units=1
 
 .PHONY: size-report
 $(PORT_UNITS)/inputs.sha: FORCE
