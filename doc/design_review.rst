@@ -171,3 +171,71 @@ These cases were found by reading the plan, before the RTL existed.
        supply pins, at the power measured under the sustained workload.
      - top IR in sign-off, runs r21 and r23: each partition a 22.0 mW load (its own
        run's figure under the workload), 1.88% against the top's 2%
+
+Power review
+------------
+
+These cases were found by reading the plan of release 2.0, before any clock
+gate was inferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Inferred gates with ``test_mode`` on ``SE``: with ``test_mode`` at 1
+       and the enable at 0 (a slot of ``u_tx_merge.pre_slot_data`` with no
+       push), the netlist loads the bank while the RTL holds it. Sign-off's
+       equivalence and the CI check hold only ``scan_en`` at 0, so every
+       inferred gate fails both.
+     - high
+     - Every inferred gate takes ``scan_en`` on ``SE``. Synthesis ties the
+       pin off, and the synthesis script moves it to ``scan_en`` and stops
+       unless every inferred gate was moved. Scan stitching puts those pins
+       on the ``scan_en`` tree.
+     - ``make equiv`` on the placed 2.0 partition with the gates proved as
+       enables, and NOT-EQUIVALENT on copies with one gate's ``SE`` on
+       ``test_mode`` or its ``ENA`` inverted; sign-off's equiv and rtl on
+       both 2.0 levels (run r43)
+   * - P2
+     - The tree builder balances gated branches coarsely, and an ICGx1
+       adds 40 to 95 ps at SS. Thousands of gated flops could break the
+       80 ps and 100 ps skew budgets and hold at FF.
+     - high
+     - Synthesis with a weight on power puts each bank behind few gates,
+       and the tree builder gives each gate a buffered subtree balanced
+       against the free flops. The tree has no fixed root cell, which had
+       gone behind every gate.
+     - trial partition, runs r41 and r42; ``make mms_port-gates`` and
+       ``mms_top-gates`` (each gated branch against the free flops), layout
+       figures and flat timing on both routed 2.0 levels (run r43)
+   * - P3
+     - An enable is timed to the gate's clock pin, which is early by the
+       gate's own delay, so it loses 65 to 130 ps against the same logic
+       at the bank's D pins.
+     - medium
+     - A bank is gated only where its enable's path to the bank's D pins
+       had at least 62 ps at SS in the routed 1.1 level: 42 ps that the
+       gate took in the trial and 20 ps in hand. Enables from the transmit
+       cut decision and the CRC compares are not listed.
+     - enable slacks of the trial, run r41; ``make <level>-gates`` (ENA
+       setup at SS and hold at FF); sign-off's slack on both levels (run
+       r43)
+   * - P4
+     - With ``ENA`` or ``SE`` held at 1 the timer may pass no rising edge
+       through a gate, so the router and flat timing could leave the
+       registers behind gates untimed in shift and still report a figure.
+     - medium
+     - Shift paths are repaired through the functional constraints with
+       ``scan_en`` free and ``test_mode`` at 0. Flat timing counts the
+       clocked register pins of every run, fails when shift clocks fewer
+       than func, and in shift puts the case analysis on every load but the
+       gates' test pins.
+     - ``tests/cases/flat_timing/bad_shift_untimed_gates.txt`` in
+       ``make checks-test``; run r40 (no pin left out in 1.1); the shift
+       runs of 2.0 with the counts printed (run r43)
