@@ -145,7 +145,8 @@ $(1)-cts: $(1)-place
 	$$(call flow_stage,$(1),cts,\
 	  $(call STAMPS,$(1))/place $(call LEVEL_CONFIG_FILES,$(1)) $(FLOW_ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) \
 	    $(FLOW_BUILD)/$(1)/schedule_rows.csv \
-	    $(wildcard $(FLOW_ROOT)/constraints/$(1)_layout.sdc),\
+	    $(wildcard $(FLOW_ROOT)/constraints/$(1)_layout.sdc) \
+	    $(if $(filter 2.0,$(RELEASE)),$(wildcard $(FLOW_ROOT)/constraints/$(1)_layout_lp.sdc)),\
 	  $(call ORFS_RESULTS,$(1))/4_cts.odb,\
 	  $(call ORFS,$(1)) do-cts)
 
