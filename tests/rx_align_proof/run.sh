@@ -4,7 +4,7 @@ set -uo pipefail
 out=${1:?usage: tests/rx_align_proof/run.sh OUT}
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../../rtl" && pwd)
-models=$(cd "$here/../models" && pwd)
+models=$(cd "$here/../cases/models" && pwd)
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 export ALIGN_GENERATED=$out/generated

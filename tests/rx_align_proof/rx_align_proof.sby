@@ -40,7 +40,7 @@ rx_align_rules.v
 ../../rtl/mms_clock_gate.sv
 ../../rtl/mms_exp_buffer.sv
 ../../rtl/mms_rx_align.sv
-../models/ICGx1_ASAP7_75t_R.sv
+../cases/models/ICGx1_ASAP7_75t_R.sv
 rx_align_state.svh ${ALIGN_GENERATED}/rx_align_state.svh
 proof: mms_rx_align_mutant.sv ${ALIGN_GENERATED}/check_inverted.sv
 direct: mms_rx_align_mutant.sv ${ALIGN_GENERATED}/check_inverted.sv

@@ -32,4 +32,4 @@ rx_fifo_proof.sv
 ../../rtl/mms_reset_sync.sv
 ../../rtl/mms_clock_gate.sv
 ../../rtl/mms_cdc_fifo.sv
-../models/ICGx1_ASAP7_75t_R.sv
+../cases/models/ICGx1_ASAP7_75t_R.sv
