@@ -400,21 +400,23 @@ VIEW_INPUT_DRIVERS_2.0 := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R
 VIEW_INPUT_DRIVERS ?= $(VIEW_INPUT_DRIVERS_$(RELEASE))
 VIEW_DRIVER_LIST   := $(FLOW_BUILD)/mms_port/view_input_drivers.txt
-VIEW_SCRIPT         = $(if $(VIEW_INPUT_DRIVERS),input_checks.tcl,partition_views.tcl)
-VIEW_INPUTS         = $(if $(VIEW_INPUT_DRIVERS),$(call FLOW_SCRIPTS,input_checks.tcl) $(VIEW_DRIVER_LIST))
+# The corrections need the routed partition, so views from placement are always the model as written.
+VIEW_DRIVERS        = $(if $(filter final,$(1)),$(VIEW_INPUT_DRIVERS))
+VIEW_SCRIPT         = $(if $(call VIEW_DRIVERS,$(1)),input_checks.tcl,partition_views.tcl)
+VIEW_INPUTS         = $(if $(call VIEW_DRIVERS,$(1)),$(call FLOW_SCRIPTS,input_checks.tcl) $(VIEW_DRIVER_LIST))
 
 # $(1) stage the views come from (place or final)
 define write_views
 	@mkdir -p $(FLOW_BUILD)/mms_port
-	$(if $(VIEW_INPUT_DRIVERS),@printf '%s\n' $(VIEW_INPUT_DRIVERS) > $(VIEW_DRIVER_LIST))
+	$(if $(call VIEW_DRIVERS,$(1)),@printf '%s\n' $(call VIEW_DRIVERS,$(1)) > $(VIEW_DRIVER_LIST))
 	$(call flow_stage,mms_port,abstract,\
 	  $(call STAMPS,mms_port)/$(1) $(call FLOW_SCRIPTS,partition_views.tcl) $(FLOW_ROOT)/constraints/mms_port_func.sdc \
-	    $(VIEW_INPUTS),\
+	    $(call VIEW_INPUTS,$(1)),\
 	  $(call ORFS_RESULTS,mms_port)/mms_port_fast.lib,\
 	  for pair in $(VIEW_CORNERS); do \
-	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,$(VIEW_SCRIPT)) CORNERS= \
+	    $(call ORFS,mms_port) run RUN_SCRIPT=$(call FLOW_SCRIPTS,$(call VIEW_SCRIPT,$(1))) CORNERS= \
 	      RUN_LOG_NAME_STEM=views_$${pair#*:} CORNER=$${pair%%:*} VIEW_NAME=$${pair#*:} VIEW_STAGE=$(1) \
-	      VIEW_INPUT_DRIVERS="$(VIEW_INPUT_DRIVERS)" || exit 1; \
+	      VIEW_INPUT_DRIVERS="$(call VIEW_DRIVERS,$(1))" || exit 1; \
 	  done)
 endef
 
