@@ -27,6 +27,20 @@ mms_port_eco,setup_slack_ns,0.044627
 mms_port_eco,synth_cells,36224
 mms_port_eco,timed_endpoints,38729
 mms_port_eco,wire_length_um,288273
+mms_port_lp,bench_line_gbps,100
+mms_port_lp,cell_area_um2,7029.83
+mms_port_lp,core_area_um2,13272.9
+mms_port_lp,die_area_um2,13898.2
+mms_port_lp,excepted_endpoints,1460
+mms_port_lp,exceptions,44
+mms_port_lp,hold_slack_ns,0.008007
+mms_port_lp,max_delays_ns,12.08
+mms_port_lp,period_ns,0.8
+mms_port_lp,power_mw,18.2192
+mms_port_lp,setup_slack_ns,0.028383
+mms_port_lp,synth_cells,35828
+mms_port_lp,timed_endpoints,38803
+mms_port_lp,wire_length_um,280662
 mms_top,bench_line_gbps,100
 mms_top,cell_area_um2,6766.33
 mms_top,core_area_um2,88902.4
