@@ -320,9 +320,12 @@ checks-test:
 # doc/images holds the routed pictures of both levels at 64 colours (ImageMagick), small enough for
 # the README. The placed pictures come from mms_<level>-picture the same way.
 .PHONY: doc-images
+# The pictures of 2.0 are kept beside those of the earlier releases, with the release in their name.
+IMAGE_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_2.0)
+
 doc-images: mms_port-routed-picture mms_top-routed-picture
 	for level in mms_port mms_top; do \
-	  convert $(BUILD)/$$level/$${level}_routed.png -colors 64 PNG8:doc/images/$${level}_routed.png || exit 1; \
+	  convert $(BUILD)/$$level/$${level}_routed.png -colors 64 PNG8:doc/images/$${level}_routed$(IMAGE_SUFFIX).png || exit 1; \
 	done
 
 # PROTOCOL MODELS
