@@ -16,7 +16,8 @@ Both levels use the same settings (``flow/<level>/config.mk``, stage CLOCK
 TREE):
 
 - LVT buffers BUFx4, BUFx8 and BUFx12f, with BUFx16f at the root, so that the
-  trees are fast and need few levels.
+  trees are fast and need few levels. The 2.0 partition leaves the root cell
+  to the tree builder (see Gated branches).
 - Clock wires are estimated on M5 (19 ohm/um) rather than at the platform's
   51 ohm/um, which would overbuild the tree.
 - A skew bound of 60 ps, which keeps 20 ps of the 80 ps domain budget for
@@ -170,11 +171,40 @@ The report also gives each level's hold-buffer area.
 Gated branches
 --------------
 
-In release 2.0 synthesis puts a clock gate (``clockgate$_N``, eight bits a
-gate) in front of the banks that ``flow/<level>/clock_gates.txt`` names,
-beside the RTL's own gates (``*.u_icg``). The tree builder balances each
-gated branch against the free registers of its domain, and the gates are
-cells of the tree, not sinks.
+In release 2.0 synthesis puts clock gates (``clockgate$_N``, ICGx1, at least
+eight bits a gate) in front of the banks that ``flow/<level>/clock_gates.txt``
+names, beside the RTL's own gates (``*.u_icg``). With its weight on power it
+puts each bank behind few gates: 37 gates for 2,340 bits in the partition
+and 16 for 1,580 bits at the top. The tree builder balances each gated
+branch against the free registers of its domain, and the gates are cells of
+the tree, not sinks.
+
+Every gated net gets a tree of its own below its gate, built and balanced
+like a clock root. The partition's tree therefore has no fixed root cell in
+2.0 (``flow/mms_port/lp.mk`` gives the tree builder the buffer list alone).
+With the BUFx16f of the 1.x settings as root cell, the builder put one
+behind each of 174 gates of the first trial, each driving eight flops, and
+the clock buffers cost more than the gates saved (runs r41 and r42).
+
+Development run r43 gave these branches at SS, earliest and latest against
+the earliest and latest free register of the domain:
+
+======== ============ ======================== ====== ========= ================ ======== ======
+level    domain       gates                    bits   free (ps) window (ps)      earliest latest
+======== ============ ======================== ====== ========= ================ ======== ======
+mms_port ``core_clk`` 54 (37 inferred, 17 RTL) 4,660  188.5 to  155.5 to 268.5   +0.3     +9.0
+                                                      235.5
+mms_port ``rx_clk``   6 (RTL, receive FIFO)    876    118.9 to  70.9 to 198.9    +0.0     +1.9
+                                                      150.9
+mms_top  ``core_clk`` 16 (inferred)            1,580  296.8 to  292.5 to 376.8   -1.4     -4.4
+                                                      372.5
+======== ============ ======================== ====== ========= ================ ======== ======
+
+At FF the partition's branches lie -1.3 to +3.3 ps (core) and -6.0 to
+-5.4 ps (rx) from the free registers, and the top's -2.7 to -5.3 ps. The
+worst ``ENA`` setup slack at SS is 113.1 ps in the partition and 140.3 ps at
+the top, and the worst ``ENA`` hold slack at FF 86.0 and 113.1 ps (r43).
+``tx_clk`` and ``cfg_clk`` have no gate.
 
 ``make mms_port-gates`` (and ``mms_top-gates``) times the routed database
 once at SS and once at FF, each corner in a session of its own

@@ -3,9 +3,29 @@ Hand-off views
 
 The chip takes ``mms_top`` as one hard macro, and ``mms_port`` as the macro
 placed four times inside it. ``make handoff`` reads the routed databases of
-both levels and writes every view that chip integration takes into
-``build/handoff/``, with a manifest. It hands off release 1.1 unless make is
-given ``RELEASE=1.0``.
+both levels and writes every view that chip integration takes, with a
+manifest. Make builds and hands off release 2.0 unless it is given
+``RELEASE``:
+
+=========== ====================== ===================================
+release     command                folder
+=========== ====================== ===================================
+2.0         ``make handoff``       ``build/lp/handoff/``
+1.1         ``make handoff         ``build/handoff/``
+            RELEASE=1.1``
+1.0         ``make handoff         ``build/handoff/``
+            RELEASE=1.0``
+=========== ====================== ===================================
+
+The 2.0 views come from the routed 2.0 databases under ``build/lp``. Their
+files and names are those of 1.1, and the outlines, pins and pin order are
+unchanged, so the LEF abstracts of both levels give the same outline and pins. The
+netlists, parasitics, Liberty views and GDS are new, since synthesis puts
+clock gates in front of held banks. The partition's 2.0 views carry the
+input checks corrected for the cells that drive its inputs in the 2.0 top.
+Development run r43 wrote the first 2.0 hand-off (``make handoff RUN=r43``,
+manifest ``runs/r43_handoff_manifest.csv``, commit 67fbebc). It is not a
+release hand-off, since 2.0 has no release run yet.
 
 In release 1.1 the partition's database is the ECO'd one
 (``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
@@ -37,7 +57,7 @@ file                             content
 ``<level>_shift.sdc``            constraints of scan shift
 ================================ =============================================
 
-The folder itself holds three tables:
+The hand-off folder itself holds three tables:
 
 * ``skew_schedule.csv`` lists every sink with an intended clock offset, the
   offset planned and the one realized at SS and at FF, its setup slack at SS,
@@ -55,7 +75,8 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN=r38
+   make handoff RUN=r43
+   make handoff RELEASE=1.1 RUN=r38
 
 How the views are made
 ----------------------

@@ -5,7 +5,7 @@ The block is handed off as the routed ``mms_port`` partition and the routed
 ``mms_top`` that holds it four times, with their views. Release 1.0 was the
 first full layout of both levels. Release 1.1 is the same layout with seven
 registers without function taken out of the partition by an ECO. Release 2.0
-is in progress. We judge each release by a release run of ``make signoff``
+is in development. We judge each release by a release run of ``make signoff``
 in a clean clone with an empty build folder, and every figure below names
 the run that made it. The excerpts of each whole run are in
 ``runs/signoff.rst``.
@@ -93,21 +93,102 @@ aligner's check-entry mutant equivalent before simulation in r38, so the
 receive FIFO bit is its one survivor (29 of 30 and 20 of 20 caught), and
 that survivor is answered by a proof.
 
-Release 2.0
------------
+Release 2.0 (in development)
+----------------------------
 
-Release 2.0 is in progress. Its goals are on power, as sign-off reports it
-(``power_mw``, TT corner, sustained workload). The top's figure counts
-each partition at a fixed 22.0 mW (run r13) and the SRAMs at estimates.
+Release 2.0 is a new base-layer revision of 1.1 with the same function
+(``rtl/`` with the patch in ``eco/``), the same testbench, outlines, pins and
+pin order, and the top's floorplan of 1.1. Its goals are on power, as
+sign-off reports it (``power_mw``, TT corner, sustained workload):
 
-============ ================ ====================
-level        2.0 goal         1.1, release run r38
-============ ================ ====================
-``mms_port`` at most 19.0 mW  21.88 mW
-``mms_top``  at most 195.0 mW 209.37 mW
-============ ================ ====================
+============ ================ ==================== ============================
+level        2.0 goal         1.1, release run r38 2.0, development run r43
+============ ================ ==================== ============================
+``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW, goal met
+``mms_top``  at most 195.0 mW 209.37 mW            pending (top sign-off)
+============ ================ ==================== ============================
 
-Both goals are open.
+The partition is signed off in development run r43. The top's sign-off is
+pending, and the release run of ``make signoff`` from a clean checkout has
+not been made, so 2.0 is not released.
+
+Method
+~~~~~~
+
+Flops clocked every cycle take more than half of the partition's power, and
+most of it at their clock pins (run r39). Release 2.0 therefore has
+synthesis infer clock gates (ICGx1) in front of banks that hold their value
+behind an enable:
+
+* ``flow/<level>/clock_gates.txt`` lists the banks. A bank is listed where
+  its enable's path to the bank's D pins had at least 62 ps at SS in the
+  routed 1.1 level, the 42 ps that a gate took from such an enable in the
+  trial and 20 ps in hand (run r41). Enables from the transmit cut decision
+  and the CRC compares are not listed.
+* Synthesis puts a weight of 5 on power, so that each bank sits behind few
+  gates. The partition has 37 inferred gates for 2,340 bits, the top 16 for
+  1,580 bits (``u_reasm*.elastic_data`` and ``next_bytes``).
+* Every inferred gate takes ``scan_en`` on its test pin (review finding P1),
+  and ``test_mode`` is timed for synthesis only
+  (``constraints/<level>_gating.sdc``).
+* The partition's tree is built without a fixed root cell
+  (``flow/mms_port/lp.mk``), so that every gated net gets a subtree of its
+  own.
+* The top's layout gives every scan input the minimum delay of shift
+  (``constraints/mms_top_layout_lp.sdc``), because flat timing of the first
+  2.0 top found -13.1 ps of hold in shift at FF.
+
+The [frozen] tables of ``signoff/mms_port_lp.toml`` and
+``signoff/mms_top_lp.toml`` hold ports, pins, pin order and outline against
+1.1. ``make signoff`` builds and judges 2.0 under ``build/lp``, and
+``make signoff-1.1`` and ``make signoff-1.0`` keep the earlier releases'
+steps in their own folders.
+
+Trials
+~~~~~~
+
+Seven routed trials of the partition, one change each, took its power from
+21.88 mW to 18.22 mW (run r42). A gate on every eight bits of the plan's
+banks cost more than it saved (22.48 mW), since the tree's root cell went
+behind most gates. Timing ``test_mode`` for synthesis and choosing the banks
+by slack gave 20.98 mW, dropping the root cell 20.24 mW, the enable-path
+rule 19.30 mW and the weight on power 18.22 mW. Run r41 read back the gated
+branches of the first trial and derived the 62 ps rule.
+
+Development run r43
+~~~~~~~~~~~~~~~~~~~
+
+Run r43 built both 2.0 levels from synthesis to GDS in the development
+checkout, ran the partition's whole sign-off with ``--record`` and the own
+checks of 2.0 (``runs/r43_lp_development.rst``).
+
+* ``mms_port_lp``: SIGNOFF PASS, 28 checks pass. Setup +28.4 ps at SS and
+  hold +8.0 ps at FF, 18.219 mW, IR drop 0.30%, die 13,898 um2. The frozen
+  check finds no change to ports, pins, pin order or outline. The equivalence
+  check proves all 9,479 registers, and the rtl check leaves the same 165
+  CRC points to random cycles as in 1.1.
+* Against 1.1 the flops take 2.55 mW less and the clock buffers 0.86 mW
+  less. The 60 gates of the partition take 0.05 mW.
+* Own checks: layout figures of both levels, skew schedule 14 of 14, flat
+  timing (setup +24.1 ps, hold +7.4 ps func and +5.1 ps shift at FF, core
+  spread 85.9 ps), the gated branches of both levels (partition +0.3 to
+  +9.0 ps, top -1.4 to -4.4 ps at SS), model timing, loop paths, scan shift,
+  reset simulation and the bench's resets test on the netlists, and the
+  placed partition's equivalence all passed. The two proofs passed once
+  their model path was fixed.
+* The partition's timing views read boundary paths at most +1.0 ps
+  optimistic in setup and +1.3 ps in hold (r43).
+* The partition's transmit tree is 160.2 ps deep against 75.6 ps in 1.1
+  (r43, r38), though ``tx_clk`` has no gate. The cause was not traced.
+
+Open items of 2.0
+~~~~~~~~~~~~~~~~~
+
+* The top's sign-off on the 2.0 partition, with its power goal of 195.0 mW.
+* The release run of ``make signoff`` from a clean checkout, with the
+  ``--release`` runs of both levels and a hand-off from it.
+* CI as a whole after commits f35948a and f1c10a1, which fixed the proofs'
+  model path and the views from placement.
 
 Sign-off runs
 -------------
@@ -120,6 +201,10 @@ Sign-off runs
      - run
      - verdict
      - what failed or stays open
+   * - mms_port_lp
+     - r43 (development run, 2.0), layout of commit dac3fa5
+     - SIGNOFF PASS, 28 checks pass
+     - nothing. ``--release`` was not run
    * - mms_port_eco
      - r38 (release run), commit 7f9c529
      - SIGNOFF OPEN (27 checks pass, open: equiv). ``--release``: SIGNOFF
@@ -282,8 +367,9 @@ Items to know
   compared byte for byte with r34's files, which were not kept. The 1.1
   top, a copy of the 1.0 top, gave r34's setup slack, wire length and cell
   area in sign-off.
-* The top's power analysis loads each partition at 22.0 mW (run
-  r13). Run r38 gives 21.88 mW.
+* The top's power analysis of 1.x loads each partition at 22.0 mW (run
+  r13). Run r38 gives 21.88 mW. The 2.0 top takes the partition's power from
+  the partition's own sign-off report, 18.219 mW in run r43.
 * The register keep policy costs the top 2,371 cells (r24). It stays, since
   sign-off's RTL check fails without it on the partition (r36). The top was
   not tried without it.

@@ -14,6 +14,13 @@ clean checkout of commit b807ab9 and ran the whole sign-off of both levels
 and the own checks on them. The sizes are derived from the rules of the layout scripts, so a
 new run changes the values and not the rules.
 
+Release 2.0 keeps the outline, pins, pin order and supply pins of 1.1 at
+both levels, which sign-off's frozen check holds. Its netlists, parasitics,
+timing views and power are new, because synthesis now puts clock gates in
+front of held register banks. Figures marked r43 come from development run
+r43 on the routed 2.0 levels, and they are given beside those of 1.x where
+they differ. The top's 2.0 sign-off is not yet recorded here.
+
 Outline
 -------
 
@@ -109,23 +116,35 @@ The block brings its own clock trees, and the chip delivers each clock to its
 pin only. The timing views give the insertion from the pin, so the chip
 balances the block's pin against its own registers with that figure.
 
-==================================== ============ ======================= =====
-figure                               limit        measured                run
-==================================== ============ ======================= =====
-``core_clk`` insertion, any sink, SS 600 ps       383.3 ps                r33
-``core_clk`` skew across the block,  100 ps       80.4 ps (top 307.7 to   r33
-SS with derates                                   381.1 ps, partitions
-                                                  302.9 to 383.3 ps)
-partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps       r25
-                                     350 ps
-partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   r25
-==================================== ============ ======================= =====
+==================================== ============ ======================= =====================
+figure                               limit        1.x                     2.0, r43
+==================================== ============ ======================= =====================
+``core_clk`` insertion, any sink, SS 600 ps       383.3 ps (r33)          372.5 ps
+``core_clk`` skew across the block,  100 ps       80.4 ps (r33)           85.9 ps
+SS with derates
+partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps (r25) 244.5 / 152.8 /
+                                     350 ps                               160.2 ps
+partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   56.0 / 34.0 / 23.1 ps
+                                                  (r25)
+==================================== ============ ======================= =====================
+
+In run r33 the top's registers spanned 307.7 to 381.1 ps and the
+partitions' 302.9 to 383.3 ps.
+
+In 2.0 the partition's ``core_clk`` tree holds 54 clock gates (37 inferred,
+17 of the RTL) with 4,660 registers behind them, and the top's 16 inferred
+gates with 1,580. Each gated net has a subtree of its own, and the gated
+branches land +0.3 to +9.0 ps (partition) and -1.4 to -4.4 ps (top) from
+the free registers of their domain at SS (r43, :doc:`clocking`, Gated
+branches). The partition's transmit tree is deeper than in 1.x, 160.2 ps
+against 75.6 ps (r43, r38).
 
 The ``rx`` and ``tx`` pins of the top lie under the partition pins they
 drive, so the top adds only that short wire to the partition's insertion.
 Timed flat from the top's pins at SS, ``p<N>_rx_clk`` reaches its sinks in
 at most 173.1 ps with a spread of 34.7 ps, and ``p<N>_tx_clk`` in 93.3 ps
-with 16.4 ps (r33).
+with 16.4 ps (r33). In 2.0 the figures are 170.2 ps with 36.5 ps and
+166.2 ps with 25.1 ps (r43).
 
 Some sinks are clocked early on purpose, and the schedule is delivered as
 ``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). Each of
@@ -136,7 +155,9 @@ clocked 93.3 to 119.6 ps before the registers around them at SS (r33), which
 gives their inputs their hold time without hold buffers. The divider flop of
 ``cfg_clk`` is clocked at the root of the tree, 385.9 ps ahead at SS (r33),
 and the clock select's scan input six levels above its leaf, 256.1 ps ahead
-(r33). Each partition's ``core_clk`` pin is on a leaf of the top's tree. A
+(r33). In 2.0 the SRAMs come 86.8 to 108.7 ps early at SS, the divider flop
+377.2 ps and the clock select's scan input 250.2 ps (r43). Each partition's
+``core_clk`` pin is on a leaf of the top's tree. A
 chip tool that rebuilds or rebalances the
 block's trees must keep these offsets, so the block's clock nets are to be
 left as they are.
@@ -283,7 +304,28 @@ partition. On the 1.1 databases ``make model-timing`` gave the corrected
 figures of the table again (run r37 and release run
 r38).
 
-Paths out of a partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
+The 2.0 views are written the same way, with the input checks corrected for
+the cells that drive the partition's inputs in the 2.0 top. ``make
+model-timing`` on the routed 2.0 levels gave (r43):
+
+============ ====== ====== ======== ======== ==================== ====================
+mode, corner check  points worst,   worst,   inputs               outputs
+                           model    flat     (ps)                 (ps)
+                           (ps)     (ps)
+============ ====== ====== ======== ======== ==================== ====================
+func, SS     setup  6,108  32.6     33.0     +0.1, -0.1, -8.4     +1.0, -0.5, -3.5
+func, FF     hold   6,108  37.1     37.2     +0.0, -0.1, -0.5     +1.0, -0.2, -6.9
+shift, SS    setup  6,140  5,964.4  5,964.9  +0.1, -0.2, -20.6    +0.8, -0.5, -34.0
+shift, FF    hold   6,140  13.1     14.6     +1.3, -0.1, -3.7     +1.0, -0.2, -6.9
+============ ====== ====== ======== ======== ==================== ====================
+
+The 2.0 views are at most +1.0 ps optimistic in setup and +1.3 ps in hold.
+The hold figure is one input in shift at FF (``u_port1/cfg_verify_time[10]``),
+and the outputs stay within +1.0 ps in both checks. With the 2.0 views,
+boundary paths should be read with 3 ps in hand for setup and 2 ps for hold.
+The lowest flat hold slack at the boundary is 14.6 ps (shift, FF, r43).
+
+Paths out of a 1.x partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
 hold with either views, since the model's clock-to-output arc drives the
 top's wire with the slew of a lumped load. When the block is timed on the
 corrected views, boundary paths should therefore be read with 3 ps in hand
@@ -312,6 +354,7 @@ is to deliver the supply at the block's M7 straps.
 level               limit   measured                     run
 =================== ======= ============================ =====
 ``mms_port``        1%      0.31% (2.19 mV)              r25
+``mms_port``, 2.0   1%      0.30% (2.13 mV)              r43
 ``mms_top``         2%      1.88% on VDD (13.2 mV),      r34
                             1.84% on VSS (12.9 mV)
 =================== ======= ============================ =====
@@ -327,9 +370,14 @@ load                count power       source
 ``fakeram7_64x21``  4     1 mW        estimate
 =================== ===== =========== ============================================
 
-The partition's load is still set at the power of run r13. Run r25 gives
+The 1.x partition's load is set at the power of run r13. Run r25 gives
 21.9 mW under the same workload, 0.1 mW less, so the top's analysis stays on
 the safe side.
+
+In 2.0 the top's analysis takes each partition's power from the partition's
+own sign-off report, which gives 18.219 mW under the sustained workload
+(r43), 72.9 mW for the four. The chip's power and IR budget should take that
+figure for each partition. The SRAM estimates are unchanged.
 
 Sign-off gives 209.4 mW for the routed top under the sustained workload
 (r34), of which 182.2 mW are in the partitions and SRAMs (each partition at
@@ -347,10 +395,13 @@ views and checks that the partition's own run judged the same GDS.
 ========================================= =================================================
 command                                   what it does
 ========================================= =================================================
-``make signoff``                          both levels from a clean checkout to GDS, the
-                                          whole sign-off of the partition and then of the
-                                          top, then the own checks
-``make handoff``                          the views of both levels in ``build/handoff``
+``make signoff``                          release 2.0: both levels from a clean checkout
+                                          to GDS, the whole sign-off of the partition and
+                                          then of the top, then the own checks
+                                          (``make signoff-1.1`` and ``signoff-1.0`` for
+                                          the earlier releases)
+``make handoff``                          the views of both levels of 2.0 in
+                                          ``build/lp/handoff`` (``RELEASE=1.1`` for 1.1)
 ``make own-checks``                       layout figures, skew schedule read-back, legal
                                           placement, flat timing, scan shift and reset
                                           simulations
@@ -365,6 +416,7 @@ command                                   what it does
 
 A whole run of the partition took about 40 minutes on 4 threads (r25) and 24
 minutes on 8 (r34), and of the top 65 to 68 minutes on 8 threads (r29, r34,
-with ``patience = 5`` for the constraint audit), most of it in DRC. ``make
+with ``patience = 5`` for the constraint audit), most of it in DRC. The 2.0
+partition's whole run took 36 minutes (r43). ``make
 signoff SIGNOFF_JOBS=8`` runs both levels that way. Short excerpts of every whole run are kept in the run record Sign-off
 runs.

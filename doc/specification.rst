@@ -565,6 +565,16 @@ the sustained workload, beside the SRAM estimates of 6 mW for each
 ``fakeram_256x128`` and 1 mW for each ``fakeram7_64x21``. SRAM figures rest
 on typical-only Liberty views and abstracts and are estimates.
 
+Power is judged by sign-off's ``power_mw`` at TT under the sustained
+workload. Release 2.0 sets goals of at most 19.0 mW for ``mms_port`` and
+195.0 mW for ``mms_top``, the top counting each partition at the power of
+its own sign-off run. Release 1.1 takes 21.88 and 209.37 mW (run r38). To
+meet the goals, synthesis puts clock gates in front of register banks that
+hold their value behind an enable, listed in ``flow/<level>/clock_gates.txt``.
+The function and the pins do not change. The 2.0 partition takes 18.219 mW
+(development run r43), 3.41 mW less in its flops and clock buffers than in
+1.1 (our split of sign-off's results, r43).
+
 Size
 ----
 
@@ -576,6 +586,14 @@ The routed layouts of release 1.0 hold 42,165 and 44,760 cells without taps
 (release run r34), 213,420 for the whole block. The partition of release 1.1
 holds 42,163 (run r37), 213,412 for the block. These measured figures replace
 the estimates.
+
+Release 2.0 synthesizes the same RTL with clock gates. Synthesis gives
+35,828 cells, 9,479 registers and 5,740.6 um2 for the partition and 36,197
+cells with 9,191 registers for the top's own logic (development run r43).
+The routed 2.0 layouts hold 42,231 and 44,713 cells without taps, 213,637
+for the block, and the partition's cells take 7,029.8 um2 of the 1.1 die
+(r43). The unit tables below are those of 1.0, since the size report runs
+without gates (synthesis infers none with every module kept apart).
 
 The tables below come from ``make size-report``. It runs the synthesis
 script a second time with every module kept apart but optimised over its

@@ -567,13 +567,25 @@ and the transmit logic of every partition kept it, so ``pcs_tx_data`` and
 ``pcs_tx_ctrl`` stayed x. On the chip the divider runs from any power-up
 state. The RTL runs hide this, since an ``if`` on x takes its ``else`` branch.
 
+Run r43 on the routed 2.0 netlists passed at both levels:
+
+========= =============== ====== ======= ======= ======
+level     control outputs bits   samples unknown result
+========= =============== ====== ======= ======= ======
+mms_port  30              182    11,580  0       pass
+mms_top   85              693    32,174  0       pass
+========= =============== ====== ======= ======= ======
+
 ``make reset-sim-test`` runs the netlist harness on copies with one reset pin
 cut from every cell that it reaches (the core and transmit resets of the
 partition, the transmit reset of the partition under the top, and
 ``cfg_rst_n`` of the top). Each must fail with the outputs that its case
 table names among the unknown ones. A partition without its receive reset
 passes, because the idles on the receive lines settle the receive logic
-within the reset. The bench test on the netlist below fails on it.
+within the reset. The bench test on the netlist below fails on it. In run
+r43 the two good netlists passed and the four cut copies were refused with
+10 (partition core reset), 2 (partition transmit reset), 4 (transmit reset
+under the top) and 37 (``cfg_rst_n``) outputs unknown.
 
 Bench on the partition netlist
 ------------------------------
@@ -595,6 +607,10 @@ bench runs two-state and never sees x.
 ``make bench-netlist-test`` runs the same test on copies of the netlist with
 the transmit or the receive reset pin cut, and each must end with the bench's
 fail line.
+
+In run r43 the ``resets`` test passed on the routed 2.0 partition netlist
+(7,639 core cycles, seed 2), and the copies with the transmit and the
+receive reset cut failed with 827 and 377 errors.
 
 Scan shift simulation
 ---------------------
@@ -635,7 +651,10 @@ top 18        ``cfg_clk``                524   true
 ============= ========================== ===== ============
 
 The partition has 9,423 scan flops and the top 46,870 over 19 chains, of
-which 9,178 are the top's own. ``make scan-sim-test`` edits the netlists
+which 9,178 are the top's own. In release 1.1 (run r38) and 2.0 (run r43)
+the partition has 9,416 and the top 46,842, on the same chains less the
+seven flops that the ECO took out of each partition (chains 2 and 3 hold
+4,107 and 4,108 flops). ``make scan-sim-test`` edits the netlists
 and lists fourteen ways (two flops' scan inputs swapped between chains, a
 chain cut inside a partition or at the top, two partition scan inputs
 crossed, an inverter added before a scan output, a chain pointed at the
@@ -645,15 +664,18 @@ chains that it touches. The gate is the first along the chain whose test pin
 is reached from ``scan_en`` through buffers and whose flops all lie on that
 chain. ``test_mode`` and ``scan_en`` are both 1 in the shift, so every clock
 gate is open, those that synthesis infers (test pin on ``scan_en``) and those
-of the RTL (test pin on ``test_mode``). The divider flop of ``cfg_clk`` is on no chain, since it takes its
+of the RTL (test pin on ``test_mode``). In run r43 the shift passed at both
+2.0 levels, and the fourteen bad netlists were each refused on the chains
+they touch, the closed gates among them (``clockgate$_7`` with 39 flops in
+the partition, ``clockgate$_15`` with 128 flops at the top). The divider flop of ``cfg_clk`` is on no chain, since it takes its
 clock at the root of the tree and the clock select bypasses it in test mode.
 
 Own checks on bad inputs
 ------------------------
 
 ``make checks-test`` runs the judges of the layout figures, flat timing, the
-partition model against flat timing, the skew schedule read-back and the loop
-paths on inputs that must pass and on bad inputs that must each fail for their
+partition model against flat timing, the skew schedule read-back, the gated
+branches and the loop paths on inputs that must pass and on bad inputs that must each fail for their
 own reason. CI runs it. Each check's script stays in ``tests/<check>/``. The
 inputs that the project writes lie in ``tests/cases/<check>/``, and files
 taken from a build or cut from a tool's output in ``tests/fixtures/<check>/``:
@@ -668,11 +690,19 @@ flat_timing   figures of func and shift at SS, good   none
 model_timing  none                                    figures and boundary tables of a model and
                                                       a flat session
 skew_schedule schedule table, report pairs            none
+gate_branches report pairs of SS and FF, good and     none
+              bad, register list of synthesis
 loop_paths    group list                              reports of partition run r13 and edited
                                                       copies
 scan_sim      case table                              none
 reset_sim     case table                              none
+bench_netlist none (two cut copies made at run time)  none
 ============= ======================================= ==========================================
+
+The gated-branch judge refuses each of its 14 bad report pairs and an empty
+register list (run r41). ``scan_sim``, ``reset_sim`` and ``bench_netlist``
+edit copies of the routed netlists, so they need a full build and run among
+the own checks rather than in CI.
 
 The cell and SRAM models of the reset simulation lie in ``tests/cases/models/``.
 
@@ -686,7 +716,9 @@ untimed. Flat timing's shift sessions therefore move the case analysis of
 ``scan_en`` and ``test_mode`` from the ports to their loads past buffers and
 inverters, and leave the ``SE`` pins of the clock gates free. The shift
 constraints stay as sign-off reads them. On the 1.1 databases the edge passed
-the partition's gates even with the case analysis on them (run r40).
+the partition's gates even with the case analysis on them (run r40). On the
+routed 2.0 levels, with 60 gates in each partition and 16 at the top, every
+run of flat timing clocked 47,119 of 47,119 register clock pins (run r43).
 
 Release 1.1
 -----------
@@ -724,6 +756,58 @@ check-entry mutant of port 3's aligner again (number 109) and proved it
 equivalent before simulation, so it was not counted (29 of 30 and 20 of 20
 caught, the receive FIFO bit the one survivor). The receive aligner proof above does not depend on
 that result.
+
+Release 2.0
+-----------
+
+Release 2.0 synthesizes the RTL of 1.1 again with clock gates in front of
+held banks, so the bench and the RTL are those of 1.1 and the new risks lie
+in the netlist and its clocks. The checks below are added for 2.0, and each
+ran on the routed 2.0 levels of development run r43:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - check
+     - what it holds
+     - result, r43
+   * - sign-off's equiv and rtl on ``mms_port_lp``
+     - routed netlist against its synthesis and against the RTL, with
+       ``scan_en`` at 0
+     - 9,479 of 9,479 registers proved. The rtl check leaves 165 CRC points
+       to random cycles, as in 1.1
+   * - ``make equiv``
+     - placed partition against the RTL from reset, the inferred gates
+       proved as enables (review finding P1)
+     - EQUIVALENT
+   * - ``make mms_port-gates``, ``mms_top-gates``
+     - every gate of synthesis has its registers, ``ENA`` timed at SS and
+       FF, each branch inside the 80 ps window (:doc:`clocking`, Gated
+       branches)
+     - 60 gates in the partition and 16 at the top, none failed
+   * - flat timing, clocked register pins
+     - shift clocks as many register pins as func (review finding P4)
+     - 47,119 of 47,119 in all four runs
+   * - reset simulation on the netlists
+     - no control output unknown after reset, every flop starting at x
+     - no unknown sample at either level
+   * - bench ``resets`` on the partition netlist
+     - the bench's own checks with the routed partition in the top's RTL
+     - BENCH PASS, 7,639 cycles
+   * - scan shift with a gate closed
+     - a closed inferred gate breaks its chain
+     - refused on exactly the chains behind it, at both levels
+
+Sign-off's bench, gate-level runs, coverage and mutants on the 2.0
+partition gave 13 of 13 and 16 of 16 items, 97.5% of lines and 97.0% of
+branches, and 30 of 30 and 20 of 20 mutants caught (r43). CI runs the bench,
+mutants and coverage of both 2.0 configurations.
+
+The receive FIFO and aligner proofs stopped in the first 2.0 run of the own
+checks, because their scripts still named ``tests/models`` after the models
+moved to ``tests/cases/models``. With the path fixed, every task gave its
+expected result (run r43, ``runs/r43_lp_development.rst``).
 
 Coverage
 --------

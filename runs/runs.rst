@@ -443,3 +443,58 @@ something are in this folder.
      - 42,163 / 44,760
      - 7,080 / 6,766
      - :doc:`signoff`
+   * - r39
+     - both
+     - power of release 1.1 by kind, unit and bank (sign-off's results of r38), and the worst D-pin slack of every bank at SS; no layout changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r39_power_baseline`
+   * - r40
+     - both
+     - flat timing on the 1.1 databases counting the clocked register pins; shift left no pin untimed
+     - +34.8 (flat, func)
+     - \-
+     - +2.6 (flat, shift, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r40_shift_gated_registers`
+   * - r41
+     - mms_port
+     - trial partition of 2.0 with 202 inferred gates, routed; gated branches read back against the free registers (latest +8.7 ps at SS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r41_trial_partition`
+   * - r42
+     - mms_port
+     - seven routed power trials, sign-off's power check alone; 21.88 mW in 1.1 down to 18.22 mW (t8, weight 5 on power in synthesis)
+     - +24.1 (t8)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r42_power_trials`
+   * - r43
+     - both
+     - first full build of 2.0 in the development checkout: partition sign-off PASS (28 checks, 18.219 mW), own checks passed after the proofs' path fix; not a release run
+     - +28.4 (sign-off) / +25.0
+     - 0
+     - +8.0 (sign-off, FF) / +7.8 (FF)
+     - \-
+     - 0 / 0
+     - 42,231 / 44,713
+     - 7,030 / 6,666
+     - :doc:`r43_lp_development`
