@@ -69,3 +69,17 @@ mms_top_eco,setup_slack_ns,0.046704
 mms_top_eco,synth_cells,36579
 mms_top_eco,timed_endpoints,46417
 mms_top_eco,wire_length_um,527493
+mms_top_lp,bench_line_gbps,100
+mms_top_lp,cell_area_um2,6665.55
+mms_top_lp,core_area_um2,88902.4
+mms_top_lp,die_area_um2,90209.4
+mms_top_lp,excepted_endpoints,91
+mms_top_lp,exceptions,18
+mms_top_lp,hold_slack_ns,0.010856
+mms_top_lp,max_delays_ns,14.8
+mms_top_lp,period_ns,0.8
+mms_top_lp,power_mw,190.116
+mms_top_lp,setup_slack_ns,0.028869
+mms_top_lp,synth_cells,36181
+mms_top_lp,timed_endpoints,46449
+mms_top_lp,wire_length_um,525140
