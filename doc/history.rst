@@ -105,12 +105,13 @@ sign-off reports it (``power_mw``, TT corner, sustained workload):
 level        2.0 goal         1.1, release run r38 2.0, development run r43
 ============ ================ ==================== ============================
 ``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW, goal met
-``mms_top``  at most 195.0 mW 209.37 mW            pending (top sign-off)
+``mms_top``  at most 195.0 mW 209.37 mW            190.12 mW, goal met
 ============ ================ ==================== ============================
 
-The partition is signed off in development run r43. The top's sign-off is
-pending, and the release run of ``make signoff`` from a clean checkout has
-not been made, so 2.0 is not released.
+In development run r43 the partition is signed off (SIGNOFF PASS) and the
+top is OPEN only on its ``tool:`` placement row, with the router's check
+passing. The release run of ``make signoff`` from a clean checkout has not
+been made, so 2.0 is not released.
 
 Method
 ~~~~~~
@@ -167,6 +168,11 @@ checks of 2.0 (``runs/r43_lp_development.rst``).
   check finds no change to ports, pins, pin order or outline. The equivalence
   check proves all 9,479 registers, and the rtl check leaves the same 165
   CRC points to random cycles as in 1.1.
+* ``mms_top_lp``: SIGNOFF OPEN, 29 checks pass, open only placement, whose
+  check stops on the same vector range error as in 1.0 and 1.1 (``tool:``;
+  ``make mms_top-legal`` passes). Setup +28.9 ps at SS and hold +10.9 ps at
+  FF, 190.12 mW with each partition at its own 18.22 mW, IR drop 1.88%,
+  frozen ports, pins, pin order and outline unchanged, levels passed.
 * Against 1.1 the flops take 2.55 mW less and the clock buffers 0.86 mW
   less. The 60 gates of the partition take 0.05 mW.
 * Own checks: layout figures of both levels, skew schedule 14 of 14, flat
@@ -184,11 +190,11 @@ checks of 2.0 (``runs/r43_lp_development.rst``).
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
-* The top's sign-off on the 2.0 partition, with its power goal of 195.0 mW.
 * The release run of ``make signoff`` from a clean checkout, with the
   ``--release`` runs of both levels and a hand-off from it.
-* CI as a whole after commits f35948a and f1c10a1, which fixed the proofs'
-  model path and the views from placement.
+* The top's placement item (``tool:``), as in 1.0 and 1.1. CI's whole run
+  passed 21 of 21 steps on a clean clone of commit 16e68da, after the fixes
+  of the proofs' model path and the views from placement.
 
 Sign-off runs
 -------------
@@ -205,6 +211,12 @@ Sign-off runs
      - r43 (development run, 2.0), layout of commit dac3fa5
      - SIGNOFF PASS, 28 checks pass
      - nothing. ``--release`` was not run
+   * - mms_top_lp
+     - r43 (development run, 2.0), layout of commit 6daeef2
+     - SIGNOFF OPEN, 29 checks pass, open: placement
+     - placement: sign-off's check stops with a vector range error (listed,
+       ``tool:``, and ``make mms_top-legal`` stands in and passes).
+       ``--release`` was not run
    * - mms_port_eco
      - r38 (release run), commit 7f9c529
      - SIGNOFF OPEN (27 checks pass, open: equiv). ``--release``: SIGNOFF

@@ -330,4 +330,47 @@ Not run or not checked
 Top sign-off
 ------------
 
-The top's sign-off run is recorded below.
+``signoff run -j 8 --record signoff/mms_top_lp.toml`` judged the routed 2.0
+top of commit 6daeef2 with the signed-off 2.0 partition under each instance,
+in 75 minutes. Each partition counts with the 18.22 mW of its own run, for
+power and for IR drop.
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 63 s
+           error legal: check_placement gave no verdict (vector::_M_range_check: __n (which is 1275) >= this->size() (which is 409))
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  power        11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 4475 s
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   figures: bench_line_gbps=100 synth_cells=36181 die_area_um2=90209 core_area_um2=88902 cell_area_um2=6665.6 wire_length_um=5.2514e+05 power_mw=190.12 period_ns=0.8 setup_slack_ns=0.028869 hold_slack_ns=0.010856 timed_endpoints=46449 exceptions=18 excepted_endpoints=91 max_delays_ns=14.8
+   SIGNOFF OPEN mms_top_lp (not signed off): 29 passed; open: placement; not applicable: antenna, rebuilt, faults, record
+
+============================== ============================ ============================
+figure                         1.1, r38                     2.0, r43
+============================== ============================ ============================
+verdict                        OPEN, 28 checks pass         OPEN, 29 checks pass
+open items                     placement, levels            placement
+power, TT, sustained workload  209.37 mW                    190.12 mW (goal 195.0 mW)
+partitions in the power        4 x 22.0 mW (fixed)          4 x 18.22 mW (own run)
+SRAMs, Liberty part            40.64 mW                     42.19 mW
+top's own cells                28.73 mW                     23.05 mW
+setup at SS / hold at FF       +46.7 / +6.5 ps              +28.9 / +10.9 ps
+static IR drop                 1.88%                        1.88%
+lines / branches covered       97.5 / 97.4%                 97.5 / 97.4%
+mutants caught, all / control  29/30, 20/20                 29/30, 20/20
+============================== ============================ ============================
+
+The SRAMs' Liberty part and the top's own cells are our split of sign-off's
+``power/instances.tsv``; the total also holds the specification's SRAM
+estimates (52 mW). The placement item stops on the same vector range error
+as in 1.0 and 1.1 and stays in ``signoff/pending`` with its ``tool:``
+reason; the router's ``check_placement`` passes on the same database
+(``make mms_top-legal``). The levels item passes now that the partition's
+run is signed off. The surviving mutant inverts bit 0 of the receive
+FIFO's synchronized read pointer, which ``make rx-fifo-proof`` shows cannot
+reach a pin. The figures went into ``runs/signoff.csv``.

@@ -489,10 +489,10 @@ something are in this folder.
      - :doc:`r42_power_trials`
    * - r43
      - both
-     - first full build of 2.0 in the development checkout: partition sign-off PASS (28 checks, 18.219 mW), own checks passed after the proofs' path fix; not a release run
-     - +28.4 (sign-off) / +25.0
+     - first full build of 2.0 in the development checkout: partition sign-off PASS (28 checks, 18.219 mW), top sign-off OPEN on the tool: placement row only (29 checks, 190.12 mW), own checks passed after the proofs' path fix; not a release run
+     - +28.4 / +28.9 (sign-off)
      - 0
-     - +8.0 (sign-off, FF) / +7.8 (FF)
+     - +8.0 / +10.9 (sign-off, FF)
      - \-
      - 0 / 0
      - 42,231 / 44,713
