@@ -143,7 +143,12 @@ The [frozen] tables of ``signoff/mms_port_lp.toml`` and
 ``signoff/mms_top_lp.toml`` hold ports, pins, pin order and outline against
 1.1. ``make signoff`` builds and judges 2.0 under ``build/lp``, and
 ``make signoff-1.1`` and ``make signoff-1.0`` keep the earlier releases'
-steps in their own folders.
+steps in their own folders. The 2.0 changes to the synthesis and layout
+scripts leave those steps as they were: after them, synthesis gave the 1.0
+netlists of both levels byte for byte, and the 1.0 partition, the 1.1 ECO and
+the 1.0 top, laid out again from their floorplans, gave the same DEF files
+byte for byte. The whole ``make signoff-1.1`` and ``signoff-1.0`` runs were
+not made again.
 
 Trials
 ~~~~~~
