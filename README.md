@@ -89,7 +89,8 @@ from commit 6daeef2 and judged by the sign-off command:
 | mms_port_lp | SIGNOFF PASS, 28 checks | 18.219 mW | at most 19.0 mW |
 | mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | 190.12 mW | at most 195.0 mW |
 
-Every own check passed on both 2.0 levels in r43. The release run from a
+Every own check passed on both 2.0 levels in r43, the two proofs once their
+model path was mended. The release run from a
 clean checkout has not been made, so 2.0 is not released. The release
 history, the sign-off runs and the known limitations are in
 [Release history](doc/history.rst).
