@@ -120,6 +120,15 @@ widest channel (at most 10 um)            \-            \-            9.180 um  
 ``cfg_clk`` skew / insertion (ps)         \-            \-            54.3 / 297.6  53.2 / 304.7
 ========================================= ============= ============= ============= =============
 
+The enable multiplexers that the gates replace free area. Synthesis of the
+2.0 partition's banks without the weight on power (trial t5 of run r42)
+left 5,602.8 um2 against 5,845.4 um2 for 1.1: 320.8 um2 of enable logic went,
+and 298 ICGx1 gates took 78.2 um2 of it back. With the weight, which spends
+area on logic that switches less, the 2.0 netlist has 5,740.6 um2, 104.8 um2
+under 1.1, with 37 gates (9.7 um2). Routed, the partition's cells take 50.0
+um2 less than in 1.1 (7,029.8 against 7,079.8 um2), and its utilization
+falls from 53.90% to 53.52%. The top's own cells take 100.7 um2 less.
+
 The partition limits are 80 ps of skew and 600 ps (core) or 350 ps (rx, tx)
 of insertion. The top's skew is reported without a limit, since flat timing
 judges the spread across the hierarchy. The router's own figures after
