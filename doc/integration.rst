@@ -19,7 +19,7 @@ both levels, which sign-off's frozen check holds. Its netlists, parasitics,
 timing views and power are new, because synthesis now puts clock gates in
 front of held register banks. Figures marked r43 come from development run
 r43 on the routed 2.0 levels, and they are given beside those of 1.x where
-they differ. The top's 2.0 sign-off is not yet recorded here.
+they differ.
 
 Outline
 -------
@@ -305,7 +305,8 @@ figures of the table again (run r37 and release run
 r38).
 
 The 2.0 views are written the same way, with the input checks corrected for
-the cells that drive the partition's inputs in the 2.0 top. ``make
+the 16 masters that drive the partition's inputs in the routed 1.1 top. The
+10 masters that drive them in the 2.0 top are all among them (r43). ``make
 model-timing`` on the routed 2.0 levels gave (r43):
 
 ============ ====== ====== ======== ======== ==================== ====================
@@ -357,6 +358,7 @@ level               limit   measured                     run
 ``mms_port``, 2.0   1%      0.30% (2.13 mV)              r43
 ``mms_top``         2%      1.88% on VDD (13.2 mV),      r34
                             1.84% on VSS (12.9 mV)
+``mms_top``, 2.0    2%      1.88% (13.1 mV)              r43
 =================== ======= ============================ =====
 
 The top's analysis takes each partition and SRAM as a load at its supply
@@ -377,7 +379,10 @@ the safe side.
 In 2.0 the top's analysis takes each partition's power from the partition's
 own sign-off report, which gives 18.219 mW under the sustained workload
 (r43), 72.9 mW for the four. The chip's power and IR budget should take that
-figure for each partition. The SRAM estimates are unchanged.
+figure for each partition. The SRAM estimates are unchanged. Sign-off gives
+190.1 mW for the routed 2.0 top (r43), of which 72.9 mW are in the
+partitions, 94.2 mW in the SRAMs (42.2 mW of Liberty power and the 52 mW of
+estimates) and 23.1 mW in the top's own cells.
 
 Sign-off gives 209.4 mW for the routed top under the sustained workload
 (r34), of which 182.2 mW are in the partitions and SRAMs (each partition at
