@@ -50,7 +50,10 @@ Partition sign-off
    figures: bench_line_gbps=100 synth_cells=35828 die_area_um2=13898 core_area_um2=13273 cell_area_um2=7029.8 wire_length_um=2.8066e+05 power_mw=18.219 period_ns=0.8 setup_slack_ns=0.028383 hold_slack_ns=0.008007 timed_endpoints=38803 exceptions=44 excepted_endpoints=1460 max_delays_ns=12.08
    SIGNOFF PASS mms_port_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
-The partition is signed off in this run. The figures below come from its
+The partition is signed off in this run. ``signoff run --release`` on the
+same build after the figures were committed gave SIGNOFF PASS too, 29 checks
+with the record check among them (16 of 16 items). This is not the release
+run, which builds from a clean checkout. The figures below come from its
 report, and those of 1.1 from release run r38.
 
 ============================== ============================ ============================

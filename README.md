@@ -86,7 +86,7 @@ from commit 6daeef2 and judged by the sign-off command:
 
 | level | sign-off, r43 | power | goal |
 |---|---|---|---|
-| mms_port_lp | SIGNOFF PASS, 28 checks | 18.219 mW | at most 19.0 mW |
+| mms_port_lp | SIGNOFF PASS, 28 checks; `--release` on the same build: SIGNOFF PASS, 29 checks | 18.219 mW | at most 19.0 mW |
 | mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | 190.12 mW | at most 195.0 mW |
 
 Every own check passed on both 2.0 levels in r43, the two proofs once their
