@@ -386,3 +386,9 @@ reason; the router's ``check_placement`` passes on the same database
 run is signed off. The surviving mutant inverts bit 0 of the receive
 FIFO's synchronized read pointer, which ``make rx-fifo-proof`` shows cannot
 reach a pin. The figures went into ``runs/signoff.csv``.
+
+``signoff run -j 6 --release`` on the same top build was stopped after 55
+minutes, before its DRC, constraint audit and mutants had ended, so that
+this checkout could land. By then 21 checks had passed, and placement had
+failed: under ``--release`` the listed ``tool:`` row counts as a failure, as
+in release run r38. The release run is to judge the top again.
