@@ -11,6 +11,10 @@ register and counter files and the register slices at the core-side pins.
 
 ![mms_top routed (run r33, rebuilt in release runs r34 and r38 and kept by release 1.1): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
 
+The routed 2.0 levels of development run r43 are pictured in
+[mms_top_routed_2.0.png](doc/images/mms_top_routed_2.0.png) and
+[mms_port_routed_2.0.png](doc/images/mms_port_routed_2.0.png).
+
 ## Targets and results
 
 The 1.1 column holds the figures of release run r38 and the 2.0 column those
