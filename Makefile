@@ -17,7 +17,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
-# Release 2.0 reads the patched copy of the RTL that 1.1 made, and its synthesis infers clock gates.
+# Release 2.0 reads rtl/, which holds the receive parser patch of 1.1, and its synthesis infers clock gates.
 DESIGN      := $(if $(filter 2.0,$(RELEASE)),_lp)
 PORT_RTL    := $(shell scripts/design_files.py designs/mms_port$(DESIGN).json files)
 PORT_RESETS := $(shell scripts/design_files.py designs/mms_port$(DESIGN).json resets)
@@ -26,7 +26,7 @@ TOP_RESETS  := $(shell scripts/design_files.py designs/mms_top$(DESIGN).json res
 BENCH_FILES := $(shell scripts/design_files.py designs/mms_top$(DESIGN).json bench)
 PORT_CONFIG := mms_port$(DESIGN)
 TOP_CONFIG  := mms_top$(DESIGN)
-RTL_READY   := $(if $(filter 2.0,$(RELEASE)),eco-rtl)
+RTL_READY   :=
 
 # Every stage reads a stamp that holds the sum of its inputs. stamp.sh rewrites a stamp only when
 # the sum changes, so a stage reruns on a change of content and never on the dates of a new checkout.
@@ -282,10 +282,10 @@ BENCH_TEST        ?= resets
 BENCH_NETLIST_RTL := $(if $(filter 1.1,$(RELEASE)),$(ECO_TOP_RTL),$(TOP_RTL)) $(BENCH_FILES)
 BENCH_NETLIST_OUT := $(LAYOUT_HOME)/bench_netlist
 
-bench-netlist: $(if $(filter 1.0,$(RELEASE)),,eco-rtl) $(call LAYOUT,mms_port)
+bench-netlist: $(if $(filter 1.1,$(RELEASE)),eco-rtl) $(call LAYOUT,mms_port)
 	tools/bench_netlist.sh $(BENCH_TEST) $(BENCH_NETLIST_OUT)/$(BENCH_TEST) $(PORT_ROUTED_V) -- $(BENCH_NETLIST_RTL)
 
-bench-netlist-test: $(if $(filter 1.0,$(RELEASE)),,eco-rtl) $(call LAYOUT,mms_port)
+bench-netlist-test: $(if $(filter 1.1,$(RELEASE)),eco-rtl) $(call LAYOUT,mms_port)
 	python3 tests/bench_netlist/run.py --test $(BENCH_TEST) --partition $(PORT_ROUTED_V) \
 	  --out $(BENCH_NETLIST_OUT)/tests $(BENCH_NETLIST_RTL)
 

@@ -1,22 +1,22 @@
 {
   "top": "mms_port",
   "files": [
-    "build/eco/rtl/mms_pkg.sv",
-    "build/eco/rtl/mms_sync2.sv",
-    "build/eco/rtl/mms_reset_sync.sv",
-    "build/eco/rtl/mms_clock_gate.sv",
-    "build/eco/rtl/mms_cdc_fifo.sv",
-    "build/eco/rtl/mms_crc32.sv",
-    "build/eco/rtl/mms_pcs_rx.sv",
-    "build/eco/rtl/mms_pcs_tx.sv",
-    "build/eco/rtl/mms_stream_reg.sv",
-    "build/eco/rtl/mms_exp_buffer.sv",
-    "build/eco/rtl/mms_rx_parse.sv",
-    "build/eco/rtl/mms_rx_align.sv",
-    "build/eco/rtl/mms_tx_merge.sv",
-    "build/eco/rtl/mms_tx_frame.sv",
-    "build/eco/rtl/mms_verify.sv",
-    "build/eco/rtl/mms_port.sv"
+    "rtl/mms_pkg.sv",
+    "rtl/mms_sync2.sv",
+    "rtl/mms_reset_sync.sv",
+    "rtl/mms_clock_gate.sv",
+    "rtl/mms_cdc_fifo.sv",
+    "rtl/mms_crc32.sv",
+    "rtl/mms_pcs_rx.sv",
+    "rtl/mms_pcs_tx.sv",
+    "rtl/mms_stream_reg.sv",
+    "rtl/mms_exp_buffer.sv",
+    "rtl/mms_rx_parse.sv",
+    "rtl/mms_rx_align.sv",
+    "rtl/mms_tx_merge.sv",
+    "rtl/mms_tx_frame.sv",
+    "rtl/mms_verify.sv",
+    "rtl/mms_port.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,12 +32,12 @@
   "bench": {
     "top": "mms_tb",
     "files": [
-      "build/eco/rtl/mms_sram_256x128.sv",
-      "build/eco/rtl/mms_sram_64x21.sv",
-      "build/eco/rtl/mms_clk_div2.sv",
-      "build/eco/rtl/mms_reasm.sv",
-      "build/eco/rtl/mms_regs.sv",
-      "build/eco/rtl/mms_top.sv",
+      "rtl/mms_sram_256x128.sv",
+      "rtl/mms_sram_64x21.sv",
+      "rtl/mms_clk_div2.sv",
+      "rtl/mms_reasm.sv",
+      "rtl/mms_regs.sv",
+      "rtl/mms_top.sv",
       "tb/mms_ref_pkg.sv",
       "tb/mms_tb.sv"
     ],
