@@ -1,9 +1,13 @@
 include tools/tools.mk
 
 # SETTINGS
-# make builds and judges release 2.0. RELEASE=1.1 or 1.0 takes the earlier releases' steps, which
-# keep their build folders apart from those of 2.0 under build/lp.
+# make builds and judges release 2.0 from rtl/. The steps of releases 1.0 and 1.1 (RELEASE=1.0 or
+# 1.1, with the 1.1 layout ECO and its RTL patch) stay below but run only at commit d575682, whose
+# rtl/ they were written for.
 RELEASE    ?= 2.0
+ifneq ($(RELEASE),2.0)
+$(error RELEASE=$(RELEASE): releases 1.0 and 1.1 build at commit d575682, with make signoff-$(RELEASE) there)
+endif
 BUILD_ROOT := $(abspath build)
 BUILD      := $(if $(filter 2.0,$(RELEASE)),$(BUILD_ROOT)/lp,$(BUILD_ROOT))
 # The sizing parameter follows the partition's RTL default unless make is given another
@@ -334,11 +338,10 @@ model:
 
 # SIGN-OFF
 # Every check at both levels, the partition first since the top takes its views. make signoff judges
-# release 2.0 from its own synthesis; the [frozen] tables of its configurations read the 1.1
-# partition DEF and the 1.0 top DEF that 1.1 kept, so those layouts are built first in their own
-# folders. signoff-1.1 and signoff-1.0 judge the earlier releases with their own steps.
-.PHONY: signoff-release signoff-1.1 signoff-1.0 frozen-starts
-SIGNOFF_STEPS_2.0   := frozen-starts all mms_port-gds mms_port-views mms_top-gds mms_top-views
+# release 2.0 from its own synthesis. The [frozen] tables of its configurations read the outline and
+# pins of the 1.1 partition and of the 1.0 top that 1.1 kept, from tests/fixtures/frozen.
+.PHONY: signoff-release
+SIGNOFF_STEPS_2.0   := all mms_port-gds mms_port-views mms_top-gds mms_top-views
 SIGNOFF_STEPS_1.1   := all mms_port-gds mms_top-gds eco-synth mms_port-eco-gds mms_port-eco-views mms_top-eco-gds \
   mms_top-eco-views
 SIGNOFF_STEPS_1.0   := all mms_port-gds mms_port-views mms_top-gds
@@ -348,19 +351,12 @@ SIGNOFF_CONFIGS_1.0 := mms_port mms_top
 
 signoff:
 	$(MAKE) RELEASE=2.0 signoff-release
-signoff-1.1:
-	$(MAKE) RELEASE=1.1 signoff-release
-signoff-1.0:
-	$(MAKE) RELEASE=1.0 signoff-release
 
 signoff-release: $(SIGNOFF_STEPS_$(RELEASE))
 	for config in $(SIGNOFF_CONFIGS_$(RELEASE)); do \
 	  $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$$config.toml || exit 1; \
 	done
 	$(MAKE) own-checks
-
-frozen-starts:
-	$(MAKE) RELEASE=1.1 mms_port-eco mms_top-final
 
 # The project's own layout checks on both routed levels. Each goes on after a failure, so that
 # every figure is measured, and the target fails if any of them failed.

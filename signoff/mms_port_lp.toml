@@ -103,6 +103,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # A new base-layer revision of the 1.1 function, with clock gates that synthesis infers. Integration
 # already holds 1.1's outline and pins, so they are kept against its routed DEF.
 [frozen]
-start = "build/eco/mms_port/results/asap7/mms_port/base/6_final.def"
+start = "tests/fixtures/frozen/mms_port_1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the partition out again with clock gates, inside the outline and on the pins of release 1.1"

@@ -85,6 +85,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # A new base-layer revision of the 1.1 function, with clock gates that synthesis infers. Integration
 # already holds the top's outline and pins from 1.1, whose layout is that of 1.0.
 [frozen]
-start = "build/mms_top/results/asap7/mms_top/base/6_final.def"
+start = "tests/fixtures/frozen/mms_top_1.0.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the top out again with clock gates, inside the outline and on the pins of release 1.1"
