@@ -215,10 +215,8 @@ testbench uses, with every clock running:
 Streams and AXI4-Lite
 ---------------------
 
-The core-side streams are valid/ready streams of 16-byte words, described in
-:doc:`interface`, Streams. A word that is offered stays offered and
-unchanged until it is taken, and every word but a frame's end word carries
-16 bytes. Frames carry 60 to 2,000 bytes without FCS. ``p<N>_tx_exp_*``,
+The core-side streams are valid/ready streams of 16-byte words, with the
+rules and frame sizes of :doc:`interface`, Streams. ``p<N>_tx_exp_*``,
 ``p<N>_tx_pre_*`` and ``p<N>_hold_req`` enter the partitions without a
 register at the top, so their input budget is met at the partition's edge
 register after the top's wire. A source must send each transmit frame's

@@ -26,10 +26,11 @@ Rules for both directions:
 
 * A word that is offered stays offered, unchanged, until it is taken.
 * Every word but a frame's end word carries 16 bytes. A one-word frame has
-  ``start`` and ``end`` together (not possible at 60 bytes or more, but
-  allowed).
+  ``start`` and ``end`` together.
 * ``error`` is 0 on every word but the end word.
-* Frames carry 60 to 2,000 bytes and no FCS.
+* Good frames carry 60 to 2,000 bytes and no FCS. A transmit source never
+  sends a shorter frame, and the result on the line of one that does is not
+  defined. A frame ended with ``error`` on a receive stream can be shorter.
 * A receiver discards a frame left open by a core reset: after a reset of the
   sender's domain, the next word it takes must be a start.
 
@@ -105,7 +106,10 @@ cfg_pre_enable              1     in  CONTROL bit 0
 cfg_verify_disable          1     in  CONTROL bit 1
 cfg_verify_time             16    in  VERIFY_TIME
 stat_verify_status          3     out verification status code
-stat_pre_active             1     out preemption active
+stat_pre_active             1     out preemption active as the merge uses it
+                                      (the shadow flag, which follows the
+                                      flag only while no frame started with
+                                      SMD-S is open)
 stat_*                      1     out one-cycle counter events
 scan_in, scan_out           4     i/o chains 0 to 3 of the partition
 =========================== ===== === =======================================

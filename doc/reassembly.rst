@@ -101,9 +101,8 @@ back and the rest of the frame is discarded up to its verdict. The
 descriptor store is full when a good verdict finds 64 descriptors in use,
 counting the commit queue, the ring and a fetch in flight, so a commit never
 finds the ring full. Each counter pulses for one cycle, in the cycle after
-the verdict. The partition abandons frames past 2,000 bytes
-(:doc:`specification`), so truncation here is a backstop that traffic from
-the pins does not reach.
+the verdict. Frames past 2,000 bytes arrive whole from the partition and
+are truncated here.
 
 Commit
 ------
@@ -259,8 +258,8 @@ Counterexamples and bench cases
 Each alternative below was run at 6 words and 3 slots as a copy of the model
 with the one change named. The first seven fail, and each failing case is a
 bench case. Cases with one-word frames cannot be driven from the pins, where
-frames carry 60 to 2,000 bytes, so they need words placed on ``rx_frag_`` of
-one port.
+good frames carry 60 to 2,000 bytes and every frame spans two PCS words or
+more on the line, so they need words placed on ``rx_frag_`` of one port.
 
 .. list-table::
    :header-rows: 1

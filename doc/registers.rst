@@ -26,7 +26,11 @@ offset         name          access   reset        content
                                                    of 1,024 core cycles (12,207,
                                                    about 10 ms), bits 31:16 read 0
 0x00C          STATUS        RO       \-           bits 2:0 verification status,
-                                                   bit 3 preemption active, other
+                                                   bit 3 preemption active as the
+                                                   merge uses it (the shadow
+                                                   flag, which follows the flag
+                                                   only while no frame started
+                                                   with SMD-S is open), other
                                                    bits read 0
 0x100 to 0x13C counters      RO,      0            32-bit event counters, listed
                              write                 below
@@ -209,6 +213,8 @@ Power-up
    the latest, whatever state the flops start in, and the core side holds
    the cfg flops in reset from the fourth. The AXI outputs are therefore 0
    by the sixth core edge of the reset, as after any other fall of the pin.
+   ``cfg_phase`` marks the rising edges of ``cfg_clk`` from the core cycle
+   that ends on the fifth core edge of the power-up reset.
    An earlier divider stopped ``cfg_clk`` during the reset; from some
    power-up states it stopped before any edge, and the AXI outputs kept
    their power-up values until the first enabled edge after the reset (see

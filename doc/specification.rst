@@ -112,7 +112,7 @@ Frame and fragment sizes
 
 Sizes below are data bytes, without header and check sequence.
 
-* A frame on a core-side stream carries 60 to 2,000 bytes
+* A good frame on a core-side stream carries 60 to 2,000 bytes
   (``MIN_FRAME_BYTES``, ``MAX_FRAME_BYTES``). The block adds and strips the
   FCS, so the streams never carry it.
 * Every fragment carries at least 60 bytes (section 5.1 of the thesis: each
@@ -133,9 +133,12 @@ be the largest gap of at most 12 that puts ``/S/`` on an 8-byte boundary.
 If ``d + 12 - g_low <= 7`` the gap is ``g_low`` and ``d`` grows by
 ``12 - g_low``. Otherwise the gap is ``g_low + 8`` and ``d`` shrinks by
 ``g_low - 4``. The gap is never below 5. If the next packet is not ready
-when the rule would start it, the line idles and ``d`` returns to 0. Every packet kind follows the same
-rule, and the gap between the fragments of a preempted frame and an express
-frame is not shortened. The receiver accepts any gap of one byte or more.
+when the rule would start it, the line idles and the packet later takes the
+planned lane and ``d``, except a planned start in lane 8 of the ``/T/`` word,
+which becomes a start in lane 0 of a later word with ``d`` = 0. Every packet
+kind follows the same rule, and the gap between the fragments of a preempted
+frame and an express frame is not shortened. The receiver accepts any gap of
+one byte or more.
 
 Transmit
 --------
@@ -196,11 +199,13 @@ cycle in which it allows a cut is the one that is taken.
 Hold
 ~~~~
 
-``hold_req`` has an effect only while preemption is active. While it is 1,
-no preemptable frame or continuation starts, and an open preemptable frame
-is cut at the first point that the rule allows (if none comes, the frame
-ends normally). Express frames, respond and verify packets go out as usual.
-``TX_HOLDS`` counts each rise of ``hold_req`` while preemption is active.
+``hold_req`` has an effect only while the merge's shadow flag is set, so a
+preempted frame that is held when preemption stops waits until ``hold_req``
+falls. While it is 1, no preemptable frame or continuation starts, and an
+open preemptable frame is cut at the first point that the rule allows (if
+none comes, the frame ends normally). Express frames, respond and verify
+packets go out as usual.
+``TX_HOLDS`` counts each rise of ``hold_req`` while the shadow flag is set.
 When preemption is not active, express frames only win at frame boundaries.
 
 Express cut bound
@@ -306,6 +311,9 @@ SMD-C with no preemptable frame   packet discarded, ``RX_SMD_ERRORS``
 open
 ================================= =========================================
 
+A packet discarded as an SMD error leaves an open preemptable frame as it
+was.
+
 Receive processing does not depend on the configuration: both classes are
 always accepted.
 
@@ -388,9 +396,12 @@ Short and damaged packets
 
 * An express frame under 60 bytes is delivered with ``error`` and counted in
   ``RX_EXP_ERRORS``. The 60-byte minimum applies to good frames only.
-* A frame ended with ``error`` carries its data up to the damage (the byte
-  before ``/E/``, a new ``/S/`` or the cut). The rest of its end word is not
-  frame data.
+* A frame ended with ``error`` by the line (``/E/`` or another control
+  character, or a new ``/S/`` before ``/T/``) carries the received data
+  unchanged up to 8 bytes before the damage. What follows, and so its
+  length, is not defined. A frame ended by a cut (overflow, receive reset,
+  2,000 bytes) carries its data up to the cut, and the rest of its end word
+  is not frame data.
 * A preemptable fragment under 60 bytes fails its check. ``/E/``, a control
   character other than the four, a missing ``/T/`` or a runt fragment ends
   the preemptable frame as bad and counts in ``RX_PRE_FCS_ERRORS``.
@@ -443,9 +454,11 @@ Verification restarts from the beginning on a receive reset (link failure),
 when ``pre_enable`` rises, and when ``verify_disable`` falls.
 
 A good verify packet received while ``pre_enable`` is 1 is answered with one
-respond packet, whatever the verification status. Verify and respond packets
-are sent between packets, never while a preemptable frame is open, after any
-waiting express frame.
+respond packet, whatever the verification status, unless ``pre_enable`` falls
+before that packet starts. Verify packets that arrive before the respond
+packet starts are all answered by it. Verify and respond packets are sent
+between packets, never while a preemptable frame is open, after any waiting
+express frame.
 
 Clocks
 ------
