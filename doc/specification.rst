@@ -282,9 +282,13 @@ frame the same way if its FIFO runs empty before the merge's threshold acts
 unit wrote the ``/E/``. A frame ended by that safety net also counts in its
 frame counter, since the merge had issued it whole.
 
-A preempted frame whose stream starts a new frame instead of going on is
-abandoned, and counts in ``TX_DISCARDS``. Its partner sees an assembly
-error when the next SMD-S arrives.
+A frame whose stream starts a new frame before the frame's end word is
+ended the same way as soon as the new start word is at the head of the
+merge's buffer (or earlier, by the gap rule above), and counts once in
+``TX_ABORTS``. The new frame is kept and goes out whole. A cut leaves at
+least 60 bytes of the frame queued, so a preempted frame is always continued
+first and is ended in its continuation. The partner receives the ``/E/`` and
+ends the frame as bad, so no SMD-S reaches it while the frame is open.
 
 Receive
 -------

@@ -199,7 +199,7 @@ Gaps, errors and resets
   in flight is 4 or less, the merge issues ``/E/`` in lane 0 and ``/T/`` in
   lane 1, counts ``TX_ABORTS`` and drops the rest of that input frame. A start
   word where a continuation word is expected ends the packet the same way at
-  once.
+  once, and the new frame that it starts is kept.
 * A word outside a frame that is not a start is dropped, and each run of such
   words counts once in ``TX_DISCARDS``, on its first word.
 * While ``tx_abort`` is 1 both streams are taken and dropped, the buffers,
@@ -232,8 +232,6 @@ less detail.
   by a transmit reset is still counted.
 * The shadow flag loads whenever no frame started with SMD-S is open. A frame
   started with SFD does not hold it.
-* A preempted frame whose next input word is a new start is closed and counts
-  in ``TX_ABORTS``. The receiver then sees SMD-S with a frame open.
 * A start in lane 8 of the word that holds an error end or a gap abort is not
   placed, so such a gap can be 8 bytes longer than the rule.
 * ``mms_verify`` reports *verifying* from the restart on, before the first

@@ -976,8 +976,10 @@ module mms_tx_merge #(
   assign pre_consume = issue && (word == WORD_START_LO || word == WORD_DATA) && data_kind == KIND_PRE;
   assign consume_end = (word == WORD_START_LO || word == WORD_DATA) && head_end;
   assign term_now = consume_end && head_tpos < 6'd16;
-  assign exp_abort_line = issue && word == WORD_ABORT && kind_q == KIND_EXP;
-  assign pre_abort_line = issue && word == WORD_ABORT && kind_q == KIND_PRE;
+  // Only a gap abort ends the input frame. After an abort for a start at the head, the frame
+  // open at the input is the new one, and it is kept.
+  assign exp_abort_line = issue && word == WORD_ABORT && kind_q == KIND_EXP && !exp_head_valid;
+  assign pre_abort_line = issue && word == WORD_ABORT && kind_q == KIND_PRE && !pre_head_valid;
   assign exp_fcs_release = issue && ((word == WORD_TAIL && kind_q == KIND_EXP) || (term_now && data_kind == KIND_EXP));
   assign pre_fcs_release = issue && ((word == WORD_TAIL && kind_q == KIND_PRE) || (term_now && data_kind == KIND_PRE));
 

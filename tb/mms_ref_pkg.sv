@@ -215,6 +215,7 @@ package mms_ref_pkg;
     bit error;              // transmit source marks its end word with error
     int gap_after = -1;     // transmit source drops valid after this many words
     int gap_cycles;
+    int give_up = -1;       // transmit source starts its next frame after this many words, with no end word
     bit may_drop;           // expected outcome may be a missing frame
     bit may_error;          // or a frame ended with error that holds a prefix
     bit must_error;
@@ -1290,7 +1291,7 @@ package mms_ref_pkg;
       end
       if (!stray) words_taken++;
       word++;
-      if (word >= current.words()) begin
+      if (word >= current.words() || word == current.give_up) begin
         current = null;
         stray = 0;
       end

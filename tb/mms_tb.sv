@@ -2336,6 +2336,51 @@ module mms_tb;
     finish_checks();
   endtask
 
+  // RESTART INSIDE A FRAME
+
+  // The source gives frame A up after some words and starts frame B 0 to 40 cycles later. A ends
+  // with /E/ in lane 0 and counts in TX_ABORTS, and B must go out whole. On a preemptable stream an
+  // express frame arrives while A is taken, so A may be cut first.
+  task automatic restart_cases(int p, bit express, int trials);
+    repeat (trials) begin
+      frame_c first;
+      frame_c second;
+      int taken;
+      first = tx_frame(p, express, tx_rng[p].range(1000, 2000));
+      first.give_up = tx_rng[p].chance(50) ? tx_rng[p].range(5, 16) : tx_rng[p].range(17, first.words() - 1);
+      first.abort_expected = 1;
+      second = tx_frame(p, express, tx_rng[p].range(MIN_FRAME_BYTES, MAX_FRAME_BYTES));
+      second.gap_after = 0;
+      second.gap_cycles = tx_rng[p].range(0, 40);
+      send_tx(p, first);
+      send_tx(p, second);
+      if (!express) begin
+        taken = tx_rng[p].range(1, first.give_up);
+        while (!first.started) @(posedge core_clk);
+        while (pre_source[p].words_taken < first.global_word + taken) @(posedge core_clk);
+        send_tx(p, tx_frame(p, 1, 64));
+      end
+      wait_transmit_idle(p);
+    end
+  endtask
+
+  task automatic test_restart();
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+    join
+    fork
+      restart_cases(0, 0, 10);
+      restart_cases(1, 0, 10);
+      restart_cases(2, 1, 10);
+      restart_cases(3, 1, 10);
+    join
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
   // RUN
 
   initial begin
@@ -2351,6 +2396,7 @@ module mms_tb;
       "stalls":    seed = 7;
       "registers": seed = 8;
       "config_resets": seed = 9;
+      "restart":   seed = 10;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2366,6 +2412,7 @@ module mms_tb;
       "stalls":    test_stalls();
       "registers": test_registers();
       "config_resets": test_config_resets();
+      "restart":   test_restart();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
