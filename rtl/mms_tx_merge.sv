@@ -141,6 +141,7 @@ module mms_tx_merge #(
   logic   exp_abort_line;
   logic   pre_abort_line;
   logic   tx_abort_q;
+  logic   active_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +195,7 @@ module mms_tx_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-    end else if (!(pre_open_q && pre_smd_q)) begin
+    end else if (active_load) begin
       active_q <= preempt_allowed;
     end
   end
@@ -1196,6 +1197,17 @@ module mms_tx_merge #(
       end
     end
   end
+
+  // SHADOW LOAD
+  // The shadow loads at the edge that closes an SMD-S frame, because the next start can be issued
+  // in the very next cycle, and never at the edge that opens one.
+  logic smd_opening;
+  logic smd_closing;
+
+  assign smd_opening = issue && starting && next_kind_q == KIND_PRE && !next_continue_q && active_q;
+  assign smd_closing = tx_abort || pre_abandon
+                    || (issue && ((consume_end && data_kind == KIND_PRE) || (word == WORD_ABORT && kind_q == KIND_PRE)));
+  assign active_load = smd_closing || !((pre_open_q && pre_smd_q) || smd_opening);
 
   // PREEMPTABLE FRAME UPDATE
   always_ff @(posedge clk) begin

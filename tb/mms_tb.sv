@@ -2381,6 +2381,68 @@ module mms_tb;
     check_all_counters();
   endtask
 
+  // PREEMPTION FLAG CHANGE
+
+  // Frame A is cut, and preemption stops while it waits for its continuation. Frame B, right behind A,
+  // starts after the change and must go with SFD. Preemption starts again while B is open, and frame C,
+  // right behind B, must go with SMD-S.
+  task automatic flag_rounds(int p, int rounds);
+    repeat (rounds) begin
+      frame_c first;
+      frame_c second;
+      frame_c third;
+      int fragments;
+      int frames;
+      configure_active(p);
+      fragments = monitor[p].sent[TX_FRAGMENTS];
+      frames = monitor[p].sent[TX_PRE_FRAMES];
+      send_tx(p, tx_frame(p, 0, tx_rng[p].range(MIN_FRAME_BYTES, 200)));
+      first = tx_frame(p, 0, 1400);
+      second = tx_frame(p, 0, tx_rng[p].range(600, 800));
+      third = tx_frame(p, 0, tx_rng[p].range(200, 800));
+      send_tx(p, first);
+      send_tx(p, second);
+      send_tx(p, third);
+
+      // Preemption stops
+      while (!first.started) @(posedge core_clk);
+      while (pre_source[p].words_taken < first.global_word + tx_rng[p].range(10, 16)) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 64));
+      while (!exp_source[p].idle()) @(posedge core_clk);
+      set_control(p, 0, 1);
+      pre_active[p] = 0;
+      if (pre_source[p].words_taken + 8 > first.global_word + first.words())
+        fail($sformatf("port %0d: preemption stopped too late in %s", p, first.name()));
+      while (monitor[p].exp_q.size() > 0) @(posedge core_clk);
+      monitor[p].pre_mode = 0;
+
+      // Preemption starts again
+      while (!second.started) @(posedge core_clk);
+      while (pre_source[p].words_taken < second.global_word + 8) @(posedge core_clk);
+      set_control(p, 1, 1);
+      pre_active[p] = 1;
+      if (pre_source[p].words_taken + 4 > second.global_word + second.words())
+        fail($sformatf("port %0d: preemption started too late in %s", p, second.name()));
+      while (monitor[p].sent[TX_PRE_FRAMES] < frames + 3) @(posedge core_clk);
+      monitor[p].pre_mode = 1;
+      wait_transmit_idle(p);
+      if (monitor[p].sent[TX_FRAGMENTS] == fragments) fail($sformatf("port %0d: %s was not cut", p, first.name()));
+    end
+  endtask
+
+  task automatic test_flag_change();
+    start_up();
+    fork
+      flag_rounds(0, 8);
+      flag_rounds(1, 8);
+      flag_rounds(2, 8);
+      flag_rounds(3, 8);
+    join
+    drain(6000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
   // RUN
 
   initial begin
@@ -2397,6 +2459,7 @@ module mms_tb;
       "registers": seed = 8;
       "config_resets": seed = 9;
       "restart":   seed = 10;
+      "flag_change": seed = 11;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2413,6 +2476,7 @@ module mms_tb;
       "registers": test_registers();
       "config_resets": test_config_resets();
       "restart":   test_restart();
+      "flag_change": test_flag_change();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
