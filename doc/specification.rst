@@ -436,7 +436,10 @@ disabled    4      ``verify_disable`` is 1 (and ``pre_enable`` is 1)
 
 Verification starts when ``pre_enable`` is 1 and ``verify_disable`` is 0.
 The status reads verifying from that moment. A verify packet is sent, and the timer waits ``VERIFY_TIME`` units of 1,024
-core cycles from the packet's ``/T/`` leaving the merge. A respond packet
+core cycles from the packet's ``/T/`` leaving the merge. A running timer
+compares its count with the current ``VERIFY_TIME``, so a new value acts on
+the wait in progress, and one that the count has already reached ends it at
+once. A respond packet
 received while verifying is success. At time-out another verify packet is
 sent, up to three in all (``VERIFY_LIMIT``), and then the status is failed.
 Verification restarts from the beginning on a receive reset (link failure),

@@ -59,14 +59,15 @@ module mms_verify (
 
   // TIMER
   // VERIFY_TIME units of 1,024 core cycles from the verify packet's /T/ leaving the merge
-  // The compare is registered, so time-out comes one cycle after the count is reached
+  // The compare is registered, so time-out comes one cycle after the count is reached. It is a bound
+  // rather than an equality, so a VERIFY_TIME written below the running count ends the wait at once.
   logic expired_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expired_q <= 1'b0;
     end else begin
-      expired_q <= timer_run_q && !verify_sent && units_q == cfg_verify_time;
+      expired_q <= timer_run_q && !verify_sent && units_q >= cfg_verify_time;
     end
   end
 

@@ -1221,6 +1221,62 @@ module mms_tb;
     check_all_counters();
   endtask
 
+  // VERIFY_TIME lowered below the count of a running timer: the next verify packet goes out at once
+  task automatic verify_time_lowered(int p);
+    int first_time;
+    int lowered;
+    real unit;
+    real written_at;
+    real wait_ns;
+    real interval;
+    monitor[p].pre_mode = 0;
+    unit = VERIFY_TICK_CYCLES * core_period_ns;
+    first_time = tx_rng[p].range(4, 6);
+    lowered = tx_rng[p].range(1, 2);
+    write_ok(p, ADDRESS_VERIFY_TIME, first_time);
+    set_control(p, 1, 0);
+    wait_verify_packets(p, 1, 400);
+
+    // Written between the new value and the old one, in hundredths of a unit
+    wait_ns = unit * tx_rng[p].range(100 * lowered + 20, 100 * first_time - 60) / 100.0;
+    #(monitor[p].verify_times[0] + wait_ns - $realtime);
+    written_at = $realtime;
+    note($sformatf("port %0d: VERIFY_TIME %0d lowered to %0d %0.2f units after the first verify packet", p,
+                   first_time, lowered, wait_ns / unit));
+    write_ok(p, ADDRESS_VERIFY_TIME, lowered);
+    wait_verify_packets(p, 2, 400);
+    if (monitor[p].verify_times.size() >= 2) begin
+      if (monitor[p].verify_times[1] < written_at || monitor[p].verify_times[1] > $realtime)
+        fail($sformatf("port %0d: second verify packet at %0.1f ns, VERIFY_TIME written from %0.1f ns", p,
+                       monitor[p].verify_times[1], written_at));
+    end
+
+    // The new value holds for the next wait too, then verification fails
+    wait_verify_packets(p, 3, int'(1.5 * lowered * VERIFY_TICK_CYCLES));
+    if (monitor[p].verify_times.size() >= 3) begin
+      interval = monitor[p].verify_times[2] - monitor[p].verify_times[1];
+      if (interval < lowered * unit || interval > lowered * unit + 150.0)
+        fail($sformatf("port %0d: verify packets %0.1f ns apart, timer is %0.1f ns", p, interval, lowered * unit));
+    end
+    repeat (int'((lowered + 0.3) * VERIFY_TICK_CYCLES)) @(posedge core_clk);
+    wait_status(p, 3, 0, 200);
+    if (monitor[p].verify_times.size() != VERIFY_LIMIT)
+      fail($sformatf("port %0d: %0d verify packets after failure", p, monitor[p].verify_times.size()));
+  endtask
+
+  task automatic test_verify_time();
+    start_up();
+    fork
+      verify_time_lowered(0);
+      verify_time_lowered(1);
+      verify_time_lowered(2);
+      verify_time_lowered(3);
+    join
+    drain(3000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
 
   // RESETS
 
@@ -2351,6 +2407,7 @@ module mms_tb;
       "stalls":    seed = 7;
       "registers": seed = 8;
       "config_resets": seed = 9;
+      "verify_time": seed = 10;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2366,6 +2423,7 @@ module mms_tb;
       "stalls":    test_stalls();
       "registers": test_registers();
       "config_resets": test_config_resets();
+      "verify_time": test_verify_time();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
