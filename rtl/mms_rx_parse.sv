@@ -280,7 +280,8 @@ module mms_rx_parse (
 
   // STAGE 3: PACKET TRACKING
   // A word whose packet runs on is held until the next word is in stage 1, because a /T/ in lanes 0 to 4
-  // there moves the check sequence and the packet end into this word. The FIFO is still read every cycle.
+  // there moves the check sequence and the packet end into this word, or marks a packet that starts in
+  // this word as too short. The FIFO is still read every cycle.
   logic        open_q;
   logic        tail_q;                 // data and check done, the /T/ comes in the next word
   logic        kind_express_q;
@@ -350,12 +351,12 @@ module mms_rx_parse (
 
   // Packet starting in the word
   assign new_start   = start0 || start8;
-  assign tiny        = start0 && (dec_term_q || in_near_found_q);
+  assign tiny        = (start0 && dec_term_q) || (new_start && in_near_found_q);
   assign new_express = dec_express_q && !tiny;
   assign new_preempt = (dec_first_q || dec_cont_q) && !tiny;
   assign new_vr      = (dec_verify_q || dec_respond_q) && !tiny;
 
-  assign need_next   = dec_valid_q && (old_runs || (start0 && !dec_term_q));
+  assign need_next   = dec_valid_q && (old_runs || (start0 && !dec_term_q) || start8);
   assign hold        = need_next && !in_valid_q;
   assign take        = dec_valid_q && !hold && !rx_reset;
   assign dec_advance = !(dec_valid_q && hold);

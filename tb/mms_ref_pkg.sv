@@ -300,6 +300,8 @@ package mms_ref_pkg;
     frame_c frame;
     longint first_word;
     longint last_word;
+    longint start_at;       // line positions of /S/ and /T/, less the all-idle words inside
+    longint terminate_at;
   endclass
 
   function automatic packet_c data_packet(frame_c frame, int first, int count, bit [55:0] header, bit [31:0] check);
@@ -399,6 +401,7 @@ package mms_ref_pkg;
       end
 
       packet.first_word = pushed / 16;
+      packet.start_at = pushed;
       put(LANE_START);
       for (int i = 0; i < 7; i++) put({1'b0, packet.header[8*i +: 8]});
       idle_left = packet.idle_words;
@@ -409,6 +412,7 @@ package mms_ref_pkg;
         end
         put(i == packet.error_at ? LANE_ERROR : {1'b0, packet.body[i]});
       end
+      packet.terminate_at = pushed - 16 * (packet.idle_words - idle_left);
       if (packet.terminated) put(LANE_TERMINATE);
       else while (pushed % 8 != 0) put({1'b0, pad_value});
       last_open = !packet.terminated;
@@ -470,6 +474,10 @@ package mms_ref_pkg;
       int size;
       bit bad;
       kind_t kind;
+      if (too_short(packet)) begin
+        counters[RX_SMD_ERRORS]++;
+        return;
+      end
       kind = classify(packet.header, index, count);
       bad = packet.error_at >= 0 || !packet.terminated;
       size = packet.body.size();
@@ -535,6 +543,16 @@ package mms_ref_pkg;
 
         default: ;
       endcase
+    endfunction
+
+    // /T/ in the start word or in lanes 0 to 4 of the next
+    function bit too_short(packet_c packet);
+      longint start_word;
+      longint terminate_word;
+      if (!packet.terminated) return 0;
+      start_word = packet.start_at / 16;
+      terminate_word = packet.terminate_at / 16;
+      return terminate_word == start_word || (terminate_word == start_word + 1 && packet.terminate_at % 16 <= 4);
     endfunction
 
     function bit [31:0] check_of(packet_c packet);

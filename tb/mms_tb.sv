@@ -1760,6 +1760,87 @@ module mms_tb;
     check_all_counters();
   endtask
 
+  // SHORT PACKETS
+
+  typedef struct {
+    int kind;
+    int lane;
+    int bytes;
+  } short_case_t;
+
+  // Kind 0 to 4: SFD, SMD-S, SMD-V, SMD-R, SMD-C with the count that the open frame expects
+  function automatic packet_c short_packet(int p, int kind, int lane, int bytes, int index, int count);
+    packet_c packet;
+    packet = new;
+    case (kind)
+      0: packet.header = header_express();
+      1: packet.header = header_start(rx_rng[p].range(0, 3));
+      2: packet.header = header_verify();
+      3: packet.header = header_respond();
+      default: packet.header = header_continue(index, count);
+    endcase
+    repeat (bytes) packet.body.push_back(8'(rx_rng[p].next()));
+    packet.start_lane = lane;
+    return packet;
+  endfunction
+
+  // Each case goes between two fragments of an open preemptable frame, which must arrive whole
+  task automatic short_start_cases(int p, short_case_t cases[$]);
+    while (cases.size() > 0) begin
+      frame_c frame;
+      packet_c packets[$];
+      int cuts[$];
+      int at;
+      int index;
+      frame = rx_frame(p, 0, rx_rng[p].range(400, 1200));
+      at = 0;
+      while (frame.data.size() - at >= 124 && cuts.size() < 3) begin
+        at = 8 * rx_rng[p].range((at + 64 + 7) / 8, (at + 64 + 7) / 8 + 20);
+        if (at > frame.data.size() - 60) break;
+        cuts.push_back(at);
+      end
+      pre_packets(p, frame, cuts, packets);
+      index = (partner_index[p] + 3) % 4;
+      foreach (packets[k]) begin
+        if (k > 0) begin
+          repeat (rx_rng[p].range(1, 3)) begin
+            short_case_t pick;
+            if (cases.size() == 0) break;
+            pick = cases.pop_front();
+            send_rx(p, short_packet(p, pick.kind, pick.lane, pick.bytes, index, (k - 1) % 4));
+          end
+          if (rx_rng[p].chance(30)) send_rx(p, rx_express(p, rx_rng[p].range(60, 200)));
+        end
+        send_rx(p, packets[k]);
+      end
+    end
+  endtask
+
+  // A packet whose /T/ lies in lanes 0 to 4 of the word after its start is an SMD error, with /S/ in lane 8
+  // (0 to 4 data bytes) as in lane 0 (8 to 12), and a lane 0 start with its /T/ in the start word too
+  task automatic test_short_start8();
+    short_case_t cases[$];
+    short_case_t shares [PORTS][$];
+    start_up();
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int bytes = 0; bytes <= 4; bytes++) cases.push_back('{kind, 8, bytes});
+      for (int bytes = 0; bytes <= 12; bytes++) cases.push_back('{kind, 0, bytes});
+    end
+    for (int i = cases.size() - 1; i > 0; i--) begin
+      int j;
+      short_case_t swap;
+      j = rng.range(0, i);
+      swap = cases[i];
+      cases[i] = cases[j];
+      cases[j] = swap;
+    end
+    foreach (cases[i]) shares[i % PORTS].push_back(cases[i]);
+    for (int p = 0; p < PORTS; p++) short_start_cases(p, shares[p]);
+    drain(20000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
   // STALLS
 
   // rx_exp_ready low 8 cycles in every 24, all frames arrive
@@ -2408,6 +2489,7 @@ module mms_tb;
       "registers": seed = 8;
       "config_resets": seed = 9;
       "verify_time": seed = 10;
+      "short_start8": seed = 11;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2424,6 +2506,7 @@ module mms_tb;
       "registers": test_registers();
       "config_resets": test_config_resets();
       "verify_time": test_verify_time();
+      "short_start8": test_short_start8();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
