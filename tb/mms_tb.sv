@@ -1221,6 +1221,62 @@ module mms_tb;
     check_all_counters();
   endtask
 
+  // VERIFY_TIME lowered below the count of a running timer: the next verify packet goes out at once
+  task automatic verify_time_lowered(int p);
+    int first_time;
+    int lowered;
+    real unit;
+    real written_at;
+    real wait_ns;
+    real interval;
+    monitor[p].pre_mode = 0;
+    unit = VERIFY_TICK_CYCLES * core_period_ns;
+    first_time = tx_rng[p].range(4, 6);
+    lowered = tx_rng[p].range(1, 2);
+    write_ok(p, ADDRESS_VERIFY_TIME, first_time);
+    set_control(p, 1, 0);
+    wait_verify_packets(p, 1, 400);
+
+    // Written between the new value and the old one, in hundredths of a unit
+    wait_ns = unit * tx_rng[p].range(100 * lowered + 20, 100 * first_time - 60) / 100.0;
+    #(monitor[p].verify_times[0] + wait_ns - $realtime);
+    written_at = $realtime;
+    note($sformatf("port %0d: VERIFY_TIME %0d lowered to %0d %0.2f units after the first verify packet", p,
+                   first_time, lowered, wait_ns / unit));
+    write_ok(p, ADDRESS_VERIFY_TIME, lowered);
+    wait_verify_packets(p, 2, 400);
+    if (monitor[p].verify_times.size() >= 2) begin
+      if (monitor[p].verify_times[1] < written_at || monitor[p].verify_times[1] > $realtime)
+        fail($sformatf("port %0d: second verify packet at %0.1f ns, VERIFY_TIME written from %0.1f ns", p,
+                       monitor[p].verify_times[1], written_at));
+    end
+
+    // The new value holds for the next wait too, then verification fails
+    wait_verify_packets(p, 3, int'(1.5 * lowered * VERIFY_TICK_CYCLES));
+    if (monitor[p].verify_times.size() >= 3) begin
+      interval = monitor[p].verify_times[2] - monitor[p].verify_times[1];
+      if (interval < lowered * unit || interval > lowered * unit + 150.0)
+        fail($sformatf("port %0d: verify packets %0.1f ns apart, timer is %0.1f ns", p, interval, lowered * unit));
+    end
+    repeat (int'((lowered + 0.3) * VERIFY_TICK_CYCLES)) @(posedge core_clk);
+    wait_status(p, 3, 0, 200);
+    if (monitor[p].verify_times.size() != VERIFY_LIMIT)
+      fail($sformatf("port %0d: %0d verify packets after failure", p, monitor[p].verify_times.size()));
+  endtask
+
+  task automatic test_verify_time();
+    start_up();
+    fork
+      verify_time_lowered(0);
+      verify_time_lowered(1);
+      verify_time_lowered(2);
+      verify_time_lowered(3);
+    join
+    drain(3000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
 
   // RESETS
 
@@ -1701,6 +1757,87 @@ module mms_tb;
     for (int p = 0; p < PORTS; p++)
       if (monitor[p].respond_times.size() != (p == 3 ? 1 : 0))
         fail($sformatf("port %0d: %0d respond packets sent", p, monitor[p].respond_times.size()));
+    check_all_counters();
+  endtask
+
+  // SHORT PACKETS
+
+  typedef struct {
+    int kind;
+    int lane;
+    int bytes;
+  } short_case_t;
+
+  // Kind 0 to 4: SFD, SMD-S, SMD-V, SMD-R, SMD-C with the count that the open frame expects
+  function automatic packet_c short_packet(int p, int kind, int lane, int bytes, int index, int count);
+    packet_c packet;
+    packet = new;
+    case (kind)
+      0: packet.header = header_express();
+      1: packet.header = header_start(rx_rng[p].range(0, 3));
+      2: packet.header = header_verify();
+      3: packet.header = header_respond();
+      default: packet.header = header_continue(index, count);
+    endcase
+    repeat (bytes) packet.body.push_back(8'(rx_rng[p].next()));
+    packet.start_lane = lane;
+    return packet;
+  endfunction
+
+  // Each case goes between two fragments of an open preemptable frame, which must arrive whole
+  task automatic short_start_cases(int p, short_case_t cases[$]);
+    while (cases.size() > 0) begin
+      frame_c frame;
+      packet_c packets[$];
+      int cuts[$];
+      int at;
+      int index;
+      frame = rx_frame(p, 0, rx_rng[p].range(400, 1200));
+      at = 0;
+      while (frame.data.size() - at >= 124 && cuts.size() < 3) begin
+        at = 8 * rx_rng[p].range((at + 64 + 7) / 8, (at + 64 + 7) / 8 + 20);
+        if (at > frame.data.size() - 60) break;
+        cuts.push_back(at);
+      end
+      pre_packets(p, frame, cuts, packets);
+      index = (partner_index[p] + 3) % 4;
+      foreach (packets[k]) begin
+        if (k > 0) begin
+          repeat (rx_rng[p].range(1, 3)) begin
+            short_case_t pick;
+            if (cases.size() == 0) break;
+            pick = cases.pop_front();
+            send_rx(p, short_packet(p, pick.kind, pick.lane, pick.bytes, index, (k - 1) % 4));
+          end
+          if (rx_rng[p].chance(30)) send_rx(p, rx_express(p, rx_rng[p].range(60, 200)));
+        end
+        send_rx(p, packets[k]);
+      end
+    end
+  endtask
+
+  // A packet whose /T/ lies in lanes 0 to 4 of the word after its start is an SMD error, with /S/ in lane 8
+  // (0 to 4 data bytes) as in lane 0 (8 to 12), and a lane 0 start with its /T/ in the start word too
+  task automatic test_short_start8();
+    short_case_t cases[$];
+    short_case_t shares [PORTS][$];
+    start_up();
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int bytes = 0; bytes <= 4; bytes++) cases.push_back('{kind, 8, bytes});
+      for (int bytes = 0; bytes <= 12; bytes++) cases.push_back('{kind, 0, bytes});
+    end
+    for (int i = cases.size() - 1; i > 0; i--) begin
+      int j;
+      short_case_t swap;
+      j = rng.range(0, i);
+      swap = cases[i];
+      cases[i] = cases[j];
+      cases[j] = swap;
+    end
+    foreach (cases[i]) shares[i % PORTS].push_back(cases[i]);
+    for (int p = 0; p < PORTS; p++) short_start_cases(p, shares[p]);
+    drain(20000);
+    finish_checks();
     check_all_counters();
   endtask
 
@@ -2460,6 +2597,8 @@ module mms_tb;
       "config_resets": seed = 9;
       "restart":   seed = 10;
       "flag_change": seed = 11;
+      "verify_time": seed = 10;
+      "short_start8": seed = 11;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2477,6 +2616,8 @@ module mms_tb;
       "config_resets": test_config_resets();
       "restart":   test_restart();
       "flag_change": test_flag_change();
+      "verify_time": test_verify_time();
+      "short_start8": test_short_start8();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
