@@ -134,6 +134,14 @@ $(BENCH_OUT)/%.pass: $(BENCH_OUT)/%.sha
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BENCH_OUT)/$*
 	@touch $@
 
+# LINE RATE
+# The bench's workload on copies of the RTL with CDC_DEPTH 6 and 12, the two sizes that the
+# specification's line rate holds for. Each prints its FIGURE line_gbps.
+.PHONY: line-rate
+line-rate:
+	python3 scripts/depth_workload.py 6
+	python3 scripts/depth_workload.py 12
+
 # EARLY CONSTRAINT CHECKS
 # The partition is judged on its placed DEF, the top on its synthesized netlist with the partition's
 # views from placement, so that paths into and out of the partitions are judged too.

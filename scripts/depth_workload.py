@@ -13,7 +13,7 @@ work = pathlib.Path("build") / f"depth{depth}"
 shutil.rmtree(root / work, ignore_errors=True)
 (root / work / "rtl").mkdir(parents=True)
 
-design = json.loads((root / "designs/mms_top.json").read_text())
+design = json.loads((root / "designs/mms_top_lp.json").read_text())
 files = []
 for name in design["files"]:
     source = root / name
@@ -29,8 +29,8 @@ design["files"] = files
 design["bench"]["plusargs"] = ["+test=workload"]
 (root / work / "mms_top.json").write_text(json.dumps(design, indent=2))
 
-config = (root / "signoff/mms_top.toml").read_text()
-config = config.replace('design = "designs/mms_top.json"', f'design = "{work}/mms_top.json"')
+config = (root / "signoff/mms_top_lp.toml").read_text()
+config = config.replace('design = "designs/mms_top_lp.json"', f'design = "{work}/mms_top.json"')
 (root / work / "mms_top.toml").write_text(config)
 
 result = subprocess.run(["signoff", "run", str(work / "mms_top.toml"), "--only", "design,bench",
