@@ -170,7 +170,12 @@ time, and the block synchronizes both edges in every domain that the reset
 reaches. A reset takes effect two to three cycles of the domain's clock after
 the pin falls and ends four cycles after it rises. Hold each reset low for at
 least four cycles of the slowest clock that it reaches, with that clock
-running. ``core_clk`` must run during a configuration reset, since
+running. ``core_rst_n`` may instead rise while the line clocks of a port are
+stopped, if ``p<N>_rx_rst_n`` and ``p<N>_tx_rst_n`` of that port stay low
+until its line clocks have run for four cycles. The port's line side then
+takes the core reset when its clocks start, and the core counts no transmit
+event of the port until its transmit reset has ended after the core reset.
+``core_clk`` must run during a configuration reset, since
 ``cfg_clk`` is made from it and the configuration flops take the reset on
 its edges.
 
@@ -203,14 +208,15 @@ Resets.
 
 The block needs no release order, because a FIFO pair stays in reset until
 both of its sides have left it. We release them in the order that the
-testbench uses, with every clock running:
+testbench uses:
 
 #. ``cfg_rst_n``, so that the AXI4-Lite port and the configuration come up
    first.
 #. ``core_rst_n``. The core-side copies take the register values at the first
    core edge after it.
 #. For each port, ``p<N>_rx_rst_n`` and then ``p<N>_tx_rst_n``, once the PCS
-   gives a stable recovered clock and the SerDes PLL is locked.
+   gives a stable recovered clock and the SerDes PLL is locked, and the
+   port's line clocks have run for four cycles with both resets low.
 
 Streams and AXI4-Lite
 ---------------------

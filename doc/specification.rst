@@ -279,8 +279,13 @@ frame the same way if its FIFO runs empty before the merge's threshold acts
 (seen at depths 6 and 8), and then drops words until one that holds
 ``/S/``. ``TX_ABORTS`` is counted where the line closes the frame, in
 ``mms_pcs_tx``, so each frame that leaves with ``/E/`` counts once, whichever
-unit wrote the ``/E/``. A frame ended by that safety net also counts in its
-frame counter, since the merge had issued it whole.
+unit wrote the ``/E/``. The line reports every preemptable packet that the
+safety net ends to the merge, with the index of its SMD. A frame ended this
+way is closed when the merge cuts it, or at once if it has been cut already.
+None of its continuations is sent, and the rest of its input frame is
+discarded without a further count, as after the merge's own gap rule. A frame
+that the merge issues to its end after the safety net has ended it still
+counts in its frame counter.
 
 A preempted frame whose stream starts a new frame instead of going on is
 abandoned, and counts in ``TX_DISCARDS``. Its partner sees an assembly

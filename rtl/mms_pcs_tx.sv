@@ -7,7 +7,10 @@ module mms_pcs_tx (
   output logic         fifo_rd_en,
   output logic [127:0] pcs_data,
   output logic [15:0]  pcs_ctrl,
-  output logic         abort_event    // one cycle for every frame that ends with /E/ on the line
+  output logic         abort_event,   // one cycle for every frame that ends with /E/ on the line
+  output logic [3:0]   cut_event,     // the safety net ended a packet of the preemptable frame of this index
+  output logic         verify_event,  // a verify packet left whole
+  output logic         respond_event  // a respond packet left whole
 );
 
   import mms_pkg::*;
@@ -58,7 +61,38 @@ module mms_pcs_tx (
     end
   end
 
-  // ABORT EVENTS
+  // PACKET KIND
+  // Decoded from the delimiter of each start word, for the reports to the core
+  logic [63:0] header;
+  logic [3:0]  header_frame;
+  logic [3:0]  packet_frame_q;   // index of an SMD-S or SMD-C packet, one-hot
+  logic        packet_verify_q;
+  logic        packet_respond_q;
+  logic        close_word;
+
+  assign header = word_lane0_start ? word_data[63:0] : word_data[127:64];
+
+  for (genvar index = 0; index < 4; index++) begin : g_header_frame
+    assign header_frame[index] = header[55:48] == SMD_C[index]
+                              || (header[55:48] == PREAMBLE && header[63:56] == SMD_S[index]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_frame_q <= '0;
+      packet_verify_q <= 1'b0;
+      packet_respond_q <= 1'b0;
+    end else if (send_word && word_start) begin
+      packet_frame_q <= header_frame;
+      packet_verify_q <= header[55:48] == PREAMBLE && header[63:56] == SMD_V;
+      packet_respond_q <= header[55:48] == PREAMBLE && header[63:56] == SMD_R;
+    end
+  end
+
+  // The /T/ of the open packet goes out
+  assign close_word = send_word && open_q && word_term;
+
+  // LINE EVENTS
   // Every frame that leaves with /E/ counts here once, whether the merge wrote the /E/ or the
   // safety net did, because the line closes a frame only once.
   logic [15:0] error_lane;
@@ -73,8 +107,14 @@ module mms_pcs_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_event <= 1'b0;
+      cut_event <= '0;
+      verify_event <= 1'b0;
+      respond_event <= 1'b0;
     end else begin
       abort_event <= send_abort || error_word;
+      cut_event <= send_abort ? packet_frame_q : '0;
+      verify_event <= close_word && packet_verify_q;
+      respond_event <= close_word && packet_respond_q;
     end
   end
 

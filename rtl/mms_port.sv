@@ -174,46 +174,75 @@ module mms_port #(
     .rd_empty  (tx_fifo_empty)
   );
 
-  logic tx_abort_event;
-  logic tx_abort_toggle;
-  logic tx_abort_toggle_core;
-  logic tx_abort_toggle_seen;
+  logic       tx_abort_event;
+  logic [3:0] tx_cut_event;
+  logic       tx_verify_event;
+  logic       tx_respond_event;
+  logic [6:0] tx_abort_toggle;        // {respond left, verify left, cut by index, abort}
+  logic [6:0] tx_abort_toggle_core;
+  logic [6:0] tx_abort_toggle_seen;
+  logic       tx_events_live;
+  logic [3:0] line_cut;
+  logic       verify_left;
+  logic       respond_left;
 
   mms_pcs_tx u_pcs_tx (
-    .clk          (tx_clk),
-    .rst_n        (tx_rst_sync_n),
-    .fifo_rd_data (tx_fifo_rd_data),
-    .fifo_empty   (tx_fifo_empty),
-    .fifo_rd_en   (tx_fifo_rd_en),
-    .pcs_data     (pcs_tx_data),
-    .pcs_ctrl     (pcs_tx_ctrl),
-    .abort_event  (tx_abort_event)
+    .clk           (tx_clk),
+    .rst_n         (tx_rst_sync_n),
+    .fifo_rd_data  (tx_fifo_rd_data),
+    .fifo_empty    (tx_fifo_empty),
+    .fifo_rd_en    (tx_fifo_rd_en),
+    .pcs_data      (pcs_tx_data),
+    .pcs_ctrl      (pcs_tx_ctrl),
+    .abort_event   (tx_abort_event),
+    .cut_event     (tx_cut_event),
+    .verify_event  (tx_verify_event),
+    .respond_event (tx_respond_event)
   );
 
-  // Frames that leave with /E/ are counted where the line closes them, so an underrun that the
-  // output's safety net ends counts exactly once too. The toggle changes at most once a frame,
-  // and only a core reset clears it, so that a transmit reset alone counts nothing.
+  // Line events cross as toggles, each of which changes at most once a packet. Frames that leave
+  // with /E/ are counted where the line closes them, so an underrun that the output's safety net
+  // ends counts exactly once too. Only a core reset clears the toggles.
   always_ff @(posedge tx_clk) begin
     if (!core_rst_tx_n) begin
-      tx_abort_toggle <= 1'b0;
-    end else if (tx_abort_event) begin
-      tx_abort_toggle <= !tx_abort_toggle;
+      tx_abort_toggle <= '0;
+    end else begin
+      tx_abort_toggle <= tx_abort_toggle ^ {tx_respond_event, tx_verify_event, tx_cut_event, tx_abort_event};
     end
   end
 
-  mms_sync2 #(.WIDTH(1)) u_abort_sync (
+  mms_sync2 #(.WIDTH(7)) u_abort_sync (
     .clk (core_clk),
     .d   (tx_abort_toggle),
     .q   (tx_abort_toggle_core)
   );
 
+  // The toggles hold their power-up value until tx_clk runs, and take the core reset only then.
+  // The core therefore counts changes only once the transmit pair has left reset after the core
+  // reset, and until then the seen copy follows them. A transmit reset alone counts nothing.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
-      tx_abort_toggle_seen <= 1'b0;
+      tx_events_live <= 1'b0;
+    end else if (tx_rst_core_n) begin
+      tx_events_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    tx_abort_toggle_seen <= tx_abort_toggle_core;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
       stat_tx_abort <= 1'b0;
+      line_cut <= '0;
+      verify_left <= 1'b0;
+      respond_left <= 1'b0;
     end else begin
-      tx_abort_toggle_seen <= tx_abort_toggle_core;
-      stat_tx_abort <= tx_abort_toggle_core != tx_abort_toggle_seen;
+      stat_tx_abort <= tx_events_live && tx_abort_toggle_core[0] != tx_abort_toggle_seen[0];
+      line_cut <= tx_events_live ? tx_abort_toggle_core[4:1] ^ tx_abort_toggle_seen[4:1] : '0;
+      verify_left <= tx_events_live && tx_abort_toggle_core[5] != tx_abort_toggle_seen[5];
+      respond_left <= tx_events_live && tx_abort_toggle_core[6] != tx_abort_toggle_seen[6];
     end
   end
 
@@ -430,7 +459,6 @@ module mms_port #(
   logic         verify_start;
   logic         respond_start;
   logic         verify_sent;
-  logic         respond_sent;
   logic         preempt_allowed;
   logic         cmd_valid;
   logic         cmd_consume;
@@ -461,6 +489,7 @@ module mms_port #(
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .tx_abort            (tx_abort),
+    .line_cut            (line_cut),
     .exp_valid           (exp_valid),
     .exp_ready           (exp_ready),
     .exp_payload         (exp_payload),
@@ -474,7 +503,6 @@ module mms_port #(
     .verify_start        (verify_start),
     .respond_start       (respond_start),
     .verify_sent         (verify_sent),
-    .respond_sent        (respond_sent),
     .fifo_wr_used        (tx_fifo_wr_used),
     .cmd_valid           (cmd_valid),
     .cmd_data            (cmd_data),
@@ -542,7 +570,8 @@ module mms_port #(
     .verify_start       (verify_start),
     .respond_start      (respond_start),
     .verify_sent        (verify_sent),
-    .respond_sent       (respond_sent),
+    .verify_left        (verify_left),
+    .respond_left       (respond_left),
     .preempt_allowed    (preempt_allowed),
     .status             (stat_verify_status)
   );

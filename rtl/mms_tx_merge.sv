@@ -5,6 +5,7 @@ module mms_tx_merge #(
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           tx_abort,
+  input  logic [3:0]                     line_cut,      // the line ended a packet of the frame of this index
 
   // EXPRESS STREAM INPUT REGISTER
   input  logic                           exp_valid,
@@ -26,7 +27,6 @@ module mms_tx_merge #(
   output logic                           verify_start,
   output logic                           respond_start,
   output logic                           verify_sent,
-  output logic                           respond_sent,
 
   // TRANSMIT FIFO FILL
   input  logic [$clog2(CDC_DEPTH+1)-1:0] fifo_wr_used,
@@ -138,6 +138,9 @@ module mms_tx_merge #(
   logic   pre_open_q;
   logic   pre_smd_q;
   logic   pre_cut_q;         // open frame preempted, waiting for its continuation
+  logic   pre_ended_q;       // the line has ended the open frame
+  logic   pre_line_close;
+  logic   pre_line_discard;
   logic   exp_abort_line;
   logic   pre_abort_line;
   logic   tx_abort_q;
@@ -504,7 +507,7 @@ module mms_tx_merge #(
       pre_discard_q <= 1'b0;
     end else begin
       pre_in_frame_q <= pre_in_frame_next;
-      pre_discard_q <= pre_discard_next;
+      pre_discard_q <= pre_discard_next || pre_line_discard;
     end
   end
 
@@ -529,7 +532,7 @@ module mms_tx_merge #(
   assign pre_has_end = |(pre_pos_valid_q & pre_pos_end_q);
 
   // A preempted frame whose next word is a new start will never be continued
-  assign pre_abandon = pre_open_q && pre_cut_q && pre_pos_valid_q[0] && pre_pos_start_q[0];
+  assign pre_abandon = pre_open_q && pre_cut_q && !pre_ended_q && pre_pos_valid_q[0] && pre_pos_start_q[0];
   assign pre_purge = pre_pos_valid_q[0] && !pre_pos_start_q[0] && !pre_open_q;
   assign pre_pop = pre_consume || pre_purge;
 
@@ -873,7 +876,7 @@ module mms_tx_merge #(
   // holds enough words. A short frame sent straight into a nearly empty FIFO would otherwise
   // stall for its FCS before its last word and run the FIFO dry.
   assign pre_new_ready = pre_head_valid && pre_head_start && (pre_head_age_q == 2'd2 || pre_has_end || line_full_q) && !pre_open_q && !hold_force;
-  assign pre_continue_ready = pre_head_valid && !pre_head_start && (pre_head_age_q == 2'd2 || pre_has_end || line_full_q) && pre_open_q && pre_cut_q && !hold_force;
+  assign pre_continue_ready = pre_head_valid && !pre_head_start && (pre_head_age_q == 2'd2 || pre_has_end || line_full_q) && pre_open_q && pre_cut_q && !pre_ended_q && !hold_force;
 
   always_comb begin
     next_ready = 1'b0;
@@ -1240,12 +1243,26 @@ module mms_tx_merge #(
           pre_open_q <= 1'b0;
         end
       end
-      if (pre_abandon) begin
+      if (pre_abandon || pre_line_close) begin
         pre_open_q <= 1'b0;
         pre_cut_q <= 1'b0;
       end
     end
   end
+
+  // LINE ENDS
+  // A frame whose packet the output's safety net ended is closed once it is cut, and the rest of
+  // its input frame is dropped, so none of its continuations goes out.
+  always_ff @(posedge clk) begin
+    if (!rst_n || tx_abort) begin
+      pre_ended_q <= 1'b0;
+    end else begin
+      pre_ended_q <= pre_open_q && (pre_ended_q || (pre_smd_q && line_cut[pre_index_q]));
+    end
+  end
+
+  assign pre_line_close = pre_open_q && pre_cut_q && pre_ended_q;
+  assign pre_line_discard = pre_line_close && pre_in_frame_q && !pre_has_end && !(pre_take && (pre_in_start || pre_in_end));
 
   // EXPRESS CUT BOUND
   // 1 while a waiting express frame goes before any other packet: the line is between
@@ -1290,7 +1307,6 @@ module mms_tx_merge #(
       verify_start <= 1'b0;
       respond_start <= 1'b0;
       verify_sent <= 1'b0;
-      respond_sent <= 1'b0;
     end else begin
       stat_tx_exp_frame <= issue && consume_end && !head_error && data_kind == KIND_EXP;
       stat_tx_pre_frame <= issue && consume_end && !head_error && data_kind == KIND_PRE;
@@ -1299,7 +1315,6 @@ module mms_tx_merge #(
       verify_start <= issue && starting && next_kind_q == KIND_VERIFY;
       respond_start <= issue && starting && next_kind_q == KIND_RESPOND;
       verify_sent <= issue && word == WORD_TAIL && kind_q == KIND_VERIFY;
-      respond_sent <= issue && word == WORD_TAIL && kind_q == KIND_RESPOND;
     end
   end
 

@@ -20,7 +20,8 @@ module mms_verify (
   input  logic        verify_start,
   input  logic        respond_start,
   input  logic        verify_sent,
-  input  logic        respond_sent,
+  input  logic        verify_left,
+  input  logic        respond_left,
 
   // STATUS
   output logic        preempt_allowed,
@@ -35,9 +36,11 @@ module mms_verify (
   logic           restart;
   logic [1:0]     sent_count_q;
   logic           verify_pending_q;
-  logic           verify_flight_q;
+  logic [1:0]     verify_flight_q;    // packets issued that have not left the line whole
   logic           respond_pending_q;
-  logic           respond_flight_q;
+  logic [1:0]     respond_flight_q;
+  logic           abort_q;
+  logic           abort_end;
   logic           timer_run_q;
   logic [9:0]     tick_q;
   logic [15:0]    units_q;
@@ -95,19 +98,16 @@ module mms_verify (
       status_q <= VERIFY_INITIAL;
       sent_count_q <= '0;
       verify_pending_q <= 1'b0;
-      verify_flight_q <= 1'b0;
       timer_run_q <= 1'b0;
     end else if (!cfg_pre_enable || cfg_verify_disable) begin
       status_q <= cfg_pre_enable ? VERIFY_DISABLED : VERIFY_INITIAL;
       sent_count_q <= '0;
       verify_pending_q <= 1'b0;
-      verify_flight_q <= 1'b0;
       timer_run_q <= 1'b0;
     end else if (restart) begin
       status_q <= VERIFY_VERIFYING;
       sent_count_q <= '0;
       verify_pending_q <= 1'b1;
-      verify_flight_q <= 1'b0;
       timer_run_q <= 1'b0;
     end else if (status_q == VERIFY_VERIFYING) begin
       if (respond_seen) begin
@@ -117,18 +117,17 @@ module mms_verify (
       end else begin
         if (verify_start) begin
           verify_pending_q <= 1'b0;
-          verify_flight_q <= 1'b1;
         end
         if (verify_sent) begin
-          verify_flight_q <= 1'b0;
           sent_count_q <= sent_count_q + 2'd1;
           timer_run_q <= 1'b1;
         end
 
-        // A packet cut short by a transmit reset is asked for again
-        if (tx_abort && verify_flight_q) begin
+        // A packet cut short by a transmit reset is asked for again and is not an attempt
+        if (abort_end && verify_flight_q != 2'd0) begin
           verify_pending_q <= 1'b1;
-          verify_flight_q <= 1'b0;
+          sent_count_q <= sent_count_q - 2'(timer_run_q);
+          timer_run_q <= 1'b0;
         end
 
         if (expired) begin
@@ -147,21 +146,47 @@ module mms_verify (
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_pre_enable) begin
       respond_pending_q <= 1'b0;
-      respond_flight_q <= 1'b0;
     end else begin
       if (respond_start) begin
         respond_pending_q <= 1'b0;
-        respond_flight_q <= 1'b1;
       end
-      if (respond_sent) begin
-        respond_flight_q <= 1'b0;
-      end
-      if (tx_abort && respond_flight_q) begin
+      if (abort_end && respond_flight_q != 2'd0) begin
         respond_pending_q <= 1'b1;
-        respond_flight_q <= 1'b0;
       end
       if (verify_seen) begin
         respond_pending_q <= 1'b1;
+      end
+    end
+  end
+
+  // PACKETS ON THEIR WAY
+  // A packet is in flight from its start until the line reports its /T/ sent. The reports of
+  // packets that left before a transmit reset arrive while tx_abort is still 1, so the decision
+  // waits for its end, and whatever is still in flight then was lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q <= 1'b0;
+    end else begin
+      abort_q <= tx_abort;
+    end
+  end
+
+  assign abort_end = abort_q && !tx_abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_end) begin
+      verify_flight_q <= '0;
+      respond_flight_q <= '0;
+    end else begin
+      if (verify_start && !verify_left) begin
+        verify_flight_q <= verify_flight_q + 2'd1;
+      end else if (verify_left && !verify_start && verify_flight_q != 2'd0) begin
+        verify_flight_q <= verify_flight_q - 2'd1;
+      end
+      if (respond_start && !respond_left) begin
+        respond_flight_q <= respond_flight_q + 2'd1;
+      end else if (respond_left && !respond_start && respond_flight_q != 2'd0) begin
+        respond_flight_q <= respond_flight_q - 2'd1;
       end
     end
   end

@@ -28,6 +28,9 @@ module mms_tb;
   real rx_phase [PORTS] = '{0.137, 0.611, 0.293, 1.017};
   real tx_phase [PORTS] = '{0.419, 0.071, 0.887, 0.538};
 
+  // A port's line clocks stay low while this is set, from time 0 or from their next falling edge
+  bit  line_clocks_held [PORTS];
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #0.25;
@@ -43,6 +46,11 @@ module mms_tb;
       next = rx_phase[p];
       forever begin
         #(next - $realtime);
+        if (line_clocks_held[p] && rx_clk[p] === 1'b0) begin
+          wait (!line_clocks_held[p]);
+          next = $realtime + rx_phase[p];
+          continue;
+        end
         rx_clk[p] = ~rx_clk[p];
         next += half;
       end
@@ -56,6 +64,11 @@ module mms_tb;
       next = tx_phase[p];
       forever begin
         #(next - $realtime);
+        if (line_clocks_held[p] && tx_clk[p] === 1'b0) begin
+          wait (!line_clocks_held[p]);
+          next = $realtime + tx_phase[p];
+          continue;
+        end
         tx_clk[p] = ~tx_clk[p];
         next += half;
       end
@@ -2336,6 +2349,212 @@ module mms_tb;
     finish_checks();
   endtask
 
+  // VERIFY AND RESPOND ACROSS A TRANSMIT RESET
+
+  // 1 when the word on the transmit line holds an /S/ whose delimiter is the given one
+  function automatic bit start_seen(int p, bit [7:0] delimiter);
+    return (pcs_tx_ctrl[p][0] && pcs_tx_data[p][7:0] == PCS_START && pcs_tx_data[p][63:56] == delimiter) ||
+           (pcs_tx_ctrl[p][8] && pcs_tx_data[p][71:64] == PCS_START && pcs_tx_data[p][127:120] == delimiter);
+  endfunction
+
+  function automatic bit terminate_seen(int p);
+    for (int lane = 0; lane < 16; lane++)
+      if (pcs_tx_ctrl[p][lane] && pcs_tx_data[p][8*lane +: 8] == PCS_TERMINATE) return 1;
+    return 0;
+  endfunction
+
+  task automatic short_transmit_reset(int p, int cycles);
+    #0.1 tx_rst_n[p] = 0;
+    monitor[p].transmit_reset();
+    repeat (cycles) @(posedge tx_clk[p]);
+    #0.1 tx_rst_n[p] = 1;
+    repeat (8) @(posedge tx_clk[p]);
+    monitor[p].transmit_reset_done();
+  endtask
+
+  // A transmit reset of 6 to 12 cycles as soon as the packet's /S/ is on the line, or 0 to 2 cycles after its /T/.
+  // A cut packet must go out again, one that left whole must not.
+  task automatic handshake_reset(int p, bit respond, bit cut);
+    realtime times[$];
+    int sent_before;
+    int cycles;
+    longint deadline;
+    cycles = tx_rng[p].range(6, 12);
+    monitor[p].pre_mode = 2;
+    if (respond) begin
+      configure_active(p, 0);
+      send_rx(p, verify_packet(0));
+    end else begin
+      write_ok(p, ADDRESS_VERIFY_TIME, 20);
+      set_control(p, 1, 0);
+    end
+    times = respond ? monitor[p].respond_times : monitor[p].verify_times;
+    sent_before = times.size();
+    deadline = cycle + 2000;
+    while (!start_seen(p, respond ? SMD_R : SMD_V) && cycle < deadline) @(posedge tx_clk[p]);
+    if (!cut) begin
+      do @(posedge tx_clk[p]); while (!terminate_seen(p) && cycle < deadline);
+      repeat (tx_rng[p].range(0, 2)) @(posedge tx_clk[p]);
+    end
+    if (cycle >= deadline) begin
+      fail($sformatf("port %0d: no %s packet on the line", p, respond ? "respond" : "verify"));
+      return;
+    end
+    short_transmit_reset(p, cycles);
+    repeat (1500) @(posedge core_clk);
+    times = respond ? monitor[p].respond_times : monitor[p].verify_times;
+    if (times.size() != sent_before + 1)
+      fail($sformatf("port %0d: %0d %s packets after a transmit reset of %0d cycles %s, expected %0d", p,
+                     times.size(), respond ? "respond" : "verify", cycles,
+                     cut ? "at its /S/" : "after its /T/", sent_before + 1));
+    else note($sformatf("port %0d: %s packet %s a transmit reset of %0d cycles %s", p,
+                        respond ? "respond" : "verify", cut ? "sent again after" : "sent once across",
+                        cycles, cut ? "at its /S/" : "after its /T/"));
+  endtask
+
+  task automatic test_verify_reset();
+    start_up();
+    fork
+      handshake_reset(0, 1, 1);
+      handshake_reset(1, 0, 1);
+      handshake_reset(2, 1, 0);
+      handshake_reset(3, 0, 0);
+    join
+    fork
+      handshake_reset(0, 0, 1);
+      handshake_reset(1, 1, 1);
+      handshake_reset(2, 0, 0);
+      handshake_reset(3, 1, 0);
+    join
+    for (int p = 0; p < PORTS; p++) set_control(p, 0, 0);
+    drain(2000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
+
+  // A PREEMPTED FRAME ENDED BY THE LINE
+
+  // A preemptable frame with a gap early on, which may run the FIFO dry, cut by an express frame
+  task automatic line_end_trials(int p, int trials);
+    repeat (trials) begin
+      frame_c frame;
+      frame = tx_frame(p, 0, tx_rng[p].range(800, MAX_FRAME_BYTES));
+      frame.gap_after = tx_rng[p].range(6, 30);
+      frame.gap_cycles = tx_rng[p].range(3, 16);
+      frame.may_error = 1;
+      send_tx(p, frame);
+      while (!frame.started) @(posedge core_clk);
+      repeat (tx_rng[p].range(2, 12)) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 64));
+      repeat (tx_rng[p].range(40, 80)) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 64));
+      wait_transmit_idle(p);
+    end
+  endtask
+
+  task automatic test_line_end();
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+      configure_active(3);
+    join
+    fork
+      line_end_trials(0, 40);
+      line_end_trials(1, 40);
+      line_end_trials(2, 40);
+      line_end_trials(3, 40);
+    join
+    drain(4000);
+    finish_checks();
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d of 40 frames ended with /E/, %0d fragments sent", p, monitor[p].sent[TX_ABORTS],
+               monitor[p].sent[TX_FRAGMENTS]);
+  endtask
+
+
+  // LINE CLOCKS THAT START AFTER THE CORE RESET
+
+  task automatic expect_no_aborts(string when);
+    bit [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      read_ok(p, ADDRESS_COUNTERS + 12'(4 * TX_ABORTS), value);
+      if (value != 0) fail($sformatf("port %0d: TX_ABORTS reads %0d %s", p, value, when));
+    end
+  endtask
+
+  // The port's resets stay low until its line clocks have run for rx_hold and tx_hold cycles
+  task automatic start_line_clocks(int p, int rx_hold, int tx_hold);
+    line_clocks_held[p] = 0;
+    fork
+      begin
+        repeat (rx_hold) @(posedge rx_clk[p]);
+        #0.07 rx_rst_n[p] = 1;
+      end
+      begin
+        repeat (tx_hold) @(posedge tx_clk[p]);
+        #0.11 tx_rst_n[p] = 1;
+      end
+    join
+  endtask
+
+  task automatic test_late_line_clocks();
+    int late;
+    bit [31:0] value;
+    frame_c frame;
+    late = rng.range(0, PORTS - 1);
+
+    // Power-up with the line clocks of one port idle
+    line_clocks_held[late] = 1;
+    $assertoff;
+    repeat (12) @(posedge core_clk);
+    $asserton;
+    watching = 1;
+    #0.13 cfg_rst_n = 1;
+    #0.29 core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == late) continue;
+      #0.07 rx_rst_n[p] = 1;
+      #0.11 tx_rst_n[p] = 1;
+    end
+    repeat (500) @(posedge core_clk);
+    start_line_clocks(late, 10, 18);
+    repeat (200) @(posedge core_clk);
+    expect_no_aborts("after the power-up");
+
+    // One abort on every port, then a core reset while the line clocks of one port are stopped
+    for (int p = 0; p < PORTS; p++) begin
+      frame = tx_frame(p, 1, 100);
+      frame.error = 1;
+      send_tx(p, frame);
+    end
+    for (int p = 0; p < PORTS; p++) wait_transmit_idle(p);
+    check_all_counters();
+    read_ok(late, ADDRESS_COUNTERS + 12'(4 * TX_ABORTS), value);
+    if (value != 1) fail($sformatf("port %0d: TX_ABORTS reads %0d after one frame sent with error", late, value));
+
+    late = (late + 1 + rng.range(0, PORTS - 2)) % PORTS;
+    #0.1 rx_rst_n[late] = 0;
+    #0.1 tx_rst_n[late] = 0;
+    monitor[late].transmit_reset();
+    repeat (8) @(posedge tx_clk[late]);
+    line_clocks_held[late] = 1;
+    repeat (20) @(posedge core_clk);
+    #0.27 core_rst_n = 0;
+    repeat (40) @(posedge core_clk);
+    #0.31 core_rst_n = 1;
+    repeat (500) @(posedge core_clk);
+    start_line_clocks(late, rng.range(6, 18), rng.range(6, 18));
+    repeat (8) @(posedge tx_clk[late]);
+    monitor[late].transmit_reset_done();
+    repeat (200) @(posedge core_clk);
+    expect_no_aborts("after a core reset with stopped line clocks");
+    finish_checks();
+  endtask
+
   // RUN
 
   initial begin
@@ -2351,6 +2570,9 @@ module mms_tb;
       "stalls":    seed = 7;
       "registers": seed = 8;
       "config_resets": seed = 9;
+      "verify_reset": seed = 10;
+      "line_end":  seed = 11;
+      "late_line_clocks": seed = 12;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2366,6 +2588,9 @@ module mms_tb;
       "stalls":    test_stalls();
       "registers": test_registers();
       "config_resets": test_config_resets();
+      "verify_reset": test_verify_reset();
+      "line_end":  test_line_end();
+      "late_line_clocks": test_late_line_clocks();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
