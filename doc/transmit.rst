@@ -239,6 +239,9 @@ less detail.
   even if no verify packet has gone out yet. While ``link_fail`` is 1 no
   verify packet is asked for. The time-out compare is registered, so a
   time-out comes 2 cycles after ``VERIFY_TIME`` units. A verify or respond
-  packet cut short by a transmit reset is asked for again.
+  packet cut short by a transmit reset is asked for again. It counts as lost
+  unless the line reported its ``/T/`` sent before the transmit reset ended
+  in the core domain, and a verify packet sent again this way is not a
+  further attempt.
 * ``tx_abort`` must stay 1 while the FIFO's write side is in reset, or the
   first word after the reset can be lost.

@@ -90,8 +90,9 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
-40 us of simulated time. The longest run, ``stalls``, ends at about 13 us,
-and the nine runs take 5.8 s together in sign-off's bench check.
+40 us of simulated time. The longest run, ``stalls``, ends at about 13 us.
+The top's sign-off bench runs all sixteen, and the partition's all but
+``config_resets``.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,54 @@ and the nine runs take 5.8 s together in sign-off's bench check.
        in the cycles ending at edges 17 and 18 and ``bvalid`` at 23 and
        24). Responses must be OKAY.
      - ``cfg_phase`` in the first 12 core cycles after each release
+   * - ``restart``
+     - Ten trials a port, ports 0 and 1 preemptable with a 64-byte express
+       frame arriving while frame A is taken, ports 2 and 3 express only.
+       The source gives A (1,000 to 2,000 bytes) up after 5 or more words
+       and starts B (60 to 2,000 bytes) 0 to 40 cycles later. A must end
+       with ``/E/`` and count once in ``TX_ABORTS``, and B must go out whole.
+     - counters
+   * - ``flag_change``
+     - Eight rounds a port. A 1,400-byte frame A is cut by an express frame,
+       and ``CONTROL`` is written 2 while A waits for its continuation, so
+       frame B right behind A must go with SFD. ``CONTROL`` is written 3
+       while B is open, so frame C right behind B must go with SMD-S. A lead
+       frame of 60 to 200 bytes moves A's start lane from round to round.
+     - counters
+   * - ``short_start8``
+     - 90 short packets between two fragments of an open preemptable frame:
+       SFD, SMD-S, SMD-V, SMD-R and SMD-C with the expected count, started in
+       lane 8 with 0 to 4 data bytes and ``/T/`` in lanes 0 to 4 of the next
+       word, and started in lane 0 with 0 to 12 bytes. Each must count once
+       in ``RX_SMD_ERRORS``, deliver nothing and leave the open frame whole.
+     - counters
+   * - ``verify_time``
+     - On every port ``VERIFY_TIME`` of 4 to 6 is lowered to 1 or 2 while the
+       timer runs, at a point past the new value. The next verify packet must
+       follow the write, the third one new interval later, and ``STATUS``
+       must then read failed.
+     - verify packet times
+   * - ``verify_reset``
+     - A transmit reset of 6 to 12 cycles as soon as a verify or respond
+       packet's ``/S/`` is on the line (the packet must go out again), and
+       one 0 to 2 cycles after its ``/T/`` (exactly one packet), each kind on
+       every port.
+     - packets after each reset
+   * - ``line_end``
+     - 40 trials a port: preemptable frames of 800 to 2,000 bytes whose
+       source leaves ``valid`` low for 3 to 16 cycles after word 6 to 30, with
+       express frames 2 to 12 cycles after the start and 40 to 80 cycles
+       later. A frame that the line ends with ``/E/`` must get no SMD-C, and
+       ``TX_FRAGMENTS`` must count only fragments sent.
+     - counters
+   * - ``late_line_clocks``
+     - One port's line clocks stay stopped through the power-up reset and
+       start 500 core cycles after it, with its resets held 10 and 18 line
+       cycles more, and ``TX_ABORTS`` must read 0. After one real abort on
+       every port, another port's resets fall, its line clocks stop and the
+       core reset is pulsed. ``TX_ABORTS`` must read 0 again once its clocks
+       have started and its resets have ended.
+     - counters
 
 Mutation check
 --------------
@@ -893,3 +942,25 @@ bench run:
 * At ``CDC_DEPTH`` 6 a transmit gap can empty the FIFO before the merge's
   threshold acts. The output's safety net then ends the frame with ``/E/``,
   which counts once in ``TX_ABORTS``, and the frame also counts as sent.
+* ``late_line_clocks`` starts every flop at 0, as every bench run does, so
+  its power-up half passes on the RTL before the repair of the abort
+  crossing too. The power-up states in which ``TX_ABORTS`` read 1 to 3 are
+  not reached by any run. Only the second half, a core reset with one
+  port's line clocks stopped after a real abort, fails before the repair.
+* ``line_end`` with ``+seed=21`` fails with "express frame 35 waited past an
+  allowed point", before and after the repair. The bench's cut window
+  misjudges a lookahead queue that the source gap has starved. The run with
+  its own seed (11) passes, and the seed-21 failure is not mended.
+* The line's report of a preemptable packet ended by the safety net is taken
+  to arrive before the merge issues that frame's continuation, since a cut
+  needs a full FIFO after the FIFO ran dry. This is argued, not proven.
+* A verify or respond packet counts as lost when the line has not reported
+  its ``/T/`` by the end of the transmit reset in the core domain. This
+  rests on a transmit reset of at least four cycles. The ``verify_reset``
+  cases that reset 0 to 2 cycles after the ``/T/`` pass, but no run showed
+  that they hit the cycles in which a wrong decision would send a packet
+  twice.
+* A preemptable frame whose source starts a new frame is ended in its
+  continuation, since a cut always leaves words of the frame queued. The
+  merge's path that abandons such a frame without a line abort (counted in
+  ``TX_DISCARDS``) is then not reached by any run.
