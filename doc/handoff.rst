@@ -4,8 +4,8 @@ Hand-off views
 The chip takes ``mms_top`` as one hard macro, and ``mms_port`` as the macro
 placed four times inside it. ``make handoff`` reads the routed databases of
 both levels and writes every view that chip integration takes, with a
-manifest. Make builds and hands off release 2.0 unless it is given
-``RELEASE``:
+manifest. Make builds and hands off release 2.0. The steps of 1.1 and 1.0
+run only at commit d575682, whose ``rtl/`` they were written for:
 
 =========== ====================== ===================================
 release     command                folder
@@ -27,8 +27,8 @@ Development run r43 wrote the first 2.0 hand-off (``make handoff RUN=r43``,
 manifest ``runs/r43_handoff_manifest.csv``, commit 67fbebc). It is not a
 release hand-off, since 2.0 has no release run yet.
 
-In release 1.1 the partition's database is the ECO'd one
-(``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
+In release 1.1 (at commit d575682) the partition's database is the ECO'd
+one (``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
 GDS holds the ECO'd partition and whose timing views are written with the
 partition's 1.1 views. The partition's LEF, and so the top's abstract and
 layout, are those of 1.0. The partition's views of 1.1 carry the input
@@ -76,7 +76,6 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 .. code-block:: text
 
    make handoff RUN=r43
-   make handoff RELEASE=1.1 RUN=r38
 
 How the views are made
 ----------------------

@@ -407,10 +407,11 @@ command                                   what it does
 ``make signoff``                          release 2.0: both levels from a clean checkout
                                           to GDS, the whole sign-off of the partition and
                                           then of the top, then the own checks
-                                          (``make signoff-1.1`` and ``signoff-1.0`` for
-                                          the earlier releases)
+                                          (``make signoff-1.1`` and ``signoff-1.0`` at
+                                          commit d575682 for the earlier releases)
 ``make handoff``                          the views of both levels of 2.0 in
-                                          ``build/lp/handoff`` (``RELEASE=1.1`` for 1.1)
+                                          ``build/lp/handoff`` (``RELEASE=1.1`` at
+                                          commit d575682 for 1.1)
 ``make own-checks``                       layout figures, skew schedule read-back, legal
                                           placement, flat timing, scan shift and reset
                                           simulations

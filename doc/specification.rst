@@ -724,10 +724,11 @@ netlist it gives is 375 cells and 42 um2 larger, all outside
 and maps the transmit side differently on any change. At 54% that area
 would push the partition past its die-area goal, so release 1.0 keeps the
 seven flops (about 2 um2 in each partition). Release 1.1 takes them out of
-the routed 1.0 partition by an ECO (run r37). The RTL change is
-``eco/mms_rx_parse.patch`` on a copy of ``rtl/``, and the layout keeps
+the routed 1.0 partition by an ECO (run r37). Its RTL change was
+``eco/mms_rx_parse.patch`` on a copy of the 1.0 RTL, and the layout keeps
 every other cell in place, so the 1.1 partition holds 42,163 cells without
-taps, 7,079.8 um2 of cells, on the 1.0 die.
+taps, 7,079.8 um2 of cells, on the 1.0 die. The patch is now part of the
+files under ``rtl/``, which 2.0 synthesizes.
 Four more flops of ``u_rx_parse`` (``cmd_delimiter[1]``, ``[5]``, ``[6]``
 and ``end_check_q[2]``) are tied to other bits or to 0 and could only go
 with a new register coding. The nine flops of ``word_rotate`` are four
@@ -737,12 +738,14 @@ attribute, and every counter has the width that :doc:`registers` gives.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4dc349e (the files under ``rtl/``). The last
-change before it, the configuration clock that runs through its reset, was
-called for by sign-off's gate-level check of the routed top (see
+The RTL of release 1.0 was frozen at commit 4dc349e. The last change
+before it, the configuration clock that runs through its reset, was called
+for by sign-off's gate-level check of the routed top (see
 :doc:`verification`, Power-up of the configuration clock). With that RTL,
 sign-off's bench, coverage, mutant and gate-level checks pass at both
 levels, the latter on the routed netlists from three random starts and all
-ones (partition run r13 and top run r23). From this commit on, an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+ones (partition run r13 and top run r23). Release 1.1 patched it to drop the
+seven flops above. The RTL under ``rtl/`` holds that patch and the repairs
+of seven functional faults. Every RTL change since the freeze needs a
+reason from a report, a review or a failing test, named in its commit
+message.

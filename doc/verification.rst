@@ -285,6 +285,10 @@ The top's sign-off bench runs all sixteen, and the partition's all but
        have started and its resets have ended.
      - counters
 
+``make line-rate`` runs ``workload`` on copies of the RTL with ``CDC_DEPTH``
+at 6 and at 12, the two ends of its range, and prints ``line_gbps`` for
+each.
+
 Mutation check
 --------------
 
@@ -755,6 +759,14 @@ the own checks rather than in CI.
 
 The cell and SRAM models of the reset simulation lie in ``tests/cases/models/``.
 
+``tests/fixtures/frozen`` serves no own check. It holds the outline, rows,
+fixed cells and pins of the 1.1 partition and of the 1.0 top, which the
+``[frozen]`` tables of the 2.0 sign-off read. ``scripts/frozen_pins.py`` cut
+them from the DEFs that ``make RELEASE=1.1 mms_port-eco mms_top-final``
+wrote at commit d575682. Sign-off's frozen check passed 4 of 4 items on the
+1.1 partition DEF against its cut, and 4 of 4 on a routed 2.0 top against
+the 1.0 cut.
+
 Flat timing writes in every session the number of register clock pins of the
 design and the number that a clock reaches with the edge that triggers the
 register. A shift run that clocks fewer registers than the func run of its
@@ -774,10 +786,12 @@ Release 1.1
 
 Release 1.1 removes seven registers of ``u_rx_parse`` that serve no function
 (see :doc:`specification`, Size). The RTL change is
-``eco/mms_rx_parse.patch``. ``make eco-rtl`` applies it to a copy of
-``rtl/``, and ``make eco-bench`` runs sign-off's design and bench checks on
-that copy at both levels, with the same bench. CI runs both, so the patched
-RTL is tested on every change.
+``eco/mms_rx_parse.patch``, which the files under ``rtl/`` now hold. The
+steps of 1.1 were written for the 1.0 RTL, so they run only at commit
+d575682, and make stops on any ``RELEASE`` other than 2.0 in a later
+checkout. There ``make eco-rtl`` applies the patch to a copy of ``rtl/``,
+and ``make eco-bench`` runs sign-off's design and bench checks on that copy
+at both levels, with the same bench. CI no longer runs either.
 
 The layout change is an ECO on the routed 1.0 partition
 (``runs/r37_eco_registers.rst``). Sign-off's checks of the 1.1 partition
@@ -798,7 +812,8 @@ chains included with ``scan_en`` at 0, equal to the patched RTL from reset
 with the project's equivalence check, which does not pair registers one to
 one (EQUIVALENT in 64 s, run r37). Given a copy of the DEF in which the new
 inverter of ``in_near_end_q[2]`` is a buffer, it did not pass (INCONCLUSIVE
-after its search budget, exit 2). It runs among the own checks of 1.1.
+after its search budget, exit 2). It runs among the own checks of 1.1 at
+commit d575682.
 
 In release run r38 the top's mutant check on the patched copy drew the
 check-entry mutant of port 3's aligner again (number 109) and proved it
@@ -809,10 +824,12 @@ that result.
 Release 2.0
 -----------
 
-Release 2.0 synthesizes the RTL of 1.1 again with clock gates in front of
-held banks, so the bench and the RTL are those of 1.1 and the new risks lie
-in the netlist and its clocks. The checks below are added for 2.0, and each
-ran on the routed 2.0 levels of development run r43:
+Release 2.0 synthesizes the RTL under ``rtl/`` again with clock gates in
+front of held banks. That RTL is the RTL of 1.1 with the repairs of seven
+functional faults, which the runs from ``restart`` to ``late_line_clocks``
+cover. The other new risks lie in the netlist and its clocks. The checks
+below are added for 2.0, and each ran on the routed 2.0 levels of
+development run r43:
 
 .. list-table::
    :header-rows: 1
