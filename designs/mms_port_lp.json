@@ -45,7 +45,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=resets", "+test=receive", "+test=cut_rule", "+test=hold", "+test=verify", "+test=stalls", "+test=registers", "+test=restart", "+test=flag_change", "+test=short_start8", "+test=verify_time", "+test=verify_reset", "+test=line_end", "+test=late_line_clocks"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=receive", "+test=cut_rule", "+test=hold", "+test=verify", "+test=stalls", "+test=registers", "+test=transmit_repairs", "+test=receive_verify_repairs", "+test=late_line_clocks"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mms_ref_pkg.sv",

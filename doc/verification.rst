@@ -91,8 +91,14 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 40 us of simulated time. The longest run, ``stalls``, ends at about 13 us.
-The top's sign-off bench runs all sixteen, and the partition's all but
-``config_resets``.
+Sign-off's bench takes at most twelve runs, so the seven runs of the
+repaired faults share three in its list: ``transmit_repairs`` runs
+``restart``, ``flag_change``, ``line_end`` and ``verify_reset`` in turn,
+each going on from the state that the one before left,
+``receive_verify_repairs`` runs ``short_start8`` and ``verify_time``, and
+``late_line_clocks`` runs alone, since it makes its own power-up. Every run
+can also be started alone with ``+test=NAME``. The top's sign-off bench
+runs twelve, and the partition's all but ``config_resets``.
 
 .. list-table::
    :header-rows: 1

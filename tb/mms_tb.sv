@@ -593,7 +593,11 @@ module mms_tb;
 
   // Assertions hold from the first reset on. Flops start at any value, and the
   // plain flops behind each reset synchronizer pass the reset on only after two edges.
+  bit resets_released;             // a run of several tests releases the resets once
+
   task automatic start_up();
+    if (resets_released) return;
+    resets_released = 1;
     $assertoff;
     repeat (12) @(posedge core_clk);
     $asserton;
@@ -2799,6 +2803,21 @@ module mms_tb;
     finish_checks();
   endtask
 
+  // GROUPED RUNS
+  // Sign-off's bench takes at most twelve runs, so the runs of the repaired faults share two
+  // runs. Each test goes on from the state that the one before it left.
+  task automatic test_transmit_repairs();
+    test_restart();
+    test_flag_change();
+    test_line_end();
+    test_verify_reset();
+  endtask
+
+  task automatic test_receive_verify_repairs();
+    test_short_start8();
+    test_verify_time();
+  endtask
+
   // RUN
 
   initial begin
@@ -2821,6 +2840,8 @@ module mms_tb;
       "verify_reset": seed = 10;
       "line_end":  seed = 11;
       "late_line_clocks": seed = 12;
+      "transmit_repairs": seed = 13;
+      "receive_verify_repairs": seed = 14;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2843,6 +2864,8 @@ module mms_tb;
       "verify_reset": test_verify_reset();
       "line_end":  test_line_end();
       "late_line_clocks": test_late_line_clocks();
+      "transmit_repairs": test_transmit_repairs();
+      "receive_verify_repairs": test_receive_verify_repairs();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
