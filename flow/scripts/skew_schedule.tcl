@@ -248,7 +248,11 @@ proc attach_scheduled_sinks {} {
         }
         set net [buffer_input_net [$driver getInst]]
         set tap_point [nearest_pin_location $net $iterm $inputs]
-        for {set entry 0} {$entry < [llength $inputs]} {incr entry} {
+        # The chain's last buffer drives the sink and stays beside it. Entered there, it would
+        # drive the whole wire from the tap, whose delay the placement estimate put 70 ps too
+        # high on the top of run r44 (offset 98.3 ps estimated, 168.1 ps routed).
+        set entries [expr {[llength $chain] > 1 ? [llength $inputs] - 1 : [llength $inputs]}]
+        for {set entry 0} {$entry < $entries} {incr entry} {
           set input [lindex $inputs $entry]
           set former_net [$input getNet]
           $input disconnect
