@@ -268,7 +268,10 @@ proc attach_scheduled_sinks {} {
           set added [added_stage_delay [$net getName]]
           puts [format "Skew schedule: %s tap %s, %d levels up, buffer %d, offset %.1f ps, net delay +%.1f ps" \
             [dict get $row sink] [$net getName] $level $entry $offset $added]
-          if {$offset <= 120} {
+          # Routed offsets of the top of run r44 came out 8 ps below to 21 ps above the estimate,
+          # the most on long taps, so the estimate aims at the row's offset or below it, and the
+          # 20 ps up to the 120 ps bound is left for that error.
+          if {$offset <= [dict get $row offset]} {
             lappend candidates [list $error $level $net $offset $entry $added $tap_point]
           }
           $input disconnect
@@ -279,7 +282,7 @@ proc attach_scheduled_sinks {} {
         }
       }
       if {$candidates eq {}} {
-        error "skew schedule: no tap of [dict get $row sink] gives an offset of 120 ps or less"
+        error "skew schedule: no tap of [dict get $row sink] gives an offset of [dict get $row offset] ps or less"
       }
       set within [lsearch -all -inline -exact -index 0 [lmap c $candidates {list [expr {[lindex $c 5] <= $load_limit}] $c}] 1]
       if {$within ne {}} {
