@@ -97,7 +97,7 @@ The delay of one level of the tree differs from branch to branch (25 to
 134 ps from one run to the next, and the SRAMs that came out below about
 20 ps at FF took hold buffers. With ``tap_levels`` set to ``nearest`` the flow
 tries each level from the leaf up, times it, and keeps the one whose offset
-comes nearest the row's without passing 120 ps.
+comes nearest the row's without passing it.
 
 On the shorter outline (runs r26 and r27) whole levels were too coarse. All
 twelve SRAMs hang below one net of the fourth level, whose driver stands in
@@ -120,7 +120,16 @@ hold for every tap:
   input and a short stub;
 - a tap counts only if the net's delay from its driver's input to each load
   that the tree put on it grows by at most ``SKEW_SCHEDULE_TAP_LOAD_PS``
-  (3 ps) over all the taps on that net.
+  (3 ps) over all the taps on that net;
+- the chain's last buffer, the BUFx8, is never the entry and stays beside
+  the SRAM;
+- the estimated offset is at most the row's.
+
+Run r44 added the last two. Entered at its BUFx8 alone, one chain drove
+136 um of wire from the tap and came out at 168.1 ps against an estimate of
+98.3 ps, and the routed offsets of the other chains came out 8 ps below to
+21 ps above their estimates, so an estimate at or below the row leaves the
+20 ps up to the 120 ps bound for that error.
 
 In run r33 no tap net grew by more than 2.6 ps. The rows aim at
 100 ps for the banks and 105 ps for the descriptor stores, since the routed
