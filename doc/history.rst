@@ -96,10 +96,11 @@ that survivor is answered by a proof.
 Release 2.0 (in development)
 ----------------------------
 
-Release 2.0 is a new base-layer revision of 1.1 with the same function
-(``rtl/`` with the patch in ``eco/``), the same testbench, outlines, pins and
-pin order, and the top's floorplan of 1.1. Its goals are on power, as
-sign-off reports it (``power_mw``, TT corner, sustained workload):
+Release 2.0 is a new base-layer revision of 1.1 with the outlines, pins and
+pin order and the top's floorplan of 1.1. Its RTL is that of 1.1 (the patch
+of ``eco/`` is now part of ``rtl/``) with the repairs of seven functional
+faults (see Repairs below). Its goals are on power, as sign-off reports it
+(``power_mw``, TT corner, sustained workload):
 
 ============ ================ ==================== ============================
 level        2.0 goal         1.1, release run r38 2.0, development run r43
@@ -112,6 +113,36 @@ In development run r43 the partition is signed off (SIGNOFF PASS) and the
 top is OPEN only on its ``tool:`` placement row, with the router's check
 passing. The release run of ``make signoff`` from a clean checkout has not
 been made, so 2.0 is not released.
+
+Repairs
+~~~~~~~
+
+Seven functional faults of 1.1 are repaired in the RTL of 2.0, each with a
+bench run that fails before the repair and passes after it at ``CDC_DEPTH``
+6 and 12 (run r44):
+
+================================================ ======================
+fault                                            bench run
+================================================ ======================
+a frame started inside an open frame was lost    ``restart``
+the frame after an SMD-S frame's close took the  ``flag_change``
+old preemption flag
+a short packet started in lane 8 was not an SMD  ``short_start8``
+error
+a lowered ``VERIFY_TIME`` stopped a running      ``verify_time``
+timer until its count wrapped
+a verify or respond packet cut by a transmit     ``verify_reset``
+reset was not sent again
+a preempted frame that the output's safety net   ``line_end``
+ended was continued with SMD-C
+``TX_ABORTS`` counted events that never happened ``late_line_clocks``
+when a port's line clocks started late
+================================================ ======================
+
+The transmit-to-core abort crossing of each partition carries seven toggles
+in place of one: the abort, one for each SMD index that the safety net ended,
+and one each for the ``/T/`` of a verify and of a respond packet leaving the
+line. Both levels were laid out again from synthesis (run r44).
 
 Method
 ~~~~~~
