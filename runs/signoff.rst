@@ -468,3 +468,51 @@ verdict. Every other check passes at both levels, and the record check finds
 the recorded figures of the whole runs. ``make handoff RUN=r38`` then wrote
 the 20 files of the hand-off, with a manifest that names commit 7f9c529 with
 no local change (``r38_handoff_manifest.csv`` beside this file).
+
+mms_port_lp and mms_top_lp, run r44
+-----------------------------------
+
+Both 2.0 levels with the seven repairs, built and judged by
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from commit 474c588
+in the development checkout. The partition passed whole:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 183 s
+   PASS  equiv        5 of 5 items passed, 261 s
+   PASS  slack        36 of 36 items passed, 294 s
+   PASS  crossings    6 of 6 items passed, 311 s
+   PASS  rtl          6 of 6 items passed, 959 s
+   PASS  coverage     3 of 3 items passed, 995 s
+   PASS  bench        16 of 16 items passed, 1484 s
+   PASS  power        5 of 5 items passed, 1618 s
+   PASS  ir           2 of 2 items passed, 1702 s
+   PASS  mutants      2 of 2 items passed, 1800 s
+   figures: ... power_mw=18.383 period_ns=0.8 setup_slack_ns=0.03657 hold_slack_ns=0.008274 ...
+   SIGNOFF PASS mms_port_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The top is open only on its listed placement row:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 50 s
+           error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+   PASS  frozen       4 of 4 items passed, 125 s
+   PASS  slack        42 of 42 items passed, 310 s
+   PASS  bench        23 of 23 items passed, 947 s
+   PASS  power        11 of 11 items passed, 1108 s
+           note: each mms_port counts with the 18.38 mW of its own run
+   PASS  ir           2 of 2 items passed, 1423 s
+   PASS  drc          3 of 3 items passed, 3843 s
+   PASS  mutants      2 of 2 items passed, 3954 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=190.47 period_ns=0.8 setup_slack_ns=0.015297 hold_slack_ns=0.009915 ...
+   SIGNOFF OPEN mms_top_lp (not signed off): 29 passed; open: placement; not applicable: antenna, rebuilt, faults, record
+
+The placement check's log reads
+``vector::_M_range_check: __n (which is 1276) >= this->size() (which is 409)``,
+and ``make mms_top-legal`` gives ``Placement of mms_top: legal``. The top's
+mutant check caught 27 of 30 and 18 of 20 in control (bars 85% and 70%).
+The survivors are the receive FIFO's pointer bit of 1.1 (answered by a
+proof) and four new ones, which a later bench run answers (run record r44).
