@@ -2621,12 +2621,14 @@ module mms_tb;
   endtask
 
   // A transmit reset of 6 to 12 cycles as soon as the packet's /S/ is on the line, or 0 to 2 cycles after its /T/.
-  // A cut packet must go out again, one that left whole must not.
-  task automatic handshake_reset(int p, bit respond, bit cut);
+  // A cut packet must go out again, one that left whole must not. Behind: the verify packet follows an
+  // express frame whose /T/ the line reports after the verify packet has been issued.
+  task automatic handshake_reset(int p, bit respond, bit cut, bit behind = 0);
     realtime times[$];
     int sent_before;
     int cycles;
     longint deadline;
+    frame_c ahead;
     cycles = tx_rng[p].range(6, 12);
     monitor[p].pre_mode = 2;
     if (respond) begin
@@ -2634,6 +2636,12 @@ module mms_tb;
       send_rx(p, verify_packet(0));
     end else begin
       write_ok(p, ADDRESS_VERIFY_TIME, 20);
+      if (behind) begin
+        set_control(p, 1, 1);
+        ahead = tx_frame(p, 1, tx_rng[p].range(1000, 1500));
+        send_tx(p, ahead);
+        while (!ahead.started) @(posedge core_clk);
+      end
       set_control(p, 1, 0);
     end
     times = respond ? monitor[p].respond_times : monitor[p].verify_times;
@@ -2655,8 +2663,9 @@ module mms_tb;
       fail($sformatf("port %0d: %0d %s packets after a transmit reset of %0d cycles %s, expected %0d", p,
                      times.size(), respond ? "respond" : "verify", cycles,
                      cut ? "at its /S/" : "after its /T/", sent_before + 1));
-    else note($sformatf("port %0d: %s packet %s a transmit reset of %0d cycles %s", p,
-                        respond ? "respond" : "verify", cut ? "sent again after" : "sent once across",
+    else note($sformatf("port %0d: %s packet%s %s a transmit reset of %0d cycles %s", p,
+                        respond ? "respond" : "verify", behind ? " behind a frame" : "",
+                        cut ? "sent again after" : "sent once across",
                         cycles, cut ? "at its /S/" : "after its /T/"));
   endtask
 
@@ -2673,6 +2682,12 @@ module mms_tb;
       handshake_reset(1, 1, 1);
       handshake_reset(2, 0, 0);
       handshake_reset(3, 1, 0);
+    join
+    fork
+      handshake_reset(0, 0, 1, 1);
+      handshake_reset(1, 0, 1, 1);
+      handshake_reset(2, 0, 1, 1);
+      handshake_reset(3, 0, 1, 1);
     join
     for (int p = 0; p < PORTS; p++) set_control(p, 0, 0);
     drain(2000);
