@@ -273,7 +273,10 @@ runs twelve, and the partition's all but ``config_resets``.
      - A transmit reset of 6 to 12 cycles as soon as a verify or respond
        packet's ``/S/`` is on the line (the packet must go out again), and
        one 0 to 2 cycles after its ``/T/`` (exactly one packet), each kind on
-       every port.
+       every port. Then on every port a verify packet issued right behind an
+       express frame of 1,000 to 1,500 bytes, whose ``/T/`` leaves the line
+       after the verify packet has started, is cut at its ``/S/`` and must go
+       out again.
      - packets after each reset
    * - ``line_end``
      - 40 trials a port: preemptable frames of 800 to 2,000 bytes whose
