@@ -2539,14 +2539,17 @@ module mms_tb;
 
   // Frame A is cut, and preemption stops while it waits for its continuation. Frame B, right behind A,
   // starts after the change and must go with SFD. Preemption starts again while B is open, and frame C,
-  // right behind B, must go with SMD-S.
+  // right behind B, must go with SMD-S. In every second round the express frame that cuts A is given up
+  // after the change, and its line abort must leave the shadow flag set while A is open.
   task automatic flag_rounds(int p, int rounds);
-    repeat (rounds) begin
+    for (int round = 0; round < rounds; round++) begin
       frame_c first;
       frame_c second;
       frame_c third;
+      frame_c express;
       int fragments;
       int frames;
+      int aborts;
       configure_active(p);
       fragments = monitor[p].sent[TX_FRAGMENTS];
       frames = monitor[p].sent[TX_PRE_FRAMES];
@@ -2561,10 +2564,31 @@ module mms_tb;
       // Preemption stops
       while (!first.started) @(posedge core_clk);
       while (pre_source[p].words_taken < first.global_word + tx_rng[p].range(10, 16)) @(posedge core_clk);
-      send_tx(p, tx_frame(p, 1, 64));
-      while (!exp_source[p].idle()) @(posedge core_clk);
-      set_control(p, 0, 1);
-      pre_active[p] = 0;
+      if (round % 2 == 0) begin
+        send_tx(p, tx_frame(p, 1, 64));
+        while (!exp_source[p].idle()) @(posedge core_clk);
+        set_control(p, 0, 1);
+        pre_active[p] = 0;
+      end else begin
+        aborts = monitor[p].sent[TX_ABORTS];
+        express = tx_frame(p, 1, tx_rng[p].range(1000, 1500));
+        express.give_up = tx_rng[p].range(30, 40);
+        express.abort_expected = 1;
+        send_tx(p, express);
+        send_tx(p, tx_frame(p, 1, 64));
+        while (!express.started) @(posedge core_clk);
+        set_control(p, 0, 1);
+        pre_active[p] = 0;
+        if (exp_source[p].words_taken >= express.global_word + express.give_up)
+          fail($sformatf("port %0d: preemption stopped after %s was given up", p, express.name()));
+
+        // Express line abort while A waits
+        // STATUS reads code 0 because pre_enable is 0, and the shadow flag stays set because A is open.
+        while (monitor[p].sent[TX_ABORTS] == aborts) @(posedge core_clk);
+        expect_register(p, ADDRESS_STATUS, 32'h8, $sformatf("STATUS after the line abort of %s", express.name()));
+        if (pre_source[p].words_taken >= first.global_word + first.words())
+          fail($sformatf("port %0d: STATUS read after the end of %s", p, first.name()));
+      end
       if (pre_source[p].words_taken + 8 > first.global_word + first.words())
         fail($sformatf("port %0d: preemption stopped too late in %s", p, first.name()));
       while (monitor[p].exp_q.size() > 0) @(posedge core_clk);
