@@ -255,6 +255,9 @@ runs twelve, and the partition's all but ``config_resets``.
        frame B right behind A must go with SFD. ``CONTROL`` is written 3
        while B is open, so frame C right behind B must go with SMD-S. A lead
        frame of 60 to 200 bytes moves A's start lane from round to round.
+       In every second round the express frame that cuts A is ended with
+       ``/E/`` by a new express start, and ``STATUS`` must still show the
+       shadow flag set while A waits.
      - counters
    * - ``short_start8``
      - 90 short packets between two fragments of an open preemptable frame:
@@ -990,3 +993,11 @@ bench run:
   continuation, since a cut always leaves words of the frame queued. The
   merge's path that abandons such a frame without a line abort (counted in
   ``TX_DISCARDS``) is then not reached by any run.
+* The top's mutant check of run r44 left ``'kind_q == KIND_PRE' stuck at 1``
+  in ``pre_abort_line`` of ``mms_tx_merge`` alive. It changes the merge only
+  when an express frame ends by a gap abort while a preemptable frame is open
+  at the input, not discarded, and without a queued word. A cut always leaves
+  words queued, and a frame that the gap rule or the safety net ended is
+  already discarded, so we take the mutant as equivalent in every reachable
+  state. A probe of 168 express aborts in ``transmit_repairs`` and ``stalls``
+  never met that state. This is argued, not proven.
