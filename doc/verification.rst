@@ -1001,3 +1001,11 @@ bench run:
   already discarded, so we take the mutant as equivalent in every reachable
   state. A probe of 168 express aborts in ``transmit_repairs`` and ``stalls``
   never met that state. This is argued, not proven.
+* The same check left ``'t_entry.kind == KIND_CHECK' inverted`` in
+  ``squash_next`` of ``mms_rx_align`` alive. The squash flag reaches the
+  outputs only through ``live``, which also needs an open frame, and every
+  step that sets the flag closes the frame. A k-induction proof of depth 4
+  on a copy of ``mms_rx_align`` showed that the squash and resync flags are
+  never set with a frame open, on the RTL and on the mutant, so the mutant
+  is equivalent. The proof's setup was not committed, and the ``receive``
+  run meets the mutant's condition 52 times a port with no effect.

@@ -26,7 +26,7 @@ another run.
 | line rate, each port both ways | 100 Gb/s | 100.00 Gb/s at CDC_DEPTH 6 and 12 (bench workload r01, sign-off bench r38) | 100.00 Gb/s at CDC_DEPTH 6 and 12 (`make line-rate`), 100 Gb/s in both sign-off benches |
 | express cut, stream input register to FIFO write | 9 core cycles | assertion holds in every bench run | assertion holds in every bench run |
 | mms_port setup at SS / hold at FF, func and shift, sign-off | no negative slack | +44.6 / +8.7 ps | +36.6 / +8.3 ps |
-| mms_top setup at SS / hold at FF, sign-off | no negative slack | +46.7 / +6.5 ps (hold in shift at SS, `scan_in[8]` into port 2) | @TOPSLACK@ |
+| mms_top setup at SS / hold at FF, sign-off | no negative slack | +46.7 / +6.5 ps (hold in shift at SS, `scan_in[8]` into port 2) | +15.3 / +9.9 ps |
 | flat timing of the hierarchy, SS setup / FF hold | no negative slack | +34.8 / +4.6 ps (func), +2.6 ps hold in shift | +12.4 / +8.5 ps (func), +7.9 ps hold in shift |
 | core skew across the hierarchy, SS with derates | 100 ps | 80.4 ps | 75.5 ps |
 | core insertion at any sink | 600 ps | 383.3 ps | 367.7 ps |
@@ -42,13 +42,13 @@ another run.
 | top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | 4.8 / 9.18 um |
 | routing violations | none | none at either level | none at either level |
 | static IR drop, partition / top | 1% / 2% | 0.31% / 1.88% (each partition a 22.0 mW load) | 0.36% / 1.88% (each partition an 18.38 mW load) |
-| DRC, LVS | a stock block's classes only | both pass at both levels | @TOPDRC@ |
+| DRC, LVS | a stock block's classes only | both pass at both levels | both pass at both levels |
 | cells, mms_port | about 26,000 (estimate) | 35,849 synthesized (1.0), 42,163 routed without taps (r37) | 36,088 synthesized |
 | cells, mms_top own logic | about 15,000 (estimate) | 36,579 synthesized, 44,760 routed without taps (r34) | 36,197 synthesized |
 | mms_port power, sign-off, TT, sustained workload | at most 19.0 mW (2.0 goal) | 21.88 mW | 18.383 mW, goal met |
-| mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | @TOPPOWER@ |
-| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 98.1 / 97.6% and @TOPCOV@ |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / @TOPMUT@ |
+| mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | 190.47 mW, each partition at its own 18.38 mW, goal met |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 98.1 / 97.6% and 98.0 / 97.8% |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / 27/30 and 18/20 (survivors in run record r44) |
 | partition timing model against flat timing | (stated) | at most +0.5 / +0.2 ps optimistic in setup / hold at the inputs and +2.4 / +0.9 ps at the outputs | at most +2.0 ps in setup and +1.4 ps in hold, down to -25.2 ps pessimistic |
 
 The cause and margin of the model's error are in the
@@ -86,7 +86,7 @@ development checkout and judged by the sign-off command:
 | level | sign-off, r44 | power | goal |
 |---|---|---|---|
 | mms_port_lp | SIGNOFF PASS, 28 checks | 18.383 mW | at most 19.0 mW |
-| mms_top_lp | @TOPVERDICT@ | @TOPPOWERSHORT@ | at most 195.0 mW |
+| mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | 190.47 mW | at most 195.0 mW |
 
 - Placement of the top: sign-off's placement check stops with the same
   vector range error as in 1.0 and 1.1 (listed as a `tool:` row). The
