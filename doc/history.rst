@@ -4,10 +4,10 @@ Release history
 The block is handed off as the routed ``mms_port`` partition and the routed
 ``mms_top`` that holds it four times, with their views. Release 1.0 was the
 first full layout of both levels. Release 1.1 is the same layout with seven
-registers without function taken out of the partition by an ECO. Release 2.0
-is in development. We judge each release by a release run of ``make signoff``
-in a clean clone with an empty build folder, and every figure below names
-the run that made it. The excerpts of each whole run are in
+registers without function taken out of the partition by an ECO. Release
+2.0, with the repairs of seven functional faults, is in development. We judge
+each release by a release run of ``make signoff`` in a clean clone with an
+empty build folder, and every figure below names the run that made it. The excerpts of each whole run are in
 ``runs/signoff.rst``.
 
 Release 1.0
@@ -102,17 +102,18 @@ of ``eco/`` is now part of ``rtl/``) with the repairs of seven functional
 faults (see Repairs below). Its goals are on power, as sign-off reports it
 (``power_mw``, TT corner, sustained workload):
 
-============ ================ ==================== ============================
-level        2.0 goal         1.1, release run r38 2.0, development run r43
-============ ================ ==================== ============================
-``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW, goal met
-``mms_top``  at most 195.0 mW 209.37 mW            190.12 mW, goal met
-============ ================ ==================== ============================
+============ ================ ==================== ============== ===================
+level        2.0 goal         1.1, release run r38 2.0, run r43   2.0 repaired, r44
+============ ================ ==================== ============== ===================
+``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW      18.383 mW, goal met
+``mms_top``  at most 195.0 mW 209.37 mW            190.12 mW      190.47 mW, goal met
+============ ================ ==================== ============== ===================
 
-In development run r43 the partition is signed off (SIGNOFF PASS) and the
-top is OPEN only on its ``tool:`` placement row, with the router's check
-passing. The release run of ``make signoff`` from a clean checkout has not
-been made, so 2.0 is not released.
+In run r44, with the repaired RTL, the partition is signed off (SIGNOFF
+PASS) and the top is OPEN only on its ``tool:`` placement row, with the
+router's check passing. The ``--release`` runs and a release run of ``make
+signoff`` from a clean checkout have not been made, so 2.0 is not
+released.
 
 Repairs
 ~~~~~~~
@@ -223,14 +224,42 @@ checks of 2.0 (``runs/r43_lp_development.rst``).
 * The partition's transmit tree is 160.2 ps deep against 75.6 ps in 1.1
   (r43, r38), though ``tx_clk`` has no gate. The cause was not traced.
 
+Run r44
+~~~~~~~
+
+Run r44 built both levels with the seven repairs from synthesis to GDS in the
+development checkout, with ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` at commit 474c588 (``runs/r44_repairs.rst``).
+
+* ``mms_port_lp``: SIGNOFF PASS, 28 checks pass. Setup +36.6 ps at SS and
+  hold +8.3 ps at FF, 18.383 mW, IR drop 0.36%, utilization 53.92%. The
+  partition has 46 registers more than in r43 (9,525), for the toggles of
+  the transmit-to-core crossing and the state of the repairs.
+* ``mms_top_lp``: SIGNOFF OPEN, 29 checks pass, open only placement
+  (``tool:``, index 1276 of 409; ``make mms_top-legal`` passes). Setup
+  +15.3 ps at SS and hold +9.9 ps at FF, 190.47 mW with each partition at
+  its own 18.38 mW, IR drop 1.88%.
+* Own checks, all passed: layout figures, skew schedule 14 of 14 (after two
+  tap rules, see the run record), flat timing (setup +12.4 ps, hold +8.5 ps
+  func and +7.9 ps shift at FF, core spread 75.5 ps), the gated branches,
+  model timing (at most +2.0 ps optimistic in setup, +1.4 ps in hold), loop
+  paths, scan shift, reset simulation, the bench's resets test on the
+  partition netlist, the placed partition's equivalence and both proofs.
+* ``make line-rate``: ``line_gbps`` 100.00 at ``CDC_DEPTH`` 6 and 12.
+* The top's mutant check caught 27 of 30 and 18 of 20 in control. Two
+  survivors got better bench cases (``verify_reset``, ``flag_change``), two
+  are equivalent by argument or proof, and the receive FIFO's is answered by
+  its proof as before (see :doc:`verification`).
+
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
-* The release run of ``make signoff`` from a clean checkout, with the
-  ``--release`` runs of both levels and a hand-off from it.
-* The top's placement item (``tool:``), as in 1.0 and 1.1. CI's whole run
-  passed 21 of 21 steps on a clean clone of commit 16e68da, after the fixes
-  of the proofs' model path and the views from placement.
+* The ``--release`` runs of both levels and a release run of ``make
+  signoff`` from a clean checkout, with a hand-off from it.
+* The top's placement item (``tool:``), as in 1.0 and 1.1.
+* The partition's transmit tree (145.5 ps from the top's port in r44,
+  against 93.3 ps in 1.1) is deeper than in 1.1 though ``tx_clk`` has no
+  gate. The cause was not traced.
 
 Sign-off runs
 -------------
@@ -243,6 +272,15 @@ Sign-off runs
      - run
      - verdict
      - what failed or stays open
+   * - mms_port_lp
+     - r44 (development run, 2.0 with the repairs), commit 474c588
+     - SIGNOFF PASS, 28 checks pass
+     - nothing. ``--release`` was not run
+   * - mms_top_lp
+     - r44 (development run, 2.0 with the repairs), commit 474c588
+     - SIGNOFF OPEN, 29 checks pass, open: placement
+     - placement (``tool:``, ``make mms_top-legal`` stands in and passes).
+       ``--release`` was not run
    * - mms_port_lp
      - r43 (development run, 2.0), layout of commit dac3fa5
      - SIGNOFF PASS, 28 checks pass

@@ -612,13 +612,12 @@ The routed layouts of release 1.0 hold 42,165 and 44,760 cells without taps
 holds 42,163 (run r37), 213,412 for the block. These measured figures replace
 the estimates.
 
-Release 2.0 synthesizes the same RTL with clock gates. Synthesis gives
-35,828 cells, 9,479 registers and 5,740.6 um2 for the partition and 36,197
-cells with 9,191 registers for the top's own logic (development run r43).
-The routed 2.0 layouts hold 42,231 and 44,713 cells without taps, 213,637
-for the block, and the partition's cells take 7,029.8 um2 of the 1.1 die
-(r43). The unit tables below are those of 1.0, since the size report runs
-without gates (synthesis infers none with every module kept apart).
+Release 2.0 synthesizes the RTL under ``rtl/`` with clock gates. Synthesis
+gives 36,088 cells, 9,525 registers and 5,782.3 um2 for the partition and
+36,197 cells with 9,191 registers for the top's own logic (run r44), and the
+partition's routed cells take 7,082.0 um2 of the 1.1 die (r44). The unit
+tables below run without gates (synthesis infers none with every module
+kept apart).
 
 The tables below come from ``make size-report``. It runs the synthesis
 script a second time with every module kept apart but optimised over its
