@@ -498,3 +498,14 @@ something are in this folder.
      - 42,231 / 44,713
      - 7,030 / 6,666
      - :doc:`r43_lp_development`
+   * - r44
+     - both
+     - 2.0 with the repairs of seven functional faults, both levels to GDS and whole sign-off (commit 474c588): partition PASS (28 checks, 18.383 mW), top OPEN on the tool: placement row only (29 checks, 190.47 mW), own checks passed after two skew-schedule tap rules; not a release run
+     - +36.6 / +15.3 (sign-off)
+     - 0
+     - +8.3 / +9.9 (sign-off, FF)
+     - \-
+     - 0 / 0
+     - 42,432 / 43,946
+     - 7,082 / 6,630
+     - :doc:`r44_repairs`

@@ -43,8 +43,9 @@ another run.
 | routing violations | none | none at either level | none at either level |
 | static IR drop, partition / top | 1% / 2% | 0.31% / 1.88% (each partition a 22.0 mW load) | 0.36% / 1.88% (each partition an 18.38 mW load) |
 | DRC, LVS | a stock block's classes only | both pass at both levels | both pass at both levels |
-| cells, mms_port | about 26,000 (estimate) | 35,849 synthesized (1.0), 42,163 routed without taps (r37) | 36,088 synthesized |
-| cells, mms_top own logic | about 15,000 (estimate) | 36,579 synthesized, 44,760 routed without taps (r34) | 36,197 synthesized |
+| cells, mms_port | about 26,000 (estimate) | 35,849 synthesized (1.0), 42,163 routed without taps (r37) | 36,088 synthesized, 42,432 routed |
+| cells, mms_top own logic | about 15,000 (estimate) | 36,579 synthesized, 44,760 routed without taps (r34) | 36,197 synthesized, 43,946 routed |
+| cells placed, whole block | about 119,000 (estimate) | 213,412 without taps (r37) | 213,674 |
 | mms_port power, sign-off, TT, sustained workload | at most 19.0 mW (2.0 goal) | 21.88 mW | 18.383 mW, goal met |
 | mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | 190.47 mW, each partition at its own 18.38 mW, goal met |
 | coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 98.1 / 97.6% and 98.0 / 97.8% |
