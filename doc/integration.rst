@@ -17,9 +17,10 @@ new run changes the values and not the rules.
 Release 2.0 keeps the outline, pins, pin order and supply pins of 1.1 at
 both levels, which sign-off's frozen check holds. Its netlists, parasitics,
 timing views and power are new, because synthesis now puts clock gates in
-front of held register banks. Figures marked r43 come from development run
-r43 on the routed 2.0 levels, and they are given beside those of 1.x where
-they differ.
+front of held register banks. Figures marked r44 come from run r44, which
+laid out both 2.0 levels with the repaired RTL and signed them off (commit
+474c588), and the few marked r43 from the earlier development run r43. They
+are given beside those of 1.x where they differ.
 
 Outline
 -------
@@ -117,14 +118,14 @@ pin only. The timing views give the insertion from the pin, so the chip
 balances the block's pin against its own registers with that figure.
 
 ==================================== ============ ======================= =====================
-figure                               limit        1.x                     2.0, r43
+figure                               limit        1.x                     2.0, r44
 ==================================== ============ ======================= =====================
-``core_clk`` insertion, any sink, SS 600 ps       383.3 ps (r33)          372.5 ps
-``core_clk`` skew across the block,  100 ps       80.4 ps (r33)           85.9 ps
+``core_clk`` insertion, any sink, SS 600 ps       383.3 ps (r33)          367.7 ps
+``core_clk`` skew across the block,  100 ps       80.4 ps (r33)           75.5 ps
 SS with derates
-partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps (r25) 244.5 / 152.8 /
-                                     350 ps                               160.2 ps
-partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   56.0 / 34.0 / 23.1 ps
+partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps (r25) 251.6 / 154.0 /
+                                     350 ps                               139.8 ps
+partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   58.3 / 29.8 / 22.2 ps
                                                   (r25)
 ==================================== ============ ======================= =====================
 
@@ -134,17 +135,17 @@ partitions' 302.9 to 383.3 ps.
 In 2.0 the partition's ``core_clk`` tree holds 54 clock gates (37 inferred,
 17 of the RTL) with 4,660 registers behind them, and the top's 16 inferred
 gates with 1,580. Each gated net has a subtree of its own, and the gated
-branches land +0.3 to +9.0 ps (partition) and -1.4 to -4.4 ps (top) from
-the free registers of their domain at SS (r43, :doc:`clocking`, Gated
-branches). The partition's transmit tree is deeper than in 1.x, 160.2 ps
-against 75.6 ps (r43, r38).
+branches land +0.7 to +7.1 ps (partition) and +3.3 to +3.7 ps (top) from
+the free registers of their domain at SS (r44, :doc:`clocking`, Gated
+branches). The partition's transmit tree is deeper than in 1.x, 139.8 ps
+against 75.6 ps (r44, r38).
 
 The ``rx`` and ``tx`` pins of the top lie under the partition pins they
 drive, so the top adds only that short wire to the partition's insertion.
 Timed flat from the top's pins at SS, ``p<N>_rx_clk`` reaches its sinks in
 at most 173.1 ps with a spread of 34.7 ps, and ``p<N>_tx_clk`` in 93.3 ps
-with 16.4 ps (r33). In 2.0 the figures are 170.2 ps with 36.5 ps and
-166.2 ps with 25.1 ps (r43).
+with 16.4 ps (r33). In 2.0 the figures are 170.8 ps with 32.3 ps and
+145.6 ps with 24.1 ps (r44).
 
 Some sinks are clocked early on purpose, and the schedule is delivered as
 ``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). Each of
@@ -155,8 +156,8 @@ clocked 93.3 to 119.6 ps before the registers around them at SS (r33), which
 gives their inputs their hold time without hold buffers. The divider flop of
 ``cfg_clk`` is clocked at the root of the tree, 385.9 ps ahead at SS (r33),
 and the clock select's scan input six levels above its leaf, 256.1 ps ahead
-(r33). In 2.0 the SRAMs come 86.8 to 108.7 ps early at SS, the divider flop
-377.2 ps and the clock select's scan input 250.2 ps (r43). Each partition's
+(r33). In 2.0 the SRAMs come 79.0 to 109.8 ps early at SS, the divider flop
+364.6 ps and the clock select's scan input 252.8 ps (r44). Each partition's
 ``core_clk`` pin is on a leaf of the top's tree. A
 chip tool that rebuilds or rebalances the
 block's trees must keep these offsets, so the block's clock nets are to be
@@ -310,25 +311,27 @@ r38).
 
 The 2.0 views are written the same way, with the input checks corrected for
 the 16 masters that drive the partition's inputs in the routed 1.1 top. The
-10 masters that drive them in the 2.0 top are all among them (r43). ``make
-model-timing`` on the routed 2.0 levels gave (r43):
+10 masters that drove them in the 2.0 top of run r43 were all among them.
+``make model-timing`` on the routed 2.0 levels gave (r44):
 
 ============ ====== ====== ======== ======== ==================== ====================
 mode, corner check  points worst,   worst,   inputs               outputs
                            model    flat     (ps)                 (ps)
                            (ps)     (ps)
 ============ ====== ====== ======== ======== ==================== ====================
-func, SS     setup  6,108  32.6     33.0     +0.1, -0.1, -8.4     +1.0, -0.5, -3.5
-func, FF     hold   6,108  37.1     37.2     +0.0, -0.1, -0.5     +1.0, -0.2, -6.9
-shift, SS    setup  6,140  5,964.4  5,964.9  +0.1, -0.2, -20.6    +0.8, -0.5, -34.0
-shift, FF    hold   6,140  13.1     14.6     +1.3, -0.1, -3.7     +1.0, -0.2, -6.9
+func, SS     setup  6,108  38.0     38.8     +0.1, -0.1, -9.3     +2.0, -0.9, -3.4
+func, FF     hold   6,108  34.7     34.9     +0.3, -0.1, -2.3     +1.4, -0.2, -6.8
+shift, SS    setup  6,140  5,940.5  5,941.1  +0.1, -0.1, -15.1    +2.0, -0.9, -25.2
+shift, FF    hold   6,140  29.0     30.0     +1.3, -0.1, -4.8     +1.4, -0.2, -6.8
 ============ ====== ====== ======== ======== ==================== ====================
 
-The 2.0 views are at most +1.0 ps optimistic in setup and +1.3 ps in hold.
-The hold figure is one input in shift at FF (``u_port1/cfg_verify_time[10]``),
-and the outputs stay within +1.0 ps in both checks. With the 2.0 views,
-boundary paths should be read with 3 ps in hand for setup and 2 ps for hold.
-The lowest flat hold slack at the boundary is 14.6 ps (shift, FF, r43).
+The 2.0 views are at most +2.0 ps optimistic in setup and +1.4 ps in hold,
+both on paths out of the partition. The setup figure is the path into
+``u_reasm1.stat_drop`` at SS in either mode, and the hold figure the path to
+``p0_pcs_tx_data[11]`` at FF. The inputs are at most +1.3 ps optimistic
+(hold, shift, FF). With the 2.0 views, boundary paths should be read with
+3 ps in hand for setup and 2 ps for hold. The lowest flat hold slack at the
+boundary is 30.0 ps (shift, FF, r44).
 
 Paths out of a 1.x partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
 hold with either views, since the model's clock-to-output arc drives the
@@ -359,10 +362,10 @@ is to deliver the supply at the block's M7 straps.
 level               limit   measured                     run
 =================== ======= ============================ =====
 ``mms_port``        1%      0.31% (2.19 mV)              r25
-``mms_port``, 2.0   1%      0.30% (2.13 mV)              r43
+``mms_port``, 2.0   1%      0.36% (2.53 mV)              r44
 ``mms_top``         2%      1.88% on VDD (13.2 mV),      r34
                             1.84% on VSS (12.9 mV)
-``mms_top``, 2.0    2%      1.88% (13.1 mV)              r43
+``mms_top``, 2.0    2%      1.88% (13.1 mV)              r44
 =================== ======= ============================ =====
 
 The top's analysis takes each partition and SRAM as a load at its supply
@@ -381,12 +384,12 @@ The 1.x partition's load is set at the power of run r13. Run r25 gives
 the safe side.
 
 In 2.0 the top's analysis takes each partition's power from the partition's
-own sign-off report, which gives 18.219 mW under the sustained workload
-(r43), 72.9 mW for the four. The chip's power and IR budget should take that
+own sign-off report, which gives 18.383 mW under the sustained workload
+(r44), 73.5 mW for the four. The chip's power and IR budget should take that
 figure for each partition. The SRAM estimates are unchanged. Sign-off gives
-190.1 mW for the routed 2.0 top (r43), of which 72.9 mW are in the
+190.5 mW for the routed 2.0 top (r44), of which 73.5 mW are in the
 partitions, 94.2 mW in the SRAMs (42.2 mW of Liberty power and the 52 mW of
-estimates) and 23.1 mW in the top's own cells.
+estimates) and 22.8 mW in the top's own cells.
 
 Sign-off gives 209.4 mW for the routed top under the sustained workload
 (r34), of which 182.2 mW are in the partitions and SRAMs (each partition at
