@@ -311,8 +311,11 @@ r38).
 
 The 2.0 views are written the same way, with the input checks corrected for
 the 16 masters that drive the partition's inputs in the routed 1.1 top. The
-10 masters that drove them in the 2.0 top of run r43 were all among them.
-``make model-timing`` on the routed 2.0 levels gave (r44):
+routed 2.0 top of run r44 drives them from 14 masters, and two of them
+(BUFx6f_ASAP7_75t_R and INVxp33_ASAP7_75t_R, ``make mms_top-input-drivers``)
+are not in that list, so the inputs that they drive keep the checks of the
+model as written. ``make model-timing`` on the routed 2.0 levels, which
+compares every boundary point with flat timing, gave (r44):
 
 ============ ====== ====== ======== ======== ==================== ====================
 mode, corner check  points worst,   worst,   inputs               outputs
