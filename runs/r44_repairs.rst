@@ -69,3 +69,73 @@ first (bbaf873)      13 of 14   168.1 ps     2.28%
 last buffer kept     13 of 14   125.0 ps     2.11%
 estimate at or below 14 of 14   109.8 ps     2.21%
 ==================== ========== ============ ============
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran from commit
+474c588 in the development checkout, whose build folder already held the
+layouts of that commit. Excerpts are in ``runs/signoff.rst``.
+
+================== ============================== ==============================
+figure             partition (``mms_port_lp``)    top (``mms_top_lp``)
+================== ============================== ==============================
+verdict            SIGNOFF PASS, 28 checks        SIGNOFF OPEN, 29 checks pass,
+                                                  open: placement (``tool:``)
+setup at SS        +36.6 ps (r43: +28.4)          +15.3 ps (r43: +28.9)
+hold at FF         +8.3 ps (r43: +8.0)            +9.9 ps (r43: +10.9)
+power, TT          18.383 mW (goal 19.0)          190.47 mW (goal 195.0)
+IR drop            0.36%                          1.88%
+coverage           98.1 / 97.6%                   98.0 / 97.8%
+mutants            30/30, 20/20                   27/30, 18/20
+================== ============================== ==============================
+
+The first sign-off of the partition, from commit 67b8f69 in a clean clone,
+failed its design check with fifteen bench runs, sign-off's limit being
+twelve, and passed every other check. The runs were grouped as the Bench
+section says, and the whole run was made again.
+
+Mutants
+-------
+
+The top's mutant check left five survivors:
+
+* the receive FIFO's pointer bit of 1.1, answered by its proof as before;
+* ``mms_pcs_tx``, ``'header[63:56] == SMD_V'`` stuck at 1: ``verify_reset``
+  now also cuts a verify packet right behind an express frame, which fails on
+  the mutant (4 errors) and passes on the RTL at both depths;
+* ``mms_tx_merge``, ``kind_q == KIND_PRE`` inverted in ``smd_closing``:
+  ``flag_change`` now ends the express frame that cuts A by a new express
+  start and reads ``STATUS``, which fails on the mutant (4 errors, port 2);
+* ``mms_tx_merge``, ``kind_q == KIND_PRE`` stuck at 1 in ``pre_abort_line``:
+  taken as equivalent by argument, with a probe of 168 express aborts that
+  never met the state where it acts (not proven);
+* ``mms_rx_align``, ``t_entry.kind == KIND_CHECK`` inverted in
+  ``squash_next``: equivalent, by a k-induction proof that the squash flag is
+  never set with a frame open.
+
+Sign-off's design, bench, coverage and mutant checks were run again on both
+levels with the extended bench (Mutant rerun below).
+
+Own checks
+----------
+
+All passed on both routed levels: layout figures, skew schedule 14 of 14,
+legal placement of the top, flat timing (setup +12.4 ps at SS, hold +8.5 ps
+func and +7.9 ps shift at FF, core spread 75.5 ps, 47,303 of 47,303 clock
+pins in every run), model timing (at most +2.0 ps optimistic in setup and
++1.4 ps in hold), loop paths (12 registers), scan shift through all chains
+with every bad case refused, reset simulation of both netlists, both proofs,
+the gated branches (partition +0.7 to +7.2 ps, top +3.3 to +3.7 ps at SS),
+the placed partition's equivalence (EQUIVALENT) and the bench's resets test
+on the routed partition netlist. ``make line-rate`` gave ``line_gbps``
+100.00 at ``CDC_DEPTH`` 6 and 12.
+
+Not done
+--------
+
+* No ``--release`` run and no run from a clean checkout of the final
+  commit, so 2.0 is not released.
+* The routed top drives the partition inputs from two masters outside the
+  views' driver list (integration notes). Model timing reads no input more
+  than +1.3 ps optimistic.
