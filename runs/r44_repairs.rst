@@ -139,3 +139,21 @@ Not done
 * The routed top drives the partition inputs from two masters outside the
   views' driver list (integration notes). Model timing reads no input more
   than +1.3 ps optimistic.
+
+Mutant rerun
+------------
+
+With the two extended cases (commits 3c78adb and 9e9cc22), sign-off's design,
+bench, coverage and mutant checks ran again on both levels, each with its
+own ``--out`` (``signoff run --only lock,design,bench,coverage,mutants``):
+
+============ ======== ========== =================== ====================
+level        bench    coverage   mutants (all)       mutants (control)
+============ ======== ========== =================== ====================
+mms_port_lp  all pass 97.9/97.5% 30 of 30            20 of 20
+mms_top_lp   all pass 97.8/97.7% 29 of 30            18 of 20
+============ ======== ========== =================== ====================
+
+The top's survivors are now the receive FIFO's pointer bit (proof) and the two
+equivalent mutants above. Coverage fell by 0.1 to 0.2 points against the
+whole run. The cause was not traced.

@@ -515,4 +515,5 @@ The placement check's log reads
 and ``make mms_top-legal`` gives ``Placement of mms_top: legal``. The top's
 mutant check caught 27 of 30 and 18 of 20 in control (bars 85% and 70%).
 The survivors are the receive FIFO's pointer bit of 1.1 (answered by a
-proof) and four new ones, which a later bench run answers (run record r44).
+proof) and four new ones. The rerun with the extended bench caught two of them,
+and the other two are equivalent (run record r44).

@@ -48,8 +48,8 @@ another run.
 | cells placed, whole block | about 119,000 (estimate) | 213,412 without taps (r37) | 213,674 |
 | mms_port power, sign-off, TT, sustained workload | at most 19.0 mW (2.0 goal) | 21.88 mW | 18.383 mW, goal met |
 | mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | 190.47 mW, each partition at its own 18.38 mW, goal met |
-| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 98.1 / 97.6% and 98.0 / 97.8% |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / 27/30 and 18/20 (survivors in run record r44) |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 97.9 / 97.5% and 97.8 / 97.7% (sign-off's rerun of r44 with the extended bench) |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / 29/30 and 18/20 with the extended bench (the receive FIFO's survivor answered by a proof, the two in control equivalent, see the run record r44) |
 | partition timing model against flat timing | (stated) | at most +0.5 / +0.2 ps optimistic in setup / hold at the inputs and +2.4 / +0.9 ps at the outputs | at most +2.0 ps in setup and +1.4 ps in hold, down to -25.2 ps pessimistic |
 
 The cause and margin of the model's error are in the
