@@ -22,10 +22,13 @@ files and names are those of 1.1, and the outlines, pins and pin order are
 unchanged, so the LEF abstracts of both levels give the same outline and pins. The
 netlists, parasitics, Liberty views and GDS are new, since synthesis puts
 clock gates in front of held banks. The partition's 2.0 views carry the
-input checks corrected for the cells that drive its inputs in the 2.0 top.
-Development run r43 wrote the first 2.0 hand-off (``make handoff RUN=r43``,
-manifest ``runs/r43_handoff_manifest.csv``, commit 67fbebc). It is not a
-release hand-off, since 2.0 has no release run yet.
+input checks corrected for the cells that drive its inputs in the routed 1.1
+top, and two masters of the 2.0 top lie outside that list (see
+:doc:`integration`). Run r44 wrote the hand-off of the repaired 2.0 levels
+(``make handoff RUN=r44``, manifest ``runs/r44_handoff_manifest.csv``, commit
+abc5247, layouts of commit 474c588), after development run r43 had written
+the first (``runs/r43_handoff_manifest.csv``). Neither is a release hand-off,
+since 2.0 has no release run yet.
 
 In release 1.1 (at commit d575682) the partition's database is the ECO'd
 one (``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
@@ -75,7 +78,7 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN=r43
+   make handoff RUN=r44
 
 How the views are made
 ----------------------
