@@ -257,6 +257,10 @@ Open items of 2.0
 * The ``--release`` runs of both levels and a release run of ``make
   signoff`` from a clean checkout, with a hand-off from it.
 * The top's placement item (``tool:``), as in 1.0 and 1.1.
+* The routed top of r44 drives partition inputs from two masters that the
+  views' input checks were not corrected for (BUFx6f_ASAP7_75t_R,
+  INVxp33_ASAP7_75t_R). Model timing reads no input more than +1.3 ps
+  optimistic.
 * The partition's transmit tree (145.5 ps from the top's port in r44,
   against 93.3 ps in 1.1) is deeper than in 1.1 though ``tx_clk`` has no
   gate. The cause was not traced.

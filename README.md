@@ -93,7 +93,13 @@ development checkout and judged by the sign-off command:
   vector range error as in 1.0 and 1.1 (listed as a `tool:` row). The
   router's `check_placement` passes on the same database
   (`make mms_top-legal`).
-- Every own check passed on both 2.0 levels in r44.
+- Every own check passed on both 2.0 levels in r44, and `make handoff
+  RUN=r44` wrote the 20 files of the hand-off (manifest in
+  `runs/r44_handoff_manifest.csv`).
+- The top's mutant check, run again with the extended bench, leaves the
+  receive FIFO's survivor of 1.1 (answered by a proof) and two equivalent
+  mutants in control, one shown by a proof and one argued
+  ([Verification](doc/verification.rst), Known weaknesses).
 - The `--release` runs and a release run from a clean checkout have not
   been made, so 2.0 is not released.
 
