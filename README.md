@@ -82,7 +82,9 @@ repairs of seven functional faults, each with a bench run that fails before
 the repair (see [Release history](doc/history.rst)), and synthesis infers
 clock gates to save power. In run r44 both 2.0 levels were built from commit
 474c588 with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in the
-development checkout and judged by the sign-off command:
+development checkout and judged by the sign-off command. The later commits
+extend two bench cases, on which sign-off's design, bench, coverage and
+mutant checks were run again, and change documents and records only:
 
 | level | sign-off, r44 | power | goal |
 |---|---|---|---|
