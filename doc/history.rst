@@ -111,9 +111,9 @@ level        2.0 goal         1.1, release run r38 2.0, run r43   2.0 repaired, 
 
 In run r44, with the repaired RTL, the partition is signed off (SIGNOFF
 PASS) and the top is OPEN only on its ``tool:`` placement row, with the
-router's check passing. The ``--release`` runs and a release run of ``make
-signoff`` from a clean checkout have not been made, so 2.0 is not
-released.
+router's check passing. The partition's ``--release`` run passed too. The
+top's ``--release`` run and a release run of ``make signoff`` from a clean
+checkout have not been made, so 2.0 is not released.
 
 Repairs
 ~~~~~~~
@@ -254,8 +254,8 @@ SIGNOFF_FLAGS=--record`` at commit 474c588 (``runs/r44_repairs.rst``).
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
-* The ``--release`` runs of both levels and a release run of ``make
-  signoff`` from a clean checkout, with a hand-off from it.
+* The top's ``--release`` run and a release run of ``make signoff`` from a
+  clean checkout, with a hand-off from it.
 * The top's placement item (``tool:``), as in 1.0 and 1.1.
 * The routed top of r44 drives partition inputs from two masters that the
   views' input checks were not corrected for (BUFx6f_ASAP7_75t_R,
@@ -278,8 +278,9 @@ Sign-off runs
      - what failed or stays open
    * - mms_port_lp
      - r44 (development run, 2.0 with the repairs), commit 474c588
-     - SIGNOFF PASS, 28 checks pass
-     - nothing. ``--release`` was not run
+     - SIGNOFF PASS, 28 checks pass. ``--release`` on the same build with
+       the extended bench: SIGNOFF PASS, 29 checks
+     - nothing
    * - mms_top_lp
      - r44 (development run, 2.0 with the repairs), commit 474c588
      - SIGNOFF OPEN, 29 checks pass, open: placement

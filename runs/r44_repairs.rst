@@ -134,8 +134,10 @@ on the routed partition netlist. ``make line-rate`` gave ``line_gbps``
 Not done
 --------
 
-* No ``--release`` run and no run from a clean checkout of the final
-  commit, so 2.0 is not released.
+* ``signoff run --release`` on the partition, with the extended bench and
+  the recorded figures committed, gave SIGNOFF PASS with 29 checks (record
+  16 of 16). The top's ``--release`` run and a run from a clean checkout of
+  the final commit were not made, so 2.0 is not released.
 * The routed top drives the partition inputs from two masters outside the
   views' driver list (integration notes). Model timing reads no input more
   than +1.3 ps optimistic.

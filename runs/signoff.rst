@@ -517,3 +517,13 @@ mutant check caught 27 of 30 and 18 of 20 in control (bars 85% and 70%).
 The survivors are the receive FIFO's pointer bit of 1.1 (answered by a
 proof) and four new ones. The rerun with the extended bench caught two of them,
 and the other two are equivalent (run record r44).
+
+``signoff run --release signoff/mms_port_lp.toml`` on the same partition build,
+with the extended bench:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1755 s
+   PASS  mutants      2 of 2 items passed, 2409 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mms_port_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults

@@ -88,7 +88,7 @@ mutant checks were run again, and change documents and records only:
 
 | level | sign-off, r44 | power | goal |
 |---|---|---|---|
-| mms_port_lp | SIGNOFF PASS, 28 checks | 18.383 mW | at most 19.0 mW |
+| mms_port_lp | SIGNOFF PASS, 28 checks; `--release` at commit de6a12a, with the extended bench: SIGNOFF PASS, 29 checks | 18.383 mW | at most 19.0 mW |
 | mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | 190.47 mW | at most 195.0 mW |
 
 - Placement of the top: sign-off's placement check stops with the same
@@ -102,8 +102,8 @@ mutant checks were run again, and change documents and records only:
   receive FIFO's survivor of 1.1 (answered by a proof) and two equivalent
   mutants in control, one shown by a proof and one argued
   ([Verification](doc/verification.rst), Known weaknesses).
-- The `--release` runs and a release run from a clean checkout have not
-  been made, so 2.0 is not released.
+- The top's `--release` run and a release run from a clean checkout have
+  not been made, so 2.0 is not released.
 
 The release history, the sign-off runs and the known limitations are in
 [Release history](doc/history.rst), and the bench's known weaknesses in
