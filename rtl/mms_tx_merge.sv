@@ -527,10 +527,12 @@ module mms_tx_merge #(
   logic                 pre_purge;
   logic                 pre_consume;
   logic                 pre_has_end;
+  logic                 pre_has_start;
   logic                 pre_abandon;
   logic [1:0]           pre_head_age_q;
 
   assign pre_has_end = |(pre_pos_valid_q & pre_pos_end_q);
+  assign pre_has_start = |(pre_pos_valid_q & pre_pos_start_q);
 
   // A preempted frame whose next word is a new start will never be continued
   assign pre_abandon = pre_open_q && pre_cut_q && !pre_ended_q && pre_pos_valid_q[0] && pre_pos_start_q[0];
@@ -1266,7 +1268,9 @@ module mms_tx_merge #(
 
   // LINE ENDS
   // A frame whose packet the output's safety net ended is closed once it is cut, and the rest of
-  // its input frame is dropped, so none of its continuations goes out.
+  // its input frame is dropped, so none of its continuations goes out. When a start word is
+  // queued, the source has already left that frame, and the frame open at the input is the new
+  // one, which is kept.
   always_ff @(posedge clk) begin
     if (!rst_n || tx_abort) begin
       pre_ended_q <= 1'b0;
@@ -1276,7 +1280,8 @@ module mms_tx_merge #(
   end
 
   assign pre_line_close = pre_open_q && pre_cut_q && pre_ended_q;
-  assign pre_line_discard = pre_line_close && pre_in_frame_q && !pre_has_end && !(pre_take && (pre_in_start || pre_in_end));
+  assign pre_line_discard = pre_line_close && pre_in_frame_q && !pre_has_end && !pre_has_start
+                          && !(pre_take && (pre_in_start || pre_in_end));
 
   // EXPRESS CUT BOUND
   // 1 while a waiting express frame goes before any other packet: the line is between
