@@ -2763,6 +2763,61 @@ module mms_tb;
   endtask
 
 
+  // A FRAME ENDED BY THE LINE AND GIVEN UP BY ITS SOURCE
+
+  // Frame A is cut by a first express frame, and its continuation meets a source gap of 10 cycles, which
+  // at CDC_DEPTH 6 often runs the FIFO dry before the merge's gap rule acts, so that the safety net ends
+  // the packet. The source then sends 11 or 12 more words of A and gives A up: frame B starts at once. A
+  // second express frame is sent when the source is 0 to 9 words short of B's start (a sweep over the
+  // trials), so that the cut which closes the line-ended A can fall while B's start word waits in the
+  // lookahead queue behind A's last words. A is lost or ended with /E/; B must go out whole. The gap
+  // length and the word counts are those at which probe runs met that state most often.
+  task automatic line_end_restart_trials(int p, int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      frame_c first;
+      frame_c second;
+      int short_of;
+      first = tx_frame(p, 0, tx_rng[p].range(1800, MAX_FRAME_BYTES));
+      first.gap_after = tx_rng[p].range(6, 30);
+      first.gap_cycles = 10;
+      first.give_up = first.gap_after + tx_rng[p].range(11, 12);
+      first.may_error = 1;
+      second = tx_frame(p, 0, 336);
+      send_tx(p, first);
+      send_tx(p, second);
+      while (!first.started) @(posedge core_clk);
+      repeat (tx_rng[p].range(2, 12)) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 64));
+      short_of = trial % 10;
+      while (pre_source[p].words_taken < first.global_word + first.give_up - short_of) @(posedge core_clk);
+      send_tx(p, tx_frame(p, 1, 64));
+      wait_transmit_idle(p);
+    end
+  endtask
+
+  task automatic test_line_end_restart();
+    start_up();
+    fork
+      configure_active(0);
+      configure_active(1);
+      configure_active(2);
+      configure_active(3);
+    join
+    fork
+      line_end_restart_trials(0, 40);
+      line_end_restart_trials(1, 40);
+      line_end_restart_trials(2, 40);
+      line_end_restart_trials(3, 40);
+    join
+    drain(4000);
+    finish_checks();
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d aborts in 40 trials, %0d fragments sent", p,
+               monitor[p].sent[TX_ABORTS], monitor[p].sent[TX_FRAGMENTS]);
+  endtask
+
+
   // LINE CLOCKS THAT START AFTER THE CORE RESET
 
   task automatic expect_no_aborts(string when);
@@ -2849,6 +2904,7 @@ module mms_tb;
     test_restart();
     test_flag_change();
     test_line_end();
+    test_line_end_restart();
     test_verify_reset();
   endtask
 
@@ -2879,6 +2935,7 @@ module mms_tb;
       "verify_reset": seed = 10;
       "line_end":  seed = 11;
       "late_line_clocks": seed = 12;
+      "line_end_restart": seed = 15;
       "transmit_repairs": seed = 13;
       "receive_verify_repairs": seed = 14;
       default:     seed = 0;
@@ -2903,6 +2960,7 @@ module mms_tb;
       "verify_reset": test_verify_reset();
       "line_end":  test_line_end();
       "late_line_clocks": test_late_line_clocks();
+      "line_end_restart": test_line_end_restart();
       "transmit_repairs": test_transmit_repairs();
       "receive_verify_repairs": test_receive_verify_repairs();
       default:     fail($sformatf("unknown test %s", test_name));
