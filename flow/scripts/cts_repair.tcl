@@ -36,6 +36,28 @@ if {[setting LAYOUT_SDC] ne ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Sign-off wants a buffer between each signal port and the logic. Timing repair removes buffers
+# where that gains slack, and in run r45 it took out the one at the partition's tx_pre_valid. The
+# buffers that stand at the ports now are kept from here on; a port that meets other cells is listed.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    } else {
+      puts "Port [$bterm getName] meets [$inst getName] ([[$inst getMaster] getName]) with no buffer"
+    }
+  }
+}
+puts "Port buffers kept from timing repair: $kept"
+
 # CONSTANT NETS
 # Case analysis gives a port held constant, and every net behind it, no transition, so repair
 # leaves their drivers as they are, while sign-off judges their slew. Slew and load are repaired
