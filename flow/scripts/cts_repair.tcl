@@ -36,14 +36,16 @@ if {[setting LAYOUT_SDC] ne ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# PORT BUFFERS
-# Sign-off wants a buffer between each signal port and the logic. Timing repair removes buffers
+# INPUT BUFFERS
+# Sign-off wants a buffer between each signal input and the logic. Timing repair removes buffers
 # where that gains slack, and in run r45 it took out the one at the partition's tx_pre_valid. The
-# buffers that stand at the ports now are kept from here on; a port that meets other cells is listed.
+# buffers that the inputs meet now are kept from here on; an input that meets other cells is listed.
+# Output buffers stay free, since the drive that the top sees at a partition output comes from their
+# sizing (with them kept as placed, four partition scan outputs broke the top's slew limit in r45).
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -52,11 +54,11 @@ foreach bterm [$block getBTerms] {
       $inst setDoNotTouch 1
       incr kept
     } else {
-      puts "Port [$bterm getName] meets [$inst getName] ([[$inst getMaster] getName]) with no buffer"
+      puts "Input [$bterm getName] meets [$inst getName] ([[$inst getMaster] getName]) with no buffer"
     }
   }
 }
-puts "Port buffers kept from timing repair: $kept"
+puts "Input buffers kept from timing repair: $kept"
 
 # CONSTANT NETS
 # Case analysis gives a port held constant, and every net behind it, no transition, so repair
