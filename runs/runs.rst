@@ -509,3 +509,14 @@ something are in this folder.
      - 42,432 / 43,946
      - 7,082 / 6,630
      - :doc:`r44_repairs`
+   * - r45
+     - both
+     - 2.0 with the repair of the line-ended frame's close (commit d19d203), both levels to GDS from synthesis and whole sign-off (commit b53bb15, made twice, the first cut off by a machine stop): partition PASS (28 checks, 17.875 mW), top OPEN on the tool: placement row only (29 checks, 189.42 mW), own checks passed; not a release run
+     - +33.1 / +24.2 (sign-off)
+     - 0
+     - +7.8 / +9.7 (sign-off, FF)
+     - \-
+     - 0 / 0
+     - 41,611 / 44,985
+     - 7,002 / 6,718
+     - :doc:`r45_line_end_restart`

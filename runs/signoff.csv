@@ -28,19 +28,19 @@ mms_port_eco,synth_cells,36224
 mms_port_eco,timed_endpoints,38729
 mms_port_eco,wire_length_um,288273
 mms_port_lp,bench_line_gbps,100
-mms_port_lp,cell_area_um2,7082.03
+mms_port_lp,cell_area_um2,7002.05
 mms_port_lp,core_area_um2,13272.9
 mms_port_lp,die_area_um2,13898.2
 mms_port_lp,excepted_endpoints,1516
 mms_port_lp,exceptions,44
-mms_port_lp,hold_slack_ns,0.008274
+mms_port_lp,hold_slack_ns,0.007801
 mms_port_lp,max_delays_ns,12.08
 mms_port_lp,period_ns,0.8
-mms_port_lp,power_mw,18.3827
-mms_port_lp,setup_slack_ns,0.03657
-mms_port_lp,synth_cells,36088
+mms_port_lp,power_mw,17.8753
+mms_port_lp,setup_slack_ns,0.033133
+mms_port_lp,synth_cells,35763
 mms_port_lp,timed_endpoints,38961
-mms_port_lp,wire_length_um,277142
+mms_port_lp,wire_length_um,274980
 mms_top,bench_line_gbps,100
 mms_top,cell_area_um2,6766.33
 mms_top,core_area_um2,88902.4
@@ -70,16 +70,16 @@ mms_top_eco,synth_cells,36579
 mms_top_eco,timed_endpoints,46417
 mms_top_eco,wire_length_um,527493
 mms_top_lp,bench_line_gbps,100
-mms_top_lp,cell_area_um2,6629.61
+mms_top_lp,cell_area_um2,6717.65
 mms_top_lp,core_area_um2,88902.4
 mms_top_lp,die_area_um2,90209.4
 mms_top_lp,excepted_endpoints,91
 mms_top_lp,exceptions,18
-mms_top_lp,hold_slack_ns,0.009915
+mms_top_lp,hold_slack_ns,0.009727
 mms_top_lp,max_delays_ns,14.8
 mms_top_lp,period_ns,0.8
-mms_top_lp,power_mw,190.47
-mms_top_lp,setup_slack_ns,0.015297
+mms_top_lp,power_mw,189.419
+mms_top_lp,setup_slack_ns,0.024248
 mms_top_lp,synth_cells,36181
 mms_top_lp,timed_endpoints,46449
-mms_top_lp,wire_length_um,520580
+mms_top_lp,wire_length_um,522334

@@ -527,3 +527,77 @@ with the extended bench:
    PASS  mutants      2 of 2 items passed, 2409 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS mms_port_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+mms_port_lp and mms_top_lp, run r45
+-----------------------------------
+
+Both 2.0 levels with the repair of the line-ended frame's close (commit
+d19d203), built from synthesis and judged by ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` from commit b53bb15. The first whole run was cut
+off by a machine stop during the top's sign-off, and its build folder was
+lost; the run below was made again from an empty build folder at the same
+commit. The partition passed whole, with the same figures as in the first
+run:
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 127 s
+   PASS  electrical   13 of 13 items passed, 132 s
+   PASS  slack        36 of 36 items passed, 134 s
+   PASS  crossings    6 of 6 items passed, 168 s
+   PASS  bench        16 of 16 items passed, 596 s
+   PASS  coverage     3 of 3 items passed, 715 s
+   PASS  power        5 of 5 items passed, 816 s
+   PASS  ir           2 of 2 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 884 s
+   figures: ... power_mw=17.875 period_ns=0.8 setup_slack_ns=0.033133 hold_slack_ns=0.007801 ...
+   SIGNOFF PASS mms_port_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The top is open only on its listed placement row:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 27 s
+           error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  electrical   13 of 13 items passed, 165 s
+   PASS  slack        42 of 42 items passed, 169 s
+   PASS  bench        23 of 23 items passed, 379 s
+   PASS  power        11 of 11 items passed, 672 s
+           note: each mms_port counts with the 17.88 mW of its own run
+   PASS  ir           2 of 2 items passed, 795 s
+   PASS  drc          3 of 3 items passed, 2184 s
+   PASS  mutants      2 of 2 items passed, 2319 s
+           note: survivor 11 (all): rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted ...
+           note: survivor 102 (control): rtl/mms_tx_merge.sv:988: 'kind_q == KIND_PRE' stuck at 1, ... pre_abort_line
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=189.42 period_ns=0.8 setup_slack_ns=0.024248 hold_slack_ns=0.009727 ...
+   SIGNOFF OPEN mms_top_lp (not signed off): 29 passed; open: placement; not applicable: antenna, rebuilt, faults, record
+
+The placement check's log reads
+``vector::_M_range_check: __n (which is 1270) >= this->size() (which is 409)``,
+and ``make mms_top-legal`` gives ``Placement of mms_top: legal``. The top's
+mutant check caught 29 of 30 and 19 of 20 in control; the two survivors are
+those of run r44 (run record r45).
+
+``signoff run --release signoff/mms_port_lp.toml`` on the same partition build:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1230 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mms_port_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+``signoff run --release signoff/mms_top_lp.toml`` on the same top build:
+
+.. code-block:: text
+
+   ERROR placement    3 of 4 items passed, 30 s
+           error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1951 s
+   PASS  mutants      2 of 2 items passed, 2072 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mms_top_lp (not signed off): 30 passed; failed: placement; not applicable: antenna, rebuilt, faults
