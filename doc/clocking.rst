@@ -195,24 +195,24 @@ With the BUFx16f of the 1.x settings as root cell, the builder put one
 behind each of 174 gates of the first trial, each driving eight flops, and
 the clock buffers cost more than the gates saved (runs r41 and r42).
 
-Run r44 gave these branches at SS, earliest and latest against the earliest
+Run r45 gave these branches at SS, earliest and latest against the earliest
 and latest free register of the domain:
 
 ======== ============ ======================== ====== ========= ================ ======== ======
 level    domain       gates                    bits   free (ps) window (ps)      earliest latest
 ======== ============ ======================== ====== ========= ================ ======== ======
-mms_port ``core_clk`` 54 (37 inferred, 17 RTL) 4,660  193.3 to  164.5 to 273.3   +0.7     +7.1
-                                                      244.5
-mms_port ``rx_clk``   6 (RTL, receive FIFO)    876    124.2 to  70.5 to 204.2    +0.2     +3.5
-                                                      150.5
-mms_top  ``core_clk`` 16 (inferred)            1,580  295.0 to  276.3 to 375.0   +3.7     +3.3
-                                                      356.3
+mms_port ``core_clk`` 54 (37 inferred, 17 RTL) 4,660  193.2 to  162.0 to 273.2   -2.0     +7.4
+                                                      242.0
+mms_port ``rx_clk``   6 (RTL, receive FIFO)    876    127.1 to  76.6 to 207.1    -1.2     -0.4
+                                                      156.6
+mms_top  ``core_clk`` 16 (inferred)            1,580  298.6 to  287.3 to 378.6   +5.8     +3.7
+                                                      367.3
 ======== ============ ======================== ====== ========= ================ ======== ======
 
-At FF the partition's branches lie -1.5 to +0.9 ps (core) and -5.3 to
--5.1 ps (rx) from the free registers, and the top's -0.6 to -3.5 ps. The
-worst ``ENA`` setup slack at SS is 79.6 ps in the partition and 231.6 ps at
-the top, and the worst ``ENA`` hold slack at FF 82.5 and 95.1 ps (r44).
+At FF the partition's branches lie -5.2 to +5.7 ps (core) and -3.2 to
+-2.3 ps (rx) from the free registers, and the top's -0.5 to -4.2 ps. The
+worst ``ENA`` setup slack at SS is 111.4 ps in the partition and 156.9 ps at
+the top, and the worst ``ENA`` hold slack at FF 85.8 and 117.7 ps (r45).
 ``tx_clk`` and ``cfg_clk`` have no gate.
 
 ``make mms_port-gates`` (and ``mms_top-gates``) times the routed database

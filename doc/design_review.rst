@@ -201,7 +201,7 @@ gate was inferred.
      - ``make equiv`` on the placed 2.0 partition with the gates proved as
        enables, and NOT-EQUIVALENT on copies with one gate's ``SE`` on
        ``test_mode`` or its ``ENA`` inverted; sign-off's equiv and rtl on
-       both 2.0 levels (run r44)
+       both 2.0 levels (runs r44 and r45)
    * - P2
      - The tree builder balances gated branches coarsely, and an ICGx1
        adds 40 to 95 ps at SS. Thousands of gated flops could break the
@@ -213,7 +213,8 @@ gate was inferred.
        gone behind every gate.
      - trial partition, runs r41 and r42; ``make mms_port-gates`` and
        ``mms_top-gates`` (each gated branch against the free flops), layout
-       figures and flat timing on both routed 2.0 levels (run r44)
+       figures and flat timing on both routed 2.0 levels (runs r44 and
+       r45)
    * - P3
      - An enable is timed to the gate's clock pin, which is early by the
        gate's own delay, so it loses 65 to 130 ps against the same logic
@@ -224,8 +225,8 @@ gate was inferred.
        gate took in the trial and 20 ps in hand. Enables from the transmit
        cut decision and the CRC compares are not listed.
      - enable slacks of the trial, run r41; ``make <level>-gates`` (ENA
-       setup at SS and hold at FF); sign-off's slack on both levels (run
-       r44)
+       setup at SS and hold at FF); sign-off's slack on both levels (runs
+       r44 and r45)
    * - P4
      - With ``ENA`` or ``SE`` held at 1 the timer may pass no rising edge
        through a gate, so the router and flat timing could leave the
@@ -238,4 +239,4 @@ gate was inferred.
        gates' test pins.
      - ``tests/cases/flat_timing/bad_shift_untimed_gates.txt`` in
        ``make checks-test``; run r40 (no pin left out in 1.1); the shift
-       runs of 2.0 with the counts printed (run r44)
+       runs of 2.0 with the counts printed (runs r44 and r45)

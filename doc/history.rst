@@ -5,10 +5,10 @@ The block is handed off as the routed ``mms_port`` partition and the routed
 ``mms_top`` that holds it four times, with their views. Release 1.0 was the
 first full layout of both levels. Release 1.1 is the same layout with seven
 registers without function taken out of the partition by an ECO. Release
-2.0, with the repairs of seven functional faults, is in development. We judge
-each release by a release run of ``make signoff`` in a clean clone with an
-empty build folder, and every figure below names the run that made it. The excerpts of each whole run are in
-``runs/signoff.rst``.
+2.0, with the repairs of eight functional faults, is in development. Each
+release is judged by a release run of ``make signoff`` in a clean clone with
+an empty build folder, and every figure below names the run that made it.
+The excerpts of each whole run are in ``runs/signoff.rst``.
 
 Release 1.0
 -----------
@@ -98,29 +98,32 @@ Release 2.0 (in development)
 
 Release 2.0 is a new base-layer revision of 1.1 with the outlines, pins and
 pin order and the top's floorplan of 1.1. Its RTL is that of 1.1 (the patch
-of ``eco/`` is now part of ``rtl/``) with the repairs of seven functional
+of ``eco/`` is now part of ``rtl/``) with the repairs of eight functional
 faults (see Repairs below). Its goals are on power, as sign-off reports it
 (``power_mw``, TT corner, sustained workload):
 
-============ ================ ==================== ============== ===================
-level        2.0 goal         1.1, release run r38 2.0, run r43   2.0 repaired, r44
-============ ================ ==================== ============== ===================
-``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW      18.383 mW, goal met
-``mms_top``  at most 195.0 mW 209.37 mW            190.12 mW      190.47 mW, goal met
-============ ================ ==================== ============== ===================
+============ ================ ==================== ============== ============== ===================
+level        2.0 goal         1.1, release run r38 2.0, run r43   2.0, run r44   2.0, run r45
+============ ================ ==================== ============== ============== ===================
+``mms_port`` at most 19.0 mW  21.88 mW             18.219 mW      18.383 mW      17.875 mW, goal met
+``mms_top``  at most 195.0 mW 209.37 mW            190.12 mW      190.47 mW      189.42 mW, goal met
+============ ================ ==================== ============== ============== ===================
 
-In run r44, with the repaired RTL, the partition is signed off (SIGNOFF
-PASS) and the top is OPEN only on its ``tool:`` placement row, with the
-router's check passing. The partition's ``--release`` run passed too. The
-top's ``--release`` run and a release run of ``make signoff`` from a clean
-checkout have not been made, so 2.0 is not released.
+In run r45, with the RTL of all eight repairs, the partition is signed off
+(SIGNOFF PASS) and the top is OPEN only on its ``tool:`` placement row, with
+the router's check passing. The partition's ``--release`` run passed too.
+The top's ``--release`` run fails on that row (see Run r45). A release run
+of ``make signoff`` from a clean checkout has not been made, so 2.0 is not
+released.
 
 Repairs
 ~~~~~~~
 
 Seven functional faults of 1.1 are repaired in the RTL of 2.0, each with a
 bench run that fails before the repair and passes after it at ``CDC_DEPTH``
-6 and 12 (run r44):
+6 and 12 (run r44). The repair of the safety-net continuation brought in an
+eighth fault, repaired in run r45, whose run fails before its repair at
+``CDC_DEPTH`` 6 only:
 
 ================================================ ======================
 fault                                            bench run
@@ -138,12 +141,16 @@ a preempted frame that the output's safety net   ``line_end``
 ended was continued with SMD-C
 ``TX_ABORTS`` counted events that never happened ``late_line_clocks``
 when a port's line clocks started late
+a new frame behind a frame that the safety net   ``line_end_restart``
+ended was lost when its source had given that
+frame up (r45)
 ================================================ ======================
 
 The transmit-to-core abort crossing of each partition carries seven toggles
 in place of one: the abort, one for each SMD index that the safety net ended,
 and one each for the ``/T/`` of a verify and of a respond packet leaving the
-line. Both levels were laid out again from synthesis (run r44).
+line. Both levels were laid out again from synthesis (run r44, and again
+with the eighth repair in run r45).
 
 Method
 ~~~~~~
@@ -251,19 +258,57 @@ SIGNOFF_FLAGS=--record`` at commit 474c588 (``runs/r44_repairs.rst``).
   are equivalent by argument or proof, and the receive FIFO's is answered by
   its proof as before (see :doc:`verification`).
 
+Run r45
+~~~~~~~
+
+The repair of the safety-net continuation (r44) brought in a fault: when
+the merge closed a frame that the safety net had ended, it dropped the rest
+of the input frame, and if the source had already given that frame up and
+started a new one, the new frame was dropped with it. The drop is now made
+only while no start word is queued (commit d19d203), and the bench run
+``line_end_restart`` fails before the repair and passes after it at
+``CDC_DEPTH`` 6 (run record ``runs/r45_line_end_restart.rst``). Run r45 built
+both levels from synthesis to GDS with ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` at commit b53bb15, whose two layout commits keep
+the input buffers of placement through timing repair after the tree.
+
+* ``mms_port_lp``: SIGNOFF PASS, 28 checks pass. Setup +33.1 ps at SS and
+  hold +7.8 ps at FF, 17.875 mW, IR drop 0.31%, utilization 53.32%.
+  ``--release`` on the same build: SIGNOFF PASS, 29 checks.
+* ``mms_top_lp``: SIGNOFF OPEN, 29 checks pass, open only placement
+  (``tool:``, index 1270 of 409; ``make mms_top-legal`` passes). Setup
+  +24.2 ps at SS and hold +9.7 ps at FF, 189.42 mW with each partition at
+  its own 17.88 mW, IR drop 1.88%. ``--release`` on the same build: SIGNOFF
+  FAIL, 30 checks pass, failed only placement, since a release run does not
+  accept the ``tool:`` row.
+* Own checks, all passed: layout figures, skew schedule 14 of 14, flat
+  timing (setup +19.9 ps, hold +7.2 ps func and +3.8 ps shift at FF, core
+  spread 82.2 ps), the gated branches, model timing (at most +0.8 ps
+  optimistic), loop paths, scan shift, reset simulation, the bench's resets
+  test on the partition netlist, the placed partition's equivalence and both
+  proofs.
+* ``make line-rate``: ``line_gbps`` 100.00 at ``CDC_DEPTH`` 6 and 12.
+* The top's mutant check caught 29 of 30 and 19 of 20 in control. Its
+  survivors are the receive FIFO's pointer bit (answered by its proof) and
+  the mutant of ``pre_abort_line`` that is equivalent by argument (see
+  :doc:`verification`).
+* ``make handoff RUN=r45`` wrote the 20 files of the hand-off.
+
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
-* The top's ``--release`` run and a release run of ``make signoff`` from a
-  clean checkout, with a hand-off from it.
-* The top's placement item (``tool:``), as in 1.0 and 1.1.
-* The routed top of r44 drives partition inputs from two masters that the
-  views' input checks were not corrected for (BUFx6f_ASAP7_75t_R,
-  INVxp33_ASAP7_75t_R). Model timing reads no input more than +1.3 ps
-  optimistic.
-* The partition's transmit tree (145.5 ps from the top's port in r44,
-  against 93.3 ps in 1.1) is deeper than in 1.1 though ``tx_clk`` has no
-  gate. The cause was not traced.
+* A release run of ``make signoff`` from a clean checkout, with a hand-off
+  from it.
+* The top's placement item (``tool:``), as in 1.0 and 1.1. The top's
+  ``--release`` run fails on it.
+* The routed top of r45 drives 59 partition inputs from four masters that
+  the views' input checks were not corrected for (BUFx12f_ASAP7_75t_R, _L
+  and _SL, BUFx4_ASAP7_75t_L). Model timing reads no input more than
+  +0.4 ps optimistic.
+* The partition's transmit tree was deeper in r43 and r44 than in 1.1
+  (145.5 ps from the top's port in r44, against 93.3 ps in 1.1), though
+  ``tx_clk`` has no gate. In r45 it is 95.0 ps from the top's port (77.8 ps
+  inside the partition). The cause of the deeper trees was not traced.
 
 Sign-off runs
 -------------
@@ -276,6 +321,16 @@ Sign-off runs
      - run
      - verdict
      - what failed or stays open
+   * - mms_port_lp
+     - r45 (development run, 2.0 with the eight repairs), commit b53bb15
+     - SIGNOFF PASS, 28 checks pass. ``--release`` on the same build:
+       SIGNOFF PASS, 29 checks
+     - nothing
+   * - mms_top_lp
+     - r45 (development run, 2.0 with the eight repairs), commit b53bb15
+     - SIGNOFF OPEN, 29 checks pass, open: placement. ``--release`` on the
+       same build: SIGNOFF FAIL, 30 checks pass, failed: placement
+     - placement (``tool:``, ``make mms_top-legal`` stands in and passes)
    * - mms_port_lp
      - r44 (development run, 2.0 with the repairs), commit 474c588
      - SIGNOFF PASS, 28 checks pass. ``--release`` on the same build with

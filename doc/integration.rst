@@ -17,9 +17,10 @@ new run changes the values and not the rules.
 Release 2.0 keeps the outline, pins, pin order and supply pins of 1.1 at
 both levels, which sign-off's frozen check holds. Its netlists, parasitics,
 timing views and power are new, because synthesis now puts clock gates in
-front of held register banks. Figures marked r44 come from run r44, which
-laid out both 2.0 levels with the repaired RTL and signed them off (commit
-474c588), and the few marked r43 from the earlier development run r43. They
+front of held register banks. Figures marked r45 come from run r45, which
+laid out both 2.0 levels with the RTL of all eight repairs and signed them
+off (commit b53bb15), and the few marked r43 from the earlier development
+run r43. They
 are given beside those of 1.x where they differ.
 
 Outline
@@ -118,14 +119,14 @@ pin only. The timing views give the insertion from the pin, so the chip
 balances the block's pin against its own registers with that figure.
 
 ==================================== ============ ======================= =====================
-figure                               limit        1.x                     2.0, r44
+figure                               limit        1.x                     2.0, r45
 ==================================== ============ ======================= =====================
-``core_clk`` insertion, any sink, SS 600 ps       383.3 ps (r33)          367.7 ps
-``core_clk`` skew across the block,  100 ps       80.4 ps (r33)           75.5 ps
+``core_clk`` insertion, any sink, SS 600 ps       383.3 ps (r33)          371.0 ps
+``core_clk`` skew across the block,  100 ps       80.4 ps (r33)           82.2 ps
 SS with derates
-partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps (r25) 251.6 / 154.0 /
-                                     350 ps                               139.8 ps
-partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   58.3 / 29.8 / 22.2 ps
+partition insertion, core / rx / tx  320 / 350 /  261 / 161 / 76 ps (r25) 249.4 / 156.6 /
+                                     350 ps                               77.8 ps
+partition skew, core / rx / tx       80 ps        59.4 / 32.7 / 14.1 ps   58.2 / 30.6 / 14.8 ps
                                                   (r25)
 ==================================== ============ ======================= =====================
 
@@ -135,17 +136,17 @@ partitions' 302.9 to 383.3 ps.
 In 2.0 the partition's ``core_clk`` tree holds 54 clock gates (37 inferred,
 17 of the RTL) with 4,660 registers behind them, and the top's 16 inferred
 gates with 1,580. Each gated net has a subtree of its own, and the gated
-branches land +0.7 to +7.1 ps (partition) and +3.3 to +3.7 ps (top) from
-the free registers of their domain at SS (r44, :doc:`clocking`, Gated
-branches). The partition's transmit tree is deeper than in 1.x, 139.8 ps
-against 75.6 ps (r44, r38).
+branches land -2.0 to +7.4 ps (partition) and +3.7 to +5.8 ps (top) from
+the free registers of their domain at SS (r45, :doc:`clocking`, Gated
+branches). The partition's transmit tree reaches its sinks in 77.8 ps,
+against 75.6 ps in 1.x (r45, r38).
 
 The ``rx`` and ``tx`` pins of the top lie under the partition pins they
 drive, so the top adds only that short wire to the partition's insertion.
 Timed flat from the top's pins at SS, ``p<N>_rx_clk`` reaches its sinks in
 at most 173.1 ps with a spread of 34.7 ps, and ``p<N>_tx_clk`` in 93.3 ps
-with 16.4 ps (r33). In 2.0 the figures are 170.8 ps with 32.3 ps and
-145.6 ps with 24.1 ps (r44).
+with 16.4 ps (r33). In 2.0 the figures are 169.6 ps with 32.8 ps and
+95.0 ps with 17.3 ps (r45).
 
 Some sinks are clocked early on purpose, and the schedule is delivered as
 ``constraints/skew_schedule.csv`` (:doc:`clocking`, Skew schedule). Each of
@@ -156,8 +157,8 @@ clocked 93.3 to 119.6 ps before the registers around them at SS (r33), which
 gives their inputs their hold time without hold buffers. The divider flop of
 ``cfg_clk`` is clocked at the root of the tree, 385.9 ps ahead at SS (r33),
 and the clock select's scan input six levels above its leaf, 256.1 ps ahead
-(r33). In 2.0 the SRAMs come 79.0 to 109.8 ps early at SS, the divider flop
-364.6 ps and the clock select's scan input 252.8 ps (r44). Each partition's
+(r33). In 2.0 the SRAMs come 79.5 to 100.4 ps early at SS, the divider flop
+383.6 ps and the clock select's scan input 237.1 ps (r45). Each partition's
 ``core_clk`` pin is on a leaf of the top's tree. A
 chip tool that rebuilds or rebalances the
 block's trees must keep these offsets, so the block's clock nets are to be
@@ -311,30 +312,33 @@ r38).
 
 The 2.0 views are written the same way, with the input checks corrected for
 the 16 masters that drive the partition's inputs in the routed 1.1 top. The
-routed 2.0 top of run r44 drives them from 14 masters, and two of them
-(BUFx6f_ASAP7_75t_R and INVxp33_ASAP7_75t_R, ``make mms_top-input-drivers``)
+routed 2.0 top of run r45 drives its 1,776 partition inputs from 15 masters,
+and four of them, on 59 inputs (BUFx12f_ASAP7_75t_R, BUFx12f_ASAP7_75t_L,
+BUFx12f_ASAP7_75t_SL and BUFx4_ASAP7_75t_L, ``make mms_top-input-drivers``),
 are not in that list, so the inputs that they drive keep the checks of the
 model as written. ``make model-timing`` on the routed 2.0 levels, which
-compares every boundary point with flat timing, gave (r44):
+compares every boundary point with flat timing, gave (r45; the error columns
+give the largest, the median and the smallest of model minus flat):
 
 ============ ====== ====== ======== ======== ==================== ====================
 mode, corner check  points worst,   worst,   inputs               outputs
                            model    flat     (ps)                 (ps)
                            (ps)     (ps)
 ============ ====== ====== ======== ======== ==================== ====================
-func, SS     setup  6,108  38.0     38.8     +0.1, -0.1, -9.3     +2.0, -0.9, -3.4
-func, FF     hold   6,108  34.7     34.9     +0.3, -0.1, -2.3     +1.4, -0.2, -6.8
-shift, SS    setup  6,140  5,940.5  5,941.1  +0.1, -0.1, -15.1    +2.0, -0.9, -25.2
-shift, FF    hold   6,140  29.0     30.0     +1.3, -0.1, -4.8     +1.4, -0.2, -6.8
+func, SS     setup  6,108  63.7     68.8     +0.4, -6.2, -22.7    +0.8, -0.5, -3.5
+func, FF     hold   6,108  39.1     39.1     +0.3, -0.6, -10.3    +0.8, -0.1, -5.4
+shift, SS    setup  6,140  6,035.0  6,035.7  +0.4, -6.2, -22.7    +0.8, -0.5, -3.5
+shift, FF    hold   6,140  17.0     18.8     +0.3, -0.6, -10.3    +0.8, -0.1, -8.2
 ============ ====== ====== ======== ======== ==================== ====================
 
-The 2.0 views are at most +2.0 ps optimistic in setup and +1.4 ps in hold,
-both on paths out of the partition. The setup figure is the path into
-``u_reasm1.stat_drop`` at SS in either mode, and the hold figure the path to
-``p0_pcs_tx_data[11]`` at FF. The inputs are at most +1.3 ps optimistic
-(hold, shift, FF). With the 2.0 views, boundary paths should be read with
-3 ps in hand for setup and 2 ps for hold. The lowest flat hold slack at the
-boundary is 30.0 ps (shift, FF, r44).
+The 2.0 views are at most +0.8 ps optimistic in setup and in hold, both on
+paths out of the partition. The setup figure is the path into
+``u_reasm0.commit_bytes`` at SS in either mode, and the hold figure the path
+to ``u_reasm2.write_ptr[6]`` at FF. The inputs are at most +0.4 ps
+optimistic (setup, SS). In r44 the views were up to +2.0 ps optimistic in
+setup and +1.4 ps in hold, so boundary paths should still be read with 3 ps
+in hand for setup and 2 ps for hold. The lowest flat hold slack at the
+boundary is 18.8 ps (shift, FF, r45).
 
 Paths out of a 1.x partition keep up to 2.4 ps of optimism in setup and 0.9 ps in
 hold with either views, since the model's clock-to-output arc drives the
@@ -365,10 +369,10 @@ is to deliver the supply at the block's M7 straps.
 level               limit   measured                     run
 =================== ======= ============================ =====
 ``mms_port``        1%      0.31% (2.19 mV)              r25
-``mms_port``, 2.0   1%      0.36% (2.53 mV)              r44
+``mms_port``, 2.0   1%      0.31% (2.17 mV)              r45
 ``mms_top``         2%      1.88% on VDD (13.2 mV),      r34
                             1.84% on VSS (12.9 mV)
-``mms_top``, 2.0    2%      1.88% (13.1 mV)              r44
+``mms_top``, 2.0    2%      1.88% (13.1 mV)              r45
 =================== ======= ============================ =====
 
 The top's analysis takes each partition and SRAM as a load at its supply
@@ -387,12 +391,12 @@ The 1.x partition's load is set at the power of run r13. Run r25 gives
 the safe side.
 
 In 2.0 the top's analysis takes each partition's power from the partition's
-own sign-off report, which gives 18.383 mW under the sustained workload
-(r44), 73.5 mW for the four. The chip's power and IR budget should take that
+own sign-off report, which gives 17.875 mW under the sustained workload
+(r45), 71.5 mW for the four. The chip's power and IR budget should take that
 figure for each partition. The SRAM estimates are unchanged. Sign-off gives
-190.5 mW for the routed 2.0 top (r44), of which 73.5 mW are in the
+189.4 mW for the routed 2.0 top (r45), of which 71.5 mW are in the
 partitions, 94.2 mW in the SRAMs (42.2 mW of Liberty power and the 52 mW of
-estimates) and 22.8 mW in the top's own cells.
+estimates) and 23.7 mW in the top's own cells.
 
 Sign-off gives 209.4 mW for the routed top under the sustained workload
 (r34), of which 182.2 mW are in the partitions and SRAMs (each partition at

@@ -90,10 +90,11 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
-40 us of simulated time. The longest run, ``stalls``, ends at about 13 us.
-Sign-off's bench takes at most twelve runs, so the seven runs of the
-repaired faults share three in its list: ``transmit_repairs`` runs
-``restart``, ``flag_change``, ``line_end`` and ``verify_reset`` in turn,
+40 us of simulated time. The longest run, ``transmit_repairs``, ends at
+about 25 us. Sign-off's bench takes at most twelve runs, so the eight runs of
+the repaired faults share three in its list: ``transmit_repairs`` runs
+``restart``, ``flag_change``, ``line_end``, ``line_end_restart`` and
+``verify_reset`` in turn,
 each going on from the state that the one before left,
 ``receive_verify_repairs`` runs ``short_start8`` and ``verify_time``, and
 ``late_line_clocks`` runs alone, since it makes its own power-up. Every run
@@ -288,6 +289,16 @@ runs twelve, and the partition's all but ``config_resets``.
        later. A frame that the line ends with ``/E/`` must get no SMD-C, and
        ``TX_FRAGMENTS`` must count only fragments sent.
      - counters
+   * - ``line_end_restart``
+     - 40 trials a port: frame A of 1,800 to 2,000 bytes is cut by an
+       express frame 2 to 12 cycles after its start, its source leaves
+       ``valid`` low for 10 cycles after word 6 to 30, sends 11 or 12 more
+       words and gives A up, starting frame B (336 bytes) at once. A second
+       express frame is sent 0 to 9 words before B's start, swept over the
+       trials, so that the cut which closes a line-ended A can fall while
+       B's start word is queued behind A's last words. B must go out whole,
+       and every counter is checked.
+     - aborts and fragments
    * - ``late_line_clocks``
      - One port's line clocks stay stopped through the power-up reset and
        start 500 core cycles after it, with its resets held 10 and 18 line
@@ -838,8 +849,9 @@ Release 2.0
 
 Release 2.0 synthesizes the RTL under ``rtl/`` again with clock gates in
 front of held banks. That RTL is the RTL of 1.1 with the repairs of seven
-functional faults, which the runs from ``restart`` to ``late_line_clocks``
-cover. The other new risks lie in the netlist and its clocks. The checks
+functional faults and of one fault that the repair of the safety-net
+continuation brought in, which the runs from ``restart`` to
+``late_line_clocks`` cover. The other new risks lie in the netlist and its clocks. The checks
 below are added for 2.0, and each ran on the routed 2.0 levels of
 development run r43:
 
@@ -980,6 +992,12 @@ bench run:
   allowed point", before and after the repair. The bench's cut window
   misjudges a lookahead queue that the source gap has starved. The run with
   its own seed (11) passes, and the seed-21 failure is not mended.
+* ``line_end_restart`` reaches its case only at ``CDC_DEPTH`` 6. At 12 the
+  FIFO does not run dry in its 10-cycle gap, and the run passes on the RTL
+  before the repair too (seeds 15, 1 and 2). The bench does not look inside
+  the merge, so that the repaired RTL meets the case is shown only by the
+  same stimulus failing before the repair: the two RTLs differ only from the
+  close of the line-ended frame on.
 * The line's report of a preemptable packet ended by the safety net is taken
   to arrive before the merge issues that frame's continuation, since a cut
   needs a full FIFO after the FIFO ran dry. This is argued, not proven.
@@ -993,13 +1011,13 @@ bench run:
   continuation, since a cut always leaves words of the frame queued. The
   merge's path that abandons such a frame without a line abort (counted in
   ``TX_DISCARDS``) is then not reached by any run.
-* The top's mutant check of run r44 left ``'kind_q == KIND_PRE' stuck at 1``
-  in ``pre_abort_line`` of ``mms_tx_merge`` alive. It changes the merge only
+* The top's mutant checks of runs r44 and r45 left ``'kind_q == KIND_PRE'
+  stuck at 1`` in ``pre_abort_line`` of ``mms_tx_merge`` alive. It changes the merge only
   when an express frame ends by a gap abort while a preemptable frame is open
   at the input, not discarded, and without a queued word. A cut always leaves
   words queued, and a frame that the gap rule or the safety net ended is
-  already discarded, so we take the mutant as equivalent in every reachable
-  state. A probe of 168 express aborts in ``transmit_repairs`` and ``stalls``
+  already discarded or sends no further word, so the mutant is taken as
+  equivalent in every reachable state. A probe of 168 express aborts in ``transmit_repairs`` and ``stalls``
   never met that state. This is argued, not proven.
 * The same check left ``'t_entry.kind == KIND_CHECK' inverted`` in
   ``squash_next`` of ``mms_rx_align`` alive. The squash flag reaches the
@@ -1008,4 +1026,5 @@ bench run:
   on a copy of ``mms_rx_align`` showed that the squash and resync flags are
   never set with a frame open, on the RTL and on the mutant, so the mutant
   is equivalent. The proof's setup was not committed, and the ``receive``
-  run meets the mutant's condition 52 times a port with no effect.
+  run meets the mutant's condition 52 times a port with no effect. In run
+  r45 sign-off's mutant check proved this mutant equivalent itself.

@@ -11,46 +11,46 @@ register and counter files and the register slices at the core-side pins.
 
 ![mms_top routed (run r33, rebuilt in release runs r34 and r38 and kept by release 1.1): four partitions along the south edge, the SRAM band with the reassembly logic between the banks, the register strip along the north edge](doc/images/mms_top_routed.png)
 
-The routed 2.0 levels of run r44 are pictured in
+The routed 2.0 levels of run r45 are pictured in
 [mms_top_routed_2.0.png](doc/images/mms_top_routed_2.0.png) and
 [mms_port_routed_2.0.png](doc/images/mms_port_routed_2.0.png).
 
 ## Targets and results
 
 The 1.1 column holds the figures of release run r38 and the 2.0 column those
-of run r44 (layouts and sign-off of commit 474c588), unless a cell names
+of run r45 (layouts and sign-off of commit b53bb15), unless a cell names
 another run.
 
-| target | limit | release 1.1 | 2.0 (r44) |
+| target | limit | release 1.1 | 2.0 (r45) |
 |---|---|---|---|
 | line rate, each port both ways | 100 Gb/s | 100.00 Gb/s at CDC_DEPTH 6 and 12 (bench workload r01, sign-off bench r38) | 100.00 Gb/s at CDC_DEPTH 6 and 12 (`make line-rate`), 100 Gb/s in both sign-off benches |
 | express cut, stream input register to FIFO write | 9 core cycles | assertion holds in every bench run | assertion holds in every bench run |
-| mms_port setup at SS / hold at FF, func and shift, sign-off | no negative slack | +44.6 / +8.7 ps | +36.6 / +8.3 ps |
-| mms_top setup at SS / hold at FF, sign-off | no negative slack | +46.7 / +6.5 ps (hold in shift at SS, `scan_in[8]` into port 2) | +15.3 / +9.9 ps |
-| flat timing of the hierarchy, SS setup / FF hold | no negative slack | +34.8 / +4.6 ps (func), +2.6 ps hold in shift | +12.4 / +8.5 ps (func), +7.9 ps hold in shift |
-| core skew across the hierarchy, SS with derates | 100 ps | 80.4 ps | 75.5 ps |
-| core insertion at any sink | 600 ps | 383.3 ps | 367.7 ps |
-| rx / tx insertion at any sink, from the top's port | 350 ps | 173.1 / 93.3 ps (spread 34.7 / 16.4 ps) | 170.8 / 145.6 ps (spread 32.3 / 24.1 ps) |
-| mms_port skew per domain, core / rx / tx | 80 ps | 59.4 / 32.7 / 14.1 ps | 58.3 / 29.8 / 22.2 ps |
-| gated clock branches against the free registers, SS | inside the 80 ps window | \- | partition +0.7 to +7.2 ps (54 core gates), top +3.3 to +3.7 ps (16 gates) |
-| scheduled offsets | none over 120 ps, table matches the database | SRAMs 93.3 to 119.6 ps at SS, all 14 rows pass | SRAMs 79.0 to 109.8 ps at SS, all 14 rows pass |
+| mms_port setup at SS / hold at FF, func and shift, sign-off | no negative slack | +44.6 / +8.7 ps | +33.1 / +7.8 ps |
+| mms_top setup at SS / hold at FF, sign-off | no negative slack | +46.7 / +6.5 ps (hold in shift at SS, `scan_in[8]` into port 2) | +24.2 / +9.7 ps |
+| flat timing of the hierarchy, SS setup / FF hold | no negative slack | +34.8 / +4.6 ps (func), +2.6 ps hold in shift | +19.9 / +7.2 ps (func), +3.8 ps hold in shift |
+| core skew across the hierarchy, SS with derates | 100 ps | 80.4 ps | 82.2 ps |
+| core insertion at any sink | 600 ps | 383.3 ps | 371.0 ps |
+| rx / tx insertion at any sink, from the top's port | 350 ps | 173.1 / 93.3 ps (spread 34.7 / 16.4 ps) | 169.6 / 95.0 ps (spread 32.8 / 17.3 ps) |
+| mms_port skew per domain, core / rx / tx | 80 ps | 59.4 / 32.7 / 14.1 ps | 58.2 / 30.6 / 14.8 ps |
+| gated clock branches against the free registers, SS | inside the 80 ps window | \- | partition -2.0 to +7.4 ps (54 core gates) and -1.2 to -0.4 ps (6 rx gates), top +3.7 to +5.8 ps (16 gates) |
+| scheduled offsets | none over 120 ps, table matches the database | SRAMs 93.3 to 119.6 ps at SS, all 14 rows pass | SRAMs 79.5 to 100.4 ps at SS, all 14 rows pass |
 | loop paths (running CRCs, transmit cut decision), no offset | close in one cycle | 12 loop registers, no problem | 12 loop registers, no problem |
-| hold buffers, partition / top | under 8% / 10% | 3.26% / 1.64% of cell area | 4.27% / 2.21% |
-| SLVT share, partition / top | at most 32% of cells | 2.60% / 6.95% | 1.78% / 1.80% |
-| partition utilization | 54% routed | 53.90% | 53.92% |
+| hold buffers, partition / top | under 8% / 10% | 3.26% / 1.64% of cell area | 3.74% / 2.78% |
+| SLVT share, partition / top | at most 32% of cells | 2.60% / 6.95% | 1.98% / 1.65% |
+| partition utilization | 54% routed | 53.90% | 53.32% |
 | die area, partition / top | 13,900 / 90,250 um2 | 13,898 / 90,209 um2 | 13,898 / 90,209 um2 |
 | top channels | at most 10 um | 4.8 um between partitions, 9.18 um to the banks | 4.8 / 9.18 um |
 | routing violations | none | none at either level | none at either level |
-| static IR drop, partition / top | 1% / 2% | 0.31% / 1.88% (each partition a 22.0 mW load) | 0.36% / 1.88% (each partition an 18.38 mW load) |
+| static IR drop, partition / top | 1% / 2% | 0.31% / 1.88% (each partition a 22.0 mW load) | 0.31% / 1.88% (each partition a 17.88 mW load) |
 | DRC, LVS | a stock block's classes only | both pass at both levels | both pass at both levels |
-| cells, mms_port | about 26,000 (estimate) | 35,849 synthesized (1.0), 42,163 routed without taps (r37) | 36,088 synthesized, 42,432 routed |
-| cells, mms_top own logic | about 15,000 (estimate) | 36,579 synthesized, 44,760 routed without taps (r34) | 36,197 synthesized, 43,946 routed |
-| cells placed, whole block | about 119,000 (estimate) | 213,412 without taps (r37) | 213,674 |
-| mms_port power, sign-off, TT, sustained workload | at most 19.0 mW (2.0 goal) | 21.88 mW | 18.383 mW, goal met |
-| mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | 190.47 mW, each partition at its own 18.38 mW, goal met |
-| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 97.9 / 97.5% and 97.8 / 97.7% (sign-off's rerun of r44 with the extended bench) |
-| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / 29/30 and 18/20 with the extended bench (the receive FIFO's survivor answered by a proof, the two in control equivalent, see the run record r44) |
-| partition timing model against flat timing | (stated) | at most +0.5 / +0.2 ps optimistic in setup / hold at the inputs and +2.4 / +0.9 ps at the outputs | at most +2.0 ps in setup and +1.4 ps in hold, down to -25.2 ps pessimistic |
+| cells, mms_port | about 26,000 (estimate) | 35,849 synthesized (1.0), 42,163 routed without taps (r37) | 35,763 synthesized, 41,611 routed |
+| cells, mms_top own logic | about 15,000 (estimate) | 36,579 synthesized, 44,760 routed without taps (r34) | 36,197 synthesized, 44,985 routed |
+| cells placed, whole block | about 119,000 (estimate) | 213,412 without taps (r37) | 211,429 |
+| mms_port power, sign-off, TT, sustained workload | at most 19.0 mW (2.0 goal) | 21.88 mW | 17.875 mW, goal met |
+| mms_top power, sign-off, TT, sustained workload | at most 195.0 mW (2.0 goal) | 209.37 mW, each partition counted at 22.0 mW | 189.42 mW, each partition at its own 17.88 mW, goal met |
+| coverage of lines / branches, partition and top | 90% / 90% | 97.5 / 97.0% and 97.5 / 97.4% | 98.1 / 97.6% and 98.0 / 97.8% |
+| mutants caught, partition / top | 85% of 30 and 70% of 20 in control | 30/30 and 20/20 / 29/30 and 20/20 (the survivor is answered by a proof) | 30/30 and 20/20 / 29/30 and 19/20 (the receive FIFO's survivor answered by a proof, the one in control equivalent by argument, see the run record r45) |
+| partition timing model against flat timing | (stated) | at most +0.5 / +0.2 ps optimistic in setup / hold at the inputs and +2.4 / +0.9 ps at the outputs | at most +0.8 ps in setup and +0.8 ps in hold, down to -22.7 ps pessimistic |
 
 The cause and margin of the model's error are in the
 [integration notes](doc/integration.rst). SRAM timing and power rest on
@@ -78,32 +78,40 @@ written. `make` stops on any other `RELEASE` in later checkouts.
 
 Release 2.0 is in development. It is a new base-layer revision of 1.1 with
 the same pins and outlines. Its RTL under `rtl/` holds the 1.1 patch and the
-repairs of seven functional faults, each with a bench run that fails before
+repairs of eight functional faults, each with a bench run that fails before
 the repair (see [Release history](doc/history.rst)), and synthesis infers
-clock gates to save power. In run r44 both 2.0 levels were built from commit
-474c588 with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in the
-development checkout and judged by the sign-off command. The later commits
-extend two bench cases, on which sign-off's design, bench, coverage and
-mutant checks were run again, and change documents and records only:
+clock gates to save power. The eighth repair (commit d19d203, bench run
+`line_end_restart` in commit d40321d) mends a fault that the repair of the
+safety-net continuation had brought in: a new frame behind a frame that the
+output's safety net ended was lost when its source had given that frame up.
+Commits ff40dcc and b53bb15 keep the buffers that placement puts at the
+partition's and the top's inputs through timing repair after the tree. In
+run r45 both 2.0 levels were built from synthesis at commit b53bb15 with
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in the development
+checkout and judged by the sign-off command. The later commits change
+documents and records only:
 
-| level | sign-off, r44 | power | goal |
-|---|---|---|---|
-| mms_port_lp | SIGNOFF PASS, 28 checks; `--release` at commit de6a12a, with the extended bench: SIGNOFF PASS, 29 checks | 18.383 mW | at most 19.0 mW |
-| mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | 190.47 mW | at most 195.0 mW |
+| level | sign-off, r45 | `--release`, r45 | power | goal |
+|---|---|---|---|---|
+| mms_port_lp | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (record 16 of 16) | 17.875 mW | at most 19.0 mW |
+| mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | SIGNOFF FAIL, 30 checks pass (record 16 of 16), failed: placement, the same `tool:` row, which `--release` does not accept | 189.42 mW | at most 195.0 mW |
 
 - Placement of the top: sign-off's placement check stops with the same
-  vector range error as in 1.0 and 1.1 (listed as a `tool:` row). The
-  router's `check_placement` passes on the same database
-  (`make mms_top-legal`).
-- Every own check passed on both 2.0 levels in r44, and `make handoff
-  RUN=r44` wrote the 20 files of the hand-off (manifest in
-  `runs/r44_handoff_manifest.csv`).
-- The top's mutant check, run again with the extended bench, leaves the
-  receive FIFO's survivor of 1.1 (answered by a proof) and two equivalent
-  mutants in control, one shown by a proof and one argued
-  ([Verification](doc/verification.rst), Known weaknesses).
-- The top's `--release` run and a release run from a clean checkout have
-  not been made, so 2.0 is not released.
+  vector range error as in 1.0 and 1.1 (listed as a `tool:` row, retried in
+  r45: index 1270 of 409). The router's `check_placement` passes on the same
+  database (`make mms_top-legal`).
+- Every own check passed on both 2.0 levels in r45, and `make handoff
+  RUN=r45` wrote the 20 files of the hand-off (manifest in
+  `runs/r45_handoff_manifest.csv`).
+- The top's mutant check leaves the receive FIFO's survivor of 1.1
+  (answered by a proof) and, in control, one mutant that is equivalent by
+  argument only ([Verification](doc/verification.rst), Known weaknesses).
+- The routed top drives 59 partition inputs from four masters outside the
+  list that the views' input checks are corrected for; model timing reads
+  no input more than +0.4 ps optimistic
+  ([Integration notes](doc/integration.rst)).
+- 2.0 is not released: the top's `--release` run fails on the `tool:`
+  placement row, and no release run from a clean checkout has been made.
 
 The release history, the sign-off runs and the known limitations are in
 [Release history](doc/history.rst), and the bench's known weaknesses in
