@@ -23,12 +23,13 @@ unchanged, so the LEF abstracts of both levels give the same outline and pins. T
 netlists, parasitics, Liberty views and GDS are new, since synthesis puts
 clock gates in front of held banks. The partition's 2.0 views carry the
 input checks corrected for the cells that drive its inputs in the routed 1.1
-top, and two masters of the 2.0 top lie outside that list (see
-:doc:`integration`). Run r44 wrote the hand-off of the repaired 2.0 levels
-(``make handoff RUN=r44``, manifest ``runs/r44_handoff_manifest.csv``, commit
-abc5247, layouts of commit 474c588), after development run r43 had written
-the first (``runs/r43_handoff_manifest.csv``). Neither is a release hand-off,
-since 2.0 has no release run yet.
+top, and four masters of the 2.0 top of run r45 lie outside that list (see
+:doc:`integration`). Run r45 wrote the hand-off of the 2.0 levels with all
+eight repairs (``make handoff RUN=r45``, manifest
+``runs/r45_handoff_manifest.csv``, commit b6132e6, layouts of commit
+b53bb15), after development runs r43 and r44 had written earlier ones
+(``runs/r43_handoff_manifest.csv``, ``runs/r44_handoff_manifest.csv``). None
+is a release hand-off, since 2.0 has no release run yet.
 
 In release 1.1 (at commit d575682) the partition's database is the ECO'd
 one (``build/eco/mms_port``), and the top's is a copy of the 1.0 database whose
@@ -78,7 +79,7 @@ the levels come from different runs, and is ``unrecorded`` when none is given:
 
 .. code-block:: text
 
-   make handoff RUN=r44
+   make handoff RUN=r45
 
 How the views are made
 ----------------------
