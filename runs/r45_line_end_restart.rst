@@ -35,6 +35,12 @@ line_end_restart   ``CDC_DEPTH`` 6: FAIL on its own seed  PASS on the same 12 se
 transmit_repairs   ``CDC_DEPTH`` 6: FAIL, 11 errors       PASS at 6 and at 12
 ================== ====================================== ==============================
 
+Sign-off's bench ran both again on copies of the RTL of each commit
+(``signoff run --only design,bench`` with the two runs as its plusargs,
+``CDC_DEPTH`` 6, from a scratch script that is not committed): before the
+repair ``line_end_restart`` failed with 11 errors and ``transmit_repairs``
+with 7, after it both passed. The counts differ from those of the
+simulator's runs above, with the same seeds; the cause was not traced.
 Every error before the repair reads "tx preemptable frame ... (336 bytes)
 ended with /E/ after 8 bytes" (or 16 bytes). ``transmit_repairs`` now ends at
 31,638 cycles (25.3 us of simulated time, watchdog 40 us). Sign-off's list
