@@ -50,7 +50,12 @@ Layout
 ------
 
 Both levels were laid out from synthesis with ``make signoff`` (its layout
-steps). Two partitions were built and judged before the one that was kept:
+steps), in a new run rather than by an ECO on the databases of r44. The
+repair is a change of logic in the merge, and the logic ECO of release 1.1
+left sign-off's equivalence check undecided on CRC registers, since the
+synthesis of the changed RTL maps them differently from the netlist that an
+ECO'd layout keeps; a run from synthesis is judged by every check as it
+stands. Two partitions were built and judged before the one that was kept:
 
 * The first partition failed sign-off's electrical check, ``port_buffers: 1
   ports meet logic with no buffer or pad between: tx_pre_valid``. Placement
