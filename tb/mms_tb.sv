@@ -2900,6 +2900,65 @@ module mms_tb;
   // GROUPED RUNS
   // Sign-off's bench takes at most twelve runs, so the runs of the repaired faults share two
   // runs. Each test goes on from the state that the one before it left.
+  // CONTROL CHARACTERS IN THE END WORD
+  // A control character before /T/ marks the packet bad (specification, Ends and checks), also where it
+  // lies in the word that holds /T/. The sent byte in that lane is 0xFE, the code of /E/, so the check
+  // sequence still matches the data that the line carries and only the control bit shows the damage.
+  // /S/ is in lane 0, /T/ falls in lane 5 to 15 of its word, and /E/ takes lane 0 of that word or the last
+  // data lane before the check sequence. Express frames must end with error and count in RX_EXP_ERRORS.
+  // A preemptable frame whose last fragment carries it is lost and counts in RX_PRE_FCS_ERRORS. A good
+  // express frame follows each at once with its /S/ in lane 8, in the same word where /T/ is in lane 5 to 7.
+
+  // Body index of lane 0 of the word that holds /T/, for a packet whose /S/ is in lane 0
+  function automatic int end_word_first(int body_bytes);
+    return 16 * ((body_bytes + 8) / 16) - 8;
+  endfunction
+
+  task automatic end_word_cases(int p);
+    for (int lane = 5; lane < 16; lane++) begin
+      for (int place = 0; place < 2; place++) begin
+        for (int express = 1; express >= 0; express--) begin
+          frame_c frame;
+          packet_c packets[$];
+          packet_c packet;
+          int length;
+          int cut;
+          int index;
+          packet_c last;
+          // The end packet carries length data bytes, so /T/ is at line position length + 12 from /S/
+          length = 100 + lane + 16 * rx_rng[p].range(0, 3);
+          index = place == 0 ? length - 1 : end_word_first(length + 4);
+          if (place == 1 && index == length - 1) continue;
+          cut = express ? 0 : 8 * rx_rng[p].range(8, 20);
+          frame = rx_frame(p, express, cut + length);
+          frame.data[cut + index] = PCS_ERROR;
+          if (express) begin
+            last = express_packet(frame);
+          end else begin
+            pre_packets(p, frame, '{cut}, packets);
+            send_rx(p, packets[0]);
+            last = packets[1];
+            rx_ref[p].counters[RX_PRE_FCS_ERRORS]++;
+          end
+          last.error_at = index;
+          last.start_lane = 0;
+          send_rx(p, last);
+          packet = rx_express(p, rx_rng[p].range(60, 200));
+          packet.start_lane = 8;
+          send_rx(p, packet);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_end_word_errors();
+    start_up();
+    for (int p = 0; p < PORTS; p++) end_word_cases(p);
+    drain(20000);
+    finish_checks();
+    check_all_counters();
+  endtask
+
   task automatic test_transmit_repairs();
     test_restart();
     test_flag_change();
@@ -2911,6 +2970,7 @@ module mms_tb;
   task automatic test_receive_verify_repairs();
     test_short_start8();
     test_verify_time();
+    test_end_word_errors();
   endtask
 
   // RUN
@@ -2938,6 +2998,7 @@ module mms_tb;
       "line_end_restart": seed = 15;
       "transmit_repairs": seed = 13;
       "receive_verify_repairs": seed = 14;
+      "end_word_errors": seed = 16;
       default:     seed = 0;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -2963,6 +3024,7 @@ module mms_tb;
       "line_end_restart": test_line_end_restart();
       "transmit_repairs": test_transmit_repairs();
       "receive_verify_repairs": test_receive_verify_repairs();
+      "end_word_errors": test_end_word_errors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d cycles", cycle);
