@@ -520,3 +520,14 @@ something are in this folder.
      - 41,611 / 44,985
      - 7,002 / 6,718
      - :doc:`r45_line_end_restart`
+   * - r46
+     - both
+     - r45's RTL and layout scripts with the bench run ``end_word_errors`` (commit 20fce4c), both levels to GDS from synthesis and whole sign-off from an empty build folder: partition PASS (28 checks), top OPEN on the tool: placement row only (29 checks), every recorded figure equal to r45's, own checks passed; not a release run
+     - +33.1 / +24.2 (sign-off)
+     - 0
+     - +7.8 / +9.7 (sign-off, FF)
+     - \-
+     - 0 / 0
+     - 41,611 / 44,985
+     - 7,002 / 6,718
+     - :doc:`r46_end_word_errors`

@@ -601,3 +601,66 @@ those of run r44 (run record r45).
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL mms_top_lp (not signed off): 30 passed; failed: placement; not applicable: antenna, rebuilt, faults
+
+mms_port_lp and mms_top_lp, run r46
+-----------------------------------
+
+The RTL and layout scripts of run r45 with the bench run
+``end_word_errors`` added (commit 20fce4c), built from an empty build folder
+and judged by ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``. Every
+recorded figure of both levels equals r45's. The partition:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 111 s
+   PASS  slack        36 of 36 items passed, 113 s
+   PASS  equiv        5 of 5 items passed, 148 s
+   PASS  bench        16 of 16 items passed, 692 s
+   PASS  power        5 of 5 items passed, 786 s
+   PASS  ir           2 of 2 items passed, 887 s
+   PASS  mutants      2 of 2 items passed, 904 s
+   figures: ... power_mw=17.875 period_ns=0.8 setup_slack_ns=0.033133 hold_slack_ns=0.007801 ...
+   SIGNOFF PASS mms_port_lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The top, open only on its listed placement row:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 27 s
+           error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  electrical   13 of 13 items passed, 362 s
+   PASS  slack        42 of 42 items passed, 366 s
+   PASS  power        11 of 11 items passed, 800 s
+   PASS  bench        23 of 23 items passed, 800 s
+   PASS  ir           2 of 2 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 2186 s
+   PASS  mutants      2 of 2 items passed, 2332 s
+           note: survivor 11 (all): rtl/mms_sync2.sv:14: u_port0.u_rx_fifo.u_sync_rd_ptr.sync_q[0] inverted ...
+           note: survivor 102 (control): rtl/mms_tx_merge.sv:988: 'kind_q == KIND_PRE' stuck at 1, ... pre_abort_line
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=189.42 period_ns=0.8 setup_slack_ns=0.024248 hold_slack_ns=0.009727 ...
+   SIGNOFF OPEN mms_top_lp (not signed off): 29 passed; open: placement; not applicable: antenna, rebuilt, faults, record
+
+The placement check's log reads
+``vector::_M_range_check: __n (which is 1270) >= this->size() (which is 409)``.
+
+``signoff run --release signoff/mms_port_lp.toml`` on the same partition build:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1206 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mms_port_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+``signoff run --release signoff/mms_top_lp.toml`` on the same top build:
+
+.. code-block:: text
+
+   ERROR placement    3 of 4 items passed, 33 s
+   PASS  drc          3 of 3 items passed, 4587 s
+   PASS  mutants      2 of 2 items passed, 4592 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mms_top_lp (not signed off): 30 passed; failed: placement; not applicable: antenna, rebuilt, faults
