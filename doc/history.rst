@@ -112,9 +112,10 @@ level        2.0 goal         1.1, release run r38 2.0, run r43   2.0, run r44  
 In run r45, with the RTL of all eight repairs, the partition is signed off
 (SIGNOFF PASS) and the top is OPEN only on its ``tool:`` placement row, with
 the router's check passing. The partition's ``--release`` run passed too.
-The top's ``--release`` run fails on that row (see Run r45). A release run
-of ``make signoff`` from a clean checkout has not been made, so 2.0 is not
-released.
+The top's ``--release`` run fails on that row (see Run r45). Run r46 judged
+the same RTL and layouts again with the bench run ``end_word_errors`` added,
+with the same verdicts and figures (see Run r46). A release run of ``make
+signoff`` from a clean checkout has not been made, so 2.0 is not released.
 
 Repairs
 ~~~~~~~
@@ -294,6 +295,35 @@ the input buffers of placement through timing repair after the tree.
   :doc:`verification`).
 * ``make handoff RUN=r45`` wrote the 20 files of the hand-off.
 
+Run r46
+~~~~~~~
+
+With the update of ``dec_bad_term_q`` in ``mms_rx_parse`` removed, so that
+a control character ahead of ``/T/`` in a packet's end word no longer
+marked the packet bad, every earlier bench run passed (sign-off's bench at
+the top, all twelve runs). The bench run ``end_word_errors`` (commit
+20fce4c, inside ``receive_verify_repairs``) sends 0xFE in the ``/E/`` lane,
+so that the check sequence matches and only the control bit marks the
+packet; it fails with 184 errors on that fault and passes on the RTL (run
+record ``runs/r46_end_word_errors.rst``). The RTL and the layout scripts are
+unchanged. ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit
+20fce4c rebuilt both levels from an empty build folder:
+
+* ``mms_port_lp``: SIGNOFF PASS, 28 checks, every recorded figure equal to
+  r45's (setup +33.1 ps, hold +7.8 ps, 17.875 mW).
+* ``mms_top_lp``: SIGNOFF OPEN, 29 checks pass, open only the ``tool:``
+  placement row (index 1270 of 409, retried), every recorded figure equal to
+  r45's (setup +24.2 ps, hold +9.7 ps, 189.42 mW). The mutant check caught
+  29 of 30 and 19 of 20, with the survivors of r45.
+* Own checks: all passed (layout figures, skew schedule, flat timing,
+  model timing, gated branches, loop paths, scan shift, reset simulation,
+  equivalence, both proofs and the netlist bench). Flat timing (setup
+  +19.9 ps, hold +7.2 ps func and +3.8 ps shift, spread 82.2 ps) and model
+  timing (at most +0.8 ps optimistic) read as in r45.
+* ``--release`` on the same builds: the partition SIGNOFF PASS, 29 checks
+  (record 16 of 16); the top SIGNOFF FAIL, 30 checks pass (record 16 of
+  16), failed only placement, the ``tool:`` row.
+
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
@@ -321,6 +351,18 @@ Sign-off runs
      - run
      - verdict
      - what failed or stays open
+   * - mms_port_lp
+     - r46 (development run, r45's RTL and layouts with the bench run
+       ``end_word_errors``), commit 20fce4c
+     - SIGNOFF PASS, 28 checks pass. ``--release`` on the same build:
+       SIGNOFF PASS, 29 checks
+     - nothing
+   * - mms_top_lp
+     - r46 (development run, r45's RTL and layouts with the bench run
+       ``end_word_errors``), commit 20fce4c
+     - SIGNOFF OPEN, 29 checks pass, open: placement. ``--release`` on the
+       same build: SIGNOFF FAIL, 30 checks pass, failed: placement
+     - placement (``tool:``, ``make mms_top-legal`` stands in and passes)
    * - mms_port_lp
      - r45 (development run, 2.0 with the eight repairs), commit b53bb15
      - SIGNOFF PASS, 28 checks pass. ``--release`` on the same build:

@@ -92,11 +92,12 @@ Runs
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 40 us of simulated time. The longest run, ``transmit_repairs``, ends at
 about 25 us. Sign-off's bench takes at most twelve runs, so the eight runs of
-the repaired faults share three in its list: ``transmit_repairs`` runs
-``restart``, ``flag_change``, ``line_end``, ``line_end_restart`` and
-``verify_reset`` in turn,
+the repaired faults and ``end_word_errors`` share three in its list:
+``transmit_repairs`` runs ``restart``, ``flag_change``, ``line_end``,
+``line_end_restart`` and ``verify_reset`` in turn,
 each going on from the state that the one before left,
-``receive_verify_repairs`` runs ``short_start8`` and ``verify_time``, and
+``receive_verify_repairs`` runs ``short_start8``, ``verify_time`` and
+``end_word_errors`` (it ends at 12,165 cycles), and
 ``late_line_clocks`` runs alone, since it makes its own power-up. Every run
 can also be started alone with ``+test=NAME``. The top's sign-off bench
 runs twelve, and the partition's all but ``config_resets``.
@@ -273,6 +274,18 @@ runs twelve, and the partition's all but ``config_resets``.
        follow the write, the third one new interval later, and ``STATUS``
        must then read failed.
      - verify packet times
+   * - ``end_word_errors``
+     - On every port 21 express frames and 21 preemptable frames of two
+       fragments whose end packet has ``/T/`` in lane 5 to 15 of its word,
+       each lane in turn, and ``/E/`` in lane 0 of that word or in its last
+       data lane. The byte sent there is 0xFE, the code of ``/E/``, so the
+       check sequence matches and only the control bit marks the packet
+       bad. Each express frame must end with ``error`` and count in
+       ``RX_EXP_ERRORS``, each preemptable frame must be lost and count once
+       in ``RX_PRE_FCS_ERRORS``, and the good express frame that follows
+       each at once, with ``/S/`` in lane 8 (in the same word where ``/T/``
+       is in lane 5 to 7), must arrive whole.
+     - counters
    * - ``verify_reset``
      - A transmit reset of 6 to 12 cycles as soon as a verify or respond
        packet's ``/S/`` is on the line (the packet must go out again), and
@@ -573,6 +586,28 @@ control   17 of 20       20 of 20   14
 ========= ============== ========== ===
 
 The partition's sign-off of run r25 gave the same, 30 of 30 and 20 of 20.
+
+Control character in the end word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A one-line fault of ``mms_rx_parse``, the update of ``dec_bad_term_q``
+removed, passed every run of the bench before ``end_word_errors``. That
+register flags a control character ahead of ``/T/`` in the word that holds
+``/T/``. It has no reset, so in the bench, whose registers start at 0, the
+fault holds it at 0. Sign-off's bench at the top (``--only design,bench``,
+all twelve runs, 23 items) passed on a copy of the RTL with the fault and
+the bench of commit 0f13073 (run r46). An ``/E/`` that the earlier runs send
+takes the place of a data or check byte, so unless that byte was 0xFE the
+check sequence fails too and the frame ends with ``error`` whatever the
+control bit shows; that no earlier case meets the fault otherwise is shown
+only by that pass. ``end_word_errors`` sends 0xFE in the ``/E/`` lane, so
+that only the control bit marks the packet. On the same copy of the RTL it
+fails with 184 errors (46 on each port), alone at the top and inside
+``receive_verify_repairs`` in the partition's bench: express frames arrive
+on ``rx_exp_`` without ``error``, preemptable frames that must be lost
+arrive on ``rx_pre_``, ``RX_EXP_ERRORS`` and ``RX_PRE_FCS_ERRORS`` fall
+short and the good-frame counters run over. On the RTL both pass (run r46,
+``runs/r46_end_word_errors.rst``).
 
 Reset simulation
 ----------------
@@ -998,6 +1033,11 @@ bench run:
   the merge, so that the repaired RTL meets the case is shown only by the
   same stimulus failing before the repair: the two RTLs differ only from the
   close of the line-ended frame on.
+* ``receive_lanes`` (run ``receive``) sends ``/E/`` in the last fragment
+  of a preemptable frame (a data byte, not in its end word) and accepts
+  ``RX_PRE_FCS_ERRORS`` with or without that frame's count, where the
+  specification (Short and damaged packets) states the count. Only
+  ``end_word_errors`` checks the count exactly, for ``/E/`` in the end word.
 * The line's report of a preemptable packet ended by the safety net is taken
   to arrive before the merge issues that frame's continuation, since a cut
   needs a full FIFO after the FIFO ran dry. This is argued, not proven.

@@ -19,7 +19,10 @@ The routed 2.0 levels of run r45 are pictured in
 
 The 1.1 column holds the figures of release run r38 and the 2.0 column those
 of run r45 (layouts and sign-off of commit b53bb15), unless a cell names
-another run.
+another run. Run r46 (commit 20fce4c, the same RTL and layout scripts with
+the bench run `end_word_errors` added) rebuilt both levels and gave the same
+figures in every row that it measured: sign-off's, the own checks' and the
+bench's coverage and mutants.
 
 | target | limit | release 1.1 | 2.0 (r45) |
 |---|---|---|---|
@@ -88,19 +91,26 @@ Commits ff40dcc and b53bb15 keep the buffers that placement puts at the
 partition's and the top's inputs through timing repair after the tree. In
 run r45 both 2.0 levels were built from synthesis at commit b53bb15 with
 `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in the development
-checkout and judged by the sign-off command. The later commits change
+checkout and judged by the sign-off command. Commit 20fce4c adds the bench
+run `end_word_errors`: a control character ahead of `/T/` in a packet's end
+word, sent where the check sequence still matches, must mark the packet
+bad. It fails with 184 errors when that decode is removed from the
+receive parser
+([Verification](doc/verification.rst), Control character in the end word).
+Run r46 repeated the same command at commit 20fce4c from an empty build
+folder, with the same verdicts and figures as r45. The later commits change
 documents and records only:
 
-| level | sign-off, r45 | `--release`, r45 | power | goal |
+| level | sign-off, r45 and r46 | `--release`, r45 and r46 | power | goal |
 |---|---|---|---|---|
 | mms_port_lp | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (record 16 of 16) | 17.875 mW | at most 19.0 mW |
 | mms_top_lp | SIGNOFF OPEN, 29 checks pass, open: placement (`tool:`, the router's check passes) | SIGNOFF FAIL, 30 checks pass (record 16 of 16), failed: placement, the same `tool:` row, which `--release` does not accept | 189.42 mW | at most 195.0 mW |
 
 - Placement of the top: sign-off's placement check stops with the same
   vector range error as in 1.0 and 1.1 (listed as a `tool:` row, retried in
-  r45: index 1270 of 409). The router's `check_placement` passes on the same
+  r45 and r46: index 1270 of 409). The router's `check_placement` passes on the same
   database (`make mms_top-legal`).
-- Every own check passed on both 2.0 levels in r45, and `make handoff
+- Every own check passed on both 2.0 levels in r45 and again in r46, and `make handoff
   RUN=r45` wrote the 20 files of the hand-off (manifest in
   `runs/r45_handoff_manifest.csv`).
 - The top's mutant check leaves the receive FIFO's survivor of 1.1
