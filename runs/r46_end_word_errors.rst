@@ -121,6 +121,11 @@ proofs, the gated branches (partition and top, none failed at SS or FF),
 the placed partition's equivalence (EQUIVALENT) and the bench's resets test
 on the routed partition netlist.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 20fce4c: 16 passed, 0 failed.
+
 Not done
 --------
 
